@@ -1,0 +1,288 @@
+==========================================
+Asyut-TM slice: ports and registers
+==========================================
+
+.. Interface specification of tm_slice. Testbenches are written from this file.
+
+1. Overview
+===========
+
+``tm_slice`` buffers the cells of two 400G egress ports in a shared store of
+2,048 cells of 64 bytes (128 KB with eight banks). Cells arrive on two
+valid/ready streams, are stored in one of ``NUM_BANKS`` banks, are queued by
+packet in one of 16 data queues, and leave on two credit-controlled egress
+streams. A packet that fails admission is cut to its first cell, which leaves
+on its port's trimmed-header queue ahead of every data queue. Configuration
+and status use an AXI4-Lite slave.
+
+Every input is sampled, and every output changes, on the rising edge of
+``clk``, except the AXI4-Lite ports, which are sampled and change on the rising
+edge of ``clk_axi`` (section 5).
+
+2. Cell header
+==============
+
+The 24-bit header is the same on ingress and egress. It travels with each
+cell and leaves unchanged.
+
+Table 1 gives the header fields.
+
+======== ============ ===================================================
+Bits     Field        Meaning
+======== ============ ===================================================
+3:0      queue        Data queue 0 to 15. Bit 3 is the egress port.
+4        sop          First cell of a packet.
+5        eop          Last cell of a packet.
+11:6     last_byte    Index of the last valid byte of the cell.
+23:12    flow         Flow tag, carried unchanged.
+======== ============ ===================================================
+
+A packet is a run of cells on one ingress stream that starts with ``sop`` and
+ends with ``eop`` (a one-cell packet has both). Cells of one packet are
+contiguous on their stream. Packets are at most 255 cells long. A stream that
+breaks these rules gives undefined results.
+
+3. Ports
+========
+
+Table 2 lists the ports. ``N`` is 0 or 1.
+
+======================= ===== ======= ========== =========================================
+Port                    Dir   Width   Clock      Function
+======================= ===== ======= ========== =========================================
+clk                     in    1                  Core clock, 800 MHz
+rst_n                   in    1       clk        Core reset, synchronous, active low
+axi_phase               in    1       clk        400 MHz phase from the chip clock controller
+s_axi_aresetn           in    1       clk_axi    AXI4-Lite reset, synchronous, active low
+inN_valid               in    1       clk        Ingress cell valid
+inN_ready               out   1       clk        Ingress ready, registered
+inN_data                in    512     clk        Cell data
+inN_hdr                 in    24      clk        Cell header (Table 1)
+outN_valid              out   1       clk        Egress cell valid, registered
+outN_data               out   512     clk        Cell data
+outN_hdr                out   24      clk        Cell header as received
+outN_trim               out   1       clk        The cell is the first cell of a trimmed packet
+outN_err                out   1       clk        Uncorrectable data or link error
+outN_credit             in    1       clk        One egress credit returned
+s_axi_awvalid           in    1       clk_axi    AXI4-Lite write address valid
+s_axi_awready           out   1       clk_axi
+s_axi_awaddr            in    12      clk_axi
+s_axi_wvalid            in    1       clk_axi
+s_axi_wready            out   1       clk_axi
+s_axi_wdata             in    32      clk_axi
+s_axi_wstrb             in    4       clk_axi    Ignored: every write sets the whole register
+s_axi_bvalid            out   1       clk_axi
+s_axi_bready            in    1       clk_axi
+s_axi_bresp             out   2       clk_axi    00 OKAY, 10 SLVERR
+s_axi_arvalid           in    1       clk_axi
+s_axi_arready           out   1       clk_axi
+s_axi_araddr            in    12      clk_axi
+s_axi_rvalid            out   1       clk_axi
+s_axi_rready            in    1       clk_axi
+s_axi_rdata             out   32      clk_axi
+s_axi_rresp             out   2       clk_axi    00 OKAY, 10 SLVERR
+scan_en                 in    1       clk        Scan shift enable, low in functional mode
+scan_in                 in    36      clk        Scan chain inputs (4 at the top, 4 per bank)
+scan_out                out   36      clk        Scan chain outputs
+======================= ===== ======= ========== =========================================
+
+The scan width is ``4 * (NUM_BANKS + 1)``, 36 with eight banks.
+
+4. Cell streams
+===============
+
+4.1 Ingress
+-----------
+
+A cell is accepted in a cycle in which ``inN_valid`` and ``inN_ready`` are both
+high. ``inN_ready`` does not depend on ``inN_valid`` in the same cycle. The
+slice keeps ``inN_ready`` high at two cells per cycle in total unless its
+internal queues are full, which the sustained workload of section 8 never
+causes. Every accepted cell is either stored, or counted in ``DROP_CELLS``.
+
+4.2 Admission and trimming
+--------------------------
+
+Each cell of data queue ``q`` is admitted while the cells held for ``q``
+(stored, or accepted and not yet appended) are fewer than
+``alpha(q) * FREE_CELLS``, with ``alpha(q)`` from the ``ALPHA`` registers.
+The check is made per cell, a few cycles after acceptance, so a cell that
+arrives at the bound can fall either side of it.
+
+When a cell of a packet fails admission, the packet is trimmed:
+
+* The packet's first cell is kept and queued on the trimmed-header queue of
+  its port (header bit 3). It leaves with ``outN_trim`` high, with the data and
+  header that it arrived with.
+* Every other cell of the packet that was already stored is freed.
+* The later cells of the packet are accepted and dropped.
+* ``TRIM_PKTS`` counts the packet. ``DROP_CELLS`` counts every cell of the
+  packet except the first.
+
+A trimmed first cell is itself admitted while the trimmed-header queue holds
+fewer than ``FREE_CELLS`` cells (an alpha of 1). If it fails, the whole packet
+is dropped and every one of its cells is counted in ``DROP_CELLS``.
+
+A packet for a queue whose ``QUEUE_ENABLE`` bit is 0 when its first cell is
+checked, or that ``QUEUE_DISABLED`` marks, is dropped whole and counted in
+``DROP_CELLS``.
+
+4.3 Egress
+----------
+
+A cell leaves in a cycle in which ``outN_valid`` is high. There is no ready.
+Flow control is by credit. Each port has a credit counter, which is loaded
+with its ``CREDIT_INIT`` field, is decremented for each cell that leaves and
+incremented in each cycle in which ``outN_credit`` is high. The slice never has
+more cells out than credits given: the number of cells sent minus the credits
+returned never exceeds the loaded value.
+
+Cells leave on the port given by header bit 3. On each port:
+
+* The cells of one packet leave in order, and no cell of another packet
+  leaves between them.
+* The packets of one queue leave in the order in which they were completed
+  (their ``eop`` cells accepted). Two packets for one queue completed in the
+  same cycle leave stream 0's first.
+* A waiting trimmed header leaves ahead of every data queue, at the next
+  packet boundary.
+* Data queues share the port by deficit round robin in cells, with the
+  quantum of each queue from the ``QUANTUM`` registers. A queue keeps the port
+  while its deficit is positive, so a packet may overdraw it. With every queue
+  backlogged, the cells that each queue sends in a long run are in proportion
+  to its quantum. The order of packets of different queues is otherwise free.
+
+Each port sends at one cell per cycle while it has cells and credits, except
+in a cycle in which both ports' next cells lie in the same bank. One port then
+waits a cycle, the two ports taking turns, and ``COLLISIONS`` counts the lost
+slot.
+
+``outN_err`` is high on a cell with an uncorrectable data error. A single-bit
+data error in any 128-bit lane is corrected and counted in ``ECC_CORRECTED``.
+An uncorrectable error in a link entry of a data queue ends the packet being
+sent with one extra cell that has ``outN_err`` high, ``eop`` high and the
+queue's number in header bits 3:0, and zeros elsewhere in data and header. The
+queue is then disabled until the next core reset (``QUEUE_DISABLED``), its
+stored cells stay allocated until that reset, and every other queue is
+unaffected. A correctable link error is corrected without effect on traffic
+and counted.
+
+5. Clocks and resets
+====================
+
+``clk_axi`` is ``clk`` gated with ``axi_phase`` as registered on ``clk``. The
+chip drives ``axi_phase`` high and low in turn, so ``clk_axi`` has a rising edge
+at every second rising edge of ``clk``: the edges at which ``axi_phase`` was
+high one cycle earlier. ``axi_phase`` must alternate in every cycle. The
+AXI4-Lite ports are sampled at those edges only and must be held between
+them.
+
+``rst_n`` is sampled on ``clk`` and ``s_axi_aresetn`` on ``clk_axi``. Each must
+be held low for at least 8 cycles of its clock.
+
+Table 3 gives the outcome of each reset.
+
+======================== ================================================ ====================================
+Reset                    The slice                                        Configuration and counters
+======================== ================================================ ====================================
+``rst_n`` alone          Empties every queue, frees every cell, drops     Configuration registers keep their
+                         open packets and in-flight cells uncounted,      values. Status counters clear.
+                         holds ``inN_ready`` and ``outN_valid`` low, and  ``QUEUE_DISABLED`` clears. The
+                         re-enables disabled queues.                      credit counters are not reloaded.
+``s_axi_aresetn`` alone  Traffic goes on with the default configuration.  Configuration registers return to
+                         ``s_axi_awready``, ``s_axi_wready``,             their defaults. Status counters keep
+                         ``s_axi_arready``, ``s_axi_bvalid`` and          counting. The credit counters are
+                         ``s_axi_rvalid`` are low.                        not reloaded.
+Both in one ``clk_axi``  As ``rst_n`` alone                               Defaults, and the credit counters
+edge                                                                      reload from the default
+                                                                          ``CREDIT_INIT``.
+======================== ================================================ ====================================
+
+``inN_ready`` is low in every cycle after an edge at which ``rst_n`` was
+sampled low, and can be high from the second cycle after the first edge at
+which it is sampled high. A cell held valid from the first cycle after the
+reset ends is accepted once ``inN_ready`` rises. A credit returned during a
+core reset alone is counted. The first AXI4-Lite access can be presented at
+the first ``clk_axi`` edge after ``s_axi_aresetn`` is sampled high.
+
+An AXI4-Lite access to a core-domain register (Table 5) while ``rst_n`` is low
+completes with SLVERR, and a write then has no effect. Configuration registers
+answer OKAY during a core reset.
+
+6. AXI4-Lite slave
+==================
+
+One write and one read can be in progress at a time. A write is accepted at
+an edge where ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high:
+``s_axi_awready`` and ``s_axi_wready`` are high together in that cycle, and
+``s_axi_bvalid`` rises at the next edge and holds until ``s_axi_bready``. A
+read is accepted with ``s_axi_arready``, and ``s_axi_rvalid`` rises at the next
+edge and holds until ``s_axi_rready``. A new address of either kind is not
+accepted while its response waits.
+
+A write and a read of the same register accepted at the same edge return the
+value from before the write. Reads of counters return the value at the read's
+acceptance. Unmapped addresses answer SLVERR, and their reads return 0.
+Writes to read-only registers are ignored and answer OKAY.
+
+7. Registers
+============
+
+7.1 Configuration
+-----------------
+
+Table 4 lists the configuration registers. They are in the AXI4-Lite domain.
+
+======== ============== ====== ============ ====================================================
+Offset   Name           Access Default      Fields
+======== ============== ====== ============ ====================================================
+0x000    ID             RO     0x544D0001   Identification
+0x004    QUEUE_ENABLE   RW     0x0000FFFF   Bit q: data queue q admits new packets
+0x008    CREDIT_INIT    RW     0x00002020   [7:0] port 0, [15:8] port 1, in cells. A write
+                                            also loads both credit counters (from the next
+                                            ``clk`` cycle).
+0x010    ALPHA_LO       RW     0x33333333   [4q+3:4q] code of queue q, q = 0 to 7
+0x014    ALPHA_HI       RW     0x33333333   The same for queues 8 to 15
+0x020    QUANTUM_0      RW     0x10101010   [8k+7:8k] quantum of queue k, in cells
+0x024    QUANTUM_1      RW     0x10101010   Queues 4 to 7
+0x028    QUANTUM_2      RW     0x10101010   Queues 8 to 11
+0x02C    QUANTUM_3      RW     0x10101010   Queues 12 to 15
+======== ============== ====== ============ ====================================================
+
+An alpha code c gives ``alpha = 2^(c-3)``: 0 is 1/8, 3 is 1 and 6 is 8. Code 7
+acts as 6. A quantum of 0 acts as 1.
+
+7.2 Core-domain registers
+-------------------------
+
+Table 5 lists the registers of the core domain. Counters are 32 bits, clear on
+a core reset and wrap.
+
+======== ================== ====== =======================================================
+Offset   Name               Access Fields
+======== ================== ====== =======================================================
+0x030    ECC_INJECT         RW     [1:0] error in the next stored cell: 01 one bit, 10 two
+                                   bits, in lane 0. [3:2] the same for the next link entry
+                                   written. Each field clears when it is used.
+0x040    FREE_CELLS         RO     [11:0] cells free
+0x044    DROP_CELLS         RO     Cells accepted and not stored (4.2)
+0x048    TRIM_PKTS          RO     Packets trimmed
+0x04C    ECC_CORRECTED      RO     Reads with a corrected error, data and link
+0x050    ECC_UNCORRECTABLE  RO     Reads with an uncorrectable error, data and link
+0x054    COLLISIONS         RO     Egress slots lost to a bank collision
+0x058    QUEUE_DISABLED     RO     [17:0] queue disabled by an uncorrectable link error
+0x080+4q QUEUE_DEPTH_q      RO     [11:0] cells held in queue q, q = 0 to 17 (16 and 17
+                                   are the trimmed-header queues of ports 0 and 1)
+======== ================== ====== =======================================================
+
+Which link entry an ``ECC_INJECT`` link error lands in is not visible at the
+ports: it is the next link entry that the slice writes, whichever cell that is.
+
+8. Throughput
+=============
+
+With both streams offering a cell in every cycle, packets spread over the
+queues of both ports, egress credits returned within ``CREDIT_INIT`` cycles and
+no admission failure, each port accepts and sends one cell per cycle (819.2
+Gb/s each way in total), less one egress slot for each count of
+``COLLISIONS``.
