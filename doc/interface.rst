@@ -164,8 +164,9 @@ sent with one extra cell that has ``outN_err`` high, ``eop`` high and the
 queue's number in header bits 3:0, and zeros elsewhere in data and header. The
 queue is then disabled until the next core reset (``QUEUE_DISABLED``), its
 stored cells stay allocated until that reset, and every other queue is
-unaffected. A correctable link error is corrected without effect on traffic
-and counted.
+unaffected. A correctable link error is corrected and counted. The cells stay
+intact and in order, and the port can lose one slot while the corrected entry
+is read again.
 
 5. Clocks and resets
 ====================

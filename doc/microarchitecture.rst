@@ -3,7 +3,8 @@ Asyut-TM slice: microarchitecture
 ==========================================
 
 .. Internal units, their signals and their cycle timing. The port-level
-   behaviour is in interface.rst, which wins where the two differ.
+   behaviour is in "Asyut-TM slice: ports and registers", which wins where
+   the two differ.
 
 1. Structure
 ============

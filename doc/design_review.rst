@@ -1,0 +1,123 @@
+==========================================
+Asyut-TM slice: design review
+==========================================
+
+.. Findings of the plan's review, their fixes and covers.
+
+1. Review
+=========
+
+The plan was reviewed once, before any design work, against the requirements
+alone. The reviewers had no part in the plan. They worked concrete cases
+through it step by step: area and pin counts against the floorplan, timing
+budgets across the boundary and the corners, the clock and power plans, and the
+design's own hazards. Each finding is a fault that its failing case shows. All
+fourteen were fixed in the plan, and no requirement was eased.
+
+Findings R1 to R11 are serious, and R12 to R14 are minor. A later change to
+the architecture gets the same review before it is made.
+
+2. Findings
+===========
+
+Table 1 gives each finding with its failing case, the fix now in the plan and
+the test or run that covers it. No cover has run yet.
+
+======= ====================================== ======== ==================================== ================================ ======
+Finding Failing case                           Severity Fix in the plan                      Covered by                       Status
+======= ====================================== ======== ==================================== ================================ ======
+R1      Port 0 serves queues A and B with      serious  The head registers of each queue are ``test=alternate``, which        to run
+        one-cell packets at a quantum of 1 and          the loop registers, and each read    alternates two queues of one
+        issues A0, B0, A1 and B1 at edges 0 to          carries its queue and chain.         port with one-cell packets and
+        3. The link of A0 returns into the                                                   checks order and one cell per
+        port's chain-0 register at edge 3, and                                               cycle. ``make model``
+        the link of B0 overwrites it at edge                                                 (``tm_pipeline.m``).
+        4, so queue A loses a chain. Reloading
+        the chains on each switch halves the
+        port's rate.
+R2      With two reported free indices per     serious  Each bank reports one index per      ``make model`` (no cell owned    to run
+        bank, the top sees a bank's new                 bitmap quarter with pending clears   twice). ``test=nearly_full`` at
+        indices only four to five cycles after          applied. The top counts each bank's  six and at eight banks, which
+        a pick, so a third pick reuses an               allocations not yet reported and     fills all banks but one, then
+        index and overwrites a live cell. At            masks the bank when none is left.    writes at full rate while the
+        six banks, port reads on banks E and                                                 scoreboard checks every cell's
+        F, C and D, E and F, then A and B                                                    data.
+        leave no bank for the writes at t+4.
+R3      Tails T0 to T3 of a queue issue at     serious  Tail reads are marked at issue, a    ``make model``                   to run
+        edges 10 to 13, and packet P is                 read issued in the same cycle counts (``tm_pipeline.m``).
+        appended in cycle 11 to 12. The stale           as in flight, and their links are    ``test=trickle``, which trickles
+        link of T0 overwrites the head set to           discarded. The bank forwards from    packets into one queue while its
+        P0 at edge 13, and the link from T2 to          its input register as well as from   port drains it.
+        P2, still in the bank's input register          its link queue.
+        at edge 13, is not forwarded.
+R4      The chain loop's shares were 0.45 +    serious  The raw link enters the head         Routed timing of the loop at     to run
+        0.80 ns = 1.25 ns with the link's               register, and its check runs in the  each level, flat timing of the
+        SEC-DED correction (about 0.3 ns)               next cycle with cancel and replay.   chain loop, and the chain-loop
+        inside. Nothing was left for up to 100          The link macro sits at the bank's    margin note.
+        ps of skew, 5% OCV or the uncertainty           pin edge. Every boundary budget
+        of the two levels.                              keeps 0.10 ns for skew.
+R5      A double-bit error in one link entry   serious  The packet ends with ``outN_err``,   ``test=ecc_link``, with a        to run
+        loses every later cell on that chain            the queue is disabled and the error  single-bit error (corrected,
+        across packets. The packet never ends           is counted. A core reset recovers    counted, traffic intact) and a
+        and the port stops, trimmed headers             the queue.                           double-bit error (queue
+        included.                                                                            disabled, other queues
+                                                                                             unharmed).
+R6      The write trunk starts at the west     serious  A relaunch stage at mid-spine,       Top placement, timing of the     to run
+        registers (x = 8 um), and the pin               within about 330 um of every bank,   write trunk.
+        edges of bank columns 2 to 4 lie 260            and a skid buffer deep enough for
+        to 640 um away, against about 300 um            the extra stage.
+        that the top's share reaches.
+R7      With no access pending, a bank's clock serious  The bank's gate is also enabled by   ``test=core_reset``, which fills to run
+        gate stays shut through a core reset.           the bank's registered reset.         the buffer, resets the core
+        The bitmap keeps its old contents, and                                               alone, then fills all 2,048
+        up to 256 cells are lost while the top                                               cells again. The four-state
+        counts them free.                                                                    reset simulation from an unknown
+                                                                                             start.
+R8      With 16 credits all used, a core reset serious  The counter is debited at the output ``test=core_reset`` with the     to run
+        reloads 16 while the editor still               register and always takes            credits exhausted, the editor
+        holds 16 cells. Their returning                 ``outN_credit``. Only both resets    model checking its buffer.
+        credits raise the count to 32 and               together, or a register write,       ``test=axi_reset`` and
+        overflow the editor.                            reload it.                           ``test=registers`` for the
+                                                                                             reload rules.
+R9      The bank was too narrow for the        serious  The data macros face in pairs across Bank placement and global route  to run
+        macros' pin escape. Escaping 1,346              codec channels, so pins leave on M4  (runs/), with the overflow and
+        macro pins vertically through 17.7 um           into the channel, in a bank of about the pin-access report.
+        of channels needs 157% of the M3 and            120 x 147 um. The fallback is 132 x
+        M5 tracks.                                      134 um with a band of top logic.
+R10     At x = 460 um under the notch, about   serious  Port 1's pins move to the west half  Top global route congestion at   to run
+        2,360 wires (the trunk, the read                of the notch's south edge, with its  the M6 cuts.
+        returns of columns 3 and 4, and port            read return below them. Every M6 cut
+        1's egress) need 93% of the 2,531 M6            stays at 70% or less.
+        tracks before clock and supply vias.
+R11     The ingress registers and skid buffers serious  Ingress registers sit within         First synthesis of the top (cell to run
+        need 1,000 to 1,400 um2 against 1,360           measured reach of the pins, the skid count). Top placement,
+        um2 in an 8 um strip, and the top               buffers and relaunch on the spine,   utilization of its regions.
+        counts about 30,000 cells with                  and the top's estimate is corrected
+        repeaters against the estimate of               at the first synthesis.
+        17,000.
+R12     At the first edge of a core reset the  minor    ``inN_ready`` is gated by the core   ``test=core_reset`` and          to run
+        registered ``inN_ready`` is still 1,            reset register.                      ``test=axi_reset``, which check
+        so a cell is taken and lost.                                                         that no handshake occurs while
+                                                                                             the logic behind a port is in
+                                                                                             reset, and an access in the
+                                                                                             first cycle after each reset.
+R13     ``clk_axi`` is not declared in mode    minor    Every port is constrained on ``clk`` Early sign-off of both modes.    to run
+        ``shift``, so the AXI4-Lite ports are           in ``shift``.
+        unconstrained there.
+R14     Placement padding was counted inside   minor    Utilization counts cells and macros, Rule report of every routed      to run
+        the 52% utilization.                            and padding is empty space. Padded   database, with the padded
+                                                        masters are picked by their count of masters and instances. Floorplan
+                                                        USE SIGNAL pins (SDFH has four).     check in CI for utilization.
+======= ====================================== ======== ==================================== ================================ ======
+
+3. Covers
+=========
+
+Runs named ``test=NAME`` are runs of the self-checking top-level testbench. The
+protocol models ``model/protocol/tm_pipeline.m`` and
+``model/protocol/tm_messages.m`` are run by ``make model``, outside CI. Layout
+runs are named by level and stage, and each run that decides something is
+recorded in runs/.
+
+A cover's status changes from "to run" to the run that passed, and a
+counterexample or failing run is recorded with its fix.

@@ -1,0 +1,678 @@
+==========================================
+Asyut-TM slice: specification
+==========================================
+
+.. Datasheet of the slice, with its floorplan and clocking.
+
+1. Function
+===========
+
+The Asyut-TM slice (``tm_slice``) is the traffic manager of two 400G egress
+ports of a 51.2 Tb/s Ethernet switch for AI fabrics, which holds 64 slices.
+Each slice stores fixed 64-byte cells in a shared buffer of 2,048 cells
+(128 KB), spread over eight identical bank partitions (``tm_bank``). Cells go
+straight from the ingress streams into the banks, and the control path at the
+top moves only 11-bit cell pointers. The arrangement follows the shared-buffer
+cell storage and pointer-handling control path of Tomahawk 5 51.2Tbps Ethernet
+Switch, ISSCC 2025, 16.1, Packet Flow.
+
+Cells arrive on two valid/ready streams from the ingress crossbar and leave on
+two credit-controlled streams to the egress packet editor. Packets are queued
+in 16 data queues, eight per egress port, as their headers name. A queue may hold up to
+a dynamic share of the free cells. A packet that fails this admission check is
+trimmed to its first cell, which is sent ahead of every data queue of its port
+with a trim flag. Its other cells are freed. Trimming is what makes a buffer of
+128 KB safe for two ports.
+
+The slice takes two cells in and sends two cells out per cycle, 819.2 Gb/s each
+way, except in a cycle in which both ports' next cells lie in one bank.
+Configuration and status use an AXI4-Lite slave on a 400 MHz clock derived
+synchronously from the 800 MHz core clock. The design is implemented on ASAP7
+and is timed at SS, 0.63 V, 100 C.
+
+The slice is estimated at about 177,000 placed cells (eight banks of about
+20,000 and the top's logic of about 17,000) and 48 SRAM macros. The top's
+count rises to about 30,000 cells once the repeaters of its buses are counted.
+These are estimates, to be replaced by the count of the first synthesis. The
+requirements also accept six or seven banks. The bank count is the RTL parameter
+``NUM_BANKS``, and it changes neither an interface nor the throughput.
+
+The ports, registers and their behaviour are specified in *Asyut-TM slice:
+ports and registers*, which testbenches are written from. The units, their
+signals and their cycle timing are specified in *Asyut-TM slice:
+microarchitecture*. Both are cited below by title and section, and neither is
+repeated here.
+
+2. Data flow
+============
+
+Data moves from the west edge to the corner of the notch. Both ingress streams
+are registered beside the west pins, pass a skid buffer, and are launched again
+from a register at mid-spine (x about 330 um), from which they reach every bank
+in one cycle. The two stream buses (2 x 536 bits) are broadcast to all eight
+banks. The allocator names one bank and index for each cell, and only that
+bank writes it. On a read, the read engine sends a pointer to a bank, and the
+bank returns the corrected cell on its read bus to the egress registers by the
+notch.
+
+Table 1 follows a cell through the slice.
+
+============================= =================================== ==============================
+Stage                         Placed                              Carries
+============================= =================================== ==============================
+Ingress register              West strip, beside the pins         Cell and header
+Skid buffer and relaunch      Spine, x about 330 um               Cell, header, bank and index
+Stream buses                  M6 along the spine, into each       2 x 536 bits, broadcast
+                              bank's pin edge
+Bank write                    Bank input register, encoder and    512 data bits, 24 header bits,
+                              SRAMs                               36 check bits
+Read issue                    Read engines on the spine           Pointer, port, queue, chain
+Bank read                     SRAMs, decoder, bank output         Corrected cell and header,
+                              register                            error flags
+Egress register               Notch corner (port 0), strip under  Cell to the packet editor
+                              the notch (port 1)
+============================= =================================== ==============================
+
+The control path carries pointers only: admission, allocation, the packet
+builders, the release walkers, the queue manager, the schedulers, the read
+engines and the link writer. A cell's data never passes through it.
+
+3. Cell format
+==============
+
+A cell is 512 bits of data with a 24-bit header. The header holds the queue
+(bit 3 is the egress port), start and end of packet, the index of the last
+valid byte and a flow tag, and it leaves the slice as it arrived. Its fields
+are listed in *ports and registers*, section 2. A packet has 1 to 255 cells on
+one stream, back to back. On egress, ``outN_trim`` marks the single cell of a
+trimmed packet and ``outN_err`` an uncorrectable error.
+
+Inside the slice a cell is named by an 11-bit pointer, ``{bank[2:0],
+index[7:0]}``.
+
+4. Banks
+========
+
+4.1 Memories
+------------
+
+Each bank holds 256 cells in six single-port SRAM macros of the kit, 48 in the
+slice. Table 2 lists them.
+
+================== ================= ============ ======= ==============================
+Use                Kit macro         Size (um)    Count   Contents
+================== ================= ============ ======= ==============================
+Data lanes 0 to 3  fakeram_256x128   16.72 x 84   4       128 data bits of the cell each
+Check word         fakeram_256x64    16.72 x 42   1       Header and 36 check bits
+Link store         fakeram_256x64    16.72 x 42   1       One 28-bit link entry per cell
+================== ================= ============ ======= ==============================
+
+The macros take 4 x 1,404 + 2 x 702 = 7,022 um2 in each bank. Every pin is on
+M4 on the macro's west edge, and M1 to M4 are blocked over the macro. The
+kit's view is typical only, with 218 ps from clock to output and 50 ps of setup
+and hold. Sign-off derates a typical-only view by 10%, so the clock to output
+is taken as 240 ps. Every figure below that rests on this view is an estimate.
+
+4.2 Check word and codes
+------------------------
+
+Each 128-bit lane has its own SEC-DED code. Lane 0's code also covers the
+header. Table 3 gives the layout of the check word.
+
+======== =================================================================
+Bits     Contents
+======== =================================================================
+23:0     Header
+32:24    Check bits of lane 0 and header, SEC-DED (161,152)
+41:33    Check bits of lane 1, SEC-DED (137,128)
+50:42    Check bits of lane 2, SEC-DED (137,128)
+59:51    Check bits of lane 3, SEC-DED (137,128)
+63:60    Zero
+======== =================================================================
+
+A link entry holds the pointer of the cell four places later in its queue, that
+cell's start, end and trim flags, and its packet length in cells, 22 bits in
+all. It is protected by SEC-DED (28,22) and uses bits 27:0 of the link word.
+The data codes are corrected in the bank before its output register. The link
+code is checked at the top in the cycle after the link is loaded, because the
+loop has no time for it (section 6.2). The bit positions are in
+*microarchitecture*, sections 2.3 and 2.4.
+
+4.3 Access rules
+----------------
+
+In each cycle a bank makes one data access (a port read or a write) and one
+link access (a port read, a walker read or a deferred link write). A link is
+known only when the cell four places later is written, so link writes wait in
+an 8-entry queue in the bank and take the link macro's idle cycles. A read of
+an entry that waits in that queue, or that arrives in the bank's input
+register in the same cycle, is forwarded. The top keeps a credit of eight link
+writes per bank.
+
+The bank keeps a free-cell bitmap of 256 bits and reports one free index from
+each 64-bit quarter, with pending clears applied. A write takes its index, and
+a port read or a walker read frees its cell.
+
+5. Pointer protocol and chains
+==============================
+
+5.1 Chains
+----------
+
+Every queue is threaded as four interleaved chains that run across packet
+boundaries. The n-th cell appended to a queue lies on chain n mod 4, so cell k
+of a packet links to cell k+4. A queue holds four head and four tail pointers
+with flags, and cell and packet counts. A port can therefore issue the next
+cell of its queue while the links of the three cells before it are still
+returning (section 6).
+
+5.2 Steps
+---------
+
+The protocol has seven steps, listed in Table 4. It reads shared state in one
+pipeline stage and writes it in a later one.
+
+========== =====================================================================
+Step       Action
+========== =====================================================================
+Allocate   The allocator gives each cell a bank and an index from that bank's
+           reported free indices. It picks two distinct banks per cycle, least
+           loaded first, never a bank that a port or a walker reads in the same
+           SRAM cycle and never a masked bank.
+Write      The bank stores the cell and marks its index taken.
+Link       The packet builder sends the link from cell k-4 to cell k for every
+           k of 4 or more. The link writer sends it to the bank, where it waits
+           for an idle link cycle.
+Append     At the end of a packet, its first four cells (fewer in a shorter
+           packet) are joined to the queue's tails by links. Where a chain is empty, or its
+           tail read has been issued, the head is set directly.
+Issue      The read engine issues the head of the served chain, and its link
+           becomes the chain's next head (section 6).
+Free       A port read frees its cell in the bank.
+Release    The walker of a trimmed packet reads the links of its cells 1
+           onwards and frees each of them.
+========== =====================================================================
+
+The plan was reviewed for hazards in this protocol (*Asyut-TM slice: design
+review*, findings R1 to R3). Three rules came out of that review and bind the
+implementation:
+
+* The head registers of each queue are the loop registers, and each read
+  carries its queue and chain. A port that alternates queues therefore loses
+  neither a chain nor a cycle.
+* A bank's report shows an allocation only four to five cycles after it is
+  made. The top therefore does not allocate again from a quarter until the
+  report shows its last allocation there, and it masks a bank with no usable
+  quarter.
+* A tail read counts as in flight from its issue edge, the same cycle
+  included. An append to such a chain sets the head directly, and the link
+  that the tail read returns is discarded. The bank forwards a link write from
+  its input register as well as from its queue.
+
+5.3 Model check
+---------------
+
+The protocol is checked by two Murphi models before the queue manager's RTL is
+written, at the smallest size at which requests collide. ``tm_messages.m``
+models the messages between the units, and a message that a state does not
+expect is an error. ``tm_pipeline.m`` models the read and write pipelines cycle
+by cycle, with their tables and only the stalls and forwarding stated here.
+Both check that no cell is owned twice or lost, that a read returns the data
+written, that the cells of a queue leave in order, and that the protocol never
+deadlocks. ``make model`` runs them outside CI. A model that runs longer than
+five minutes is cut down, and what it leaves out is stated here.
+
+Neither model has run yet. Their results, the choices their writer made, and
+the tests that come from any counterexample are to be added to this section.
+
+6. Read pipeline and chain loop
+===============================
+
+6.1 Turnaround
+--------------
+
+The chain loop fixes the read pipeline. Table 5 gives the edges of one read, for
+a cell of queue q on chain c.
+
+======= ====================================================================
+Edge    Event
+======= ====================================================================
+0       The issue register takes the head of q, c.
+1       The bank's address register takes the read.
+2       The SRAM is read.
+2 to 3  The link leaves the SRAM, passes the bank's forwarding select and
+        output pins unregistered, and crosses to the top.
+3       The head register of q, c takes the raw link.
+3 to 4  The link's SEC-DED check runs on the head register.
+4       Cell k+4 of q, c issues.
+======= ====================================================================
+
+The turnaround is four cycles from read to read on one chain, which meets the
+bound of four. Four chains hide it, so a port issues one cell per cycle. A
+correctable link error cancels the read issued at edge 4 before it reaches the
+bank and issues the corrected head at edge 5, which costs that port one slot.
+An uncorrectable link error ends the packet with an error cell, disables the
+queue until the next core reset and is counted (*ports and registers*, section
+4.3). The edges of the other units are in *microarchitecture*, sections 2.2 and
+3.3.
+
+6.2 Loop budget
+---------------
+
+The path from the SRAM's clock (edge 2) to the head register (edge 3) crosses
+both levels in one cycle. It is split by the third row of Table 10. Table 6
+derives what is left for logic and wire once the fixed items are taken out.
+
+=============================================== ========= ===============
+Item                                            ps        Left (ps)
+=============================================== ========= ===============
+Period at 800 MHz                               1,250     1,250
+Setup uncertainty                               40        1,210
+Skew kept between the levels                    100       1,110
+SRAM clock to output, 218 ps with 10% derate    240       870
+=============================================== ========= ===============
+
+The 870 ps are shared by the bank's forwarding select and pin drive, up to
+300 um of repeated wire, the 8-to-1 bank select and the head register's setup.
+With 5% OCV on these cells and wires, their delay before derating must stay
+within 829 ps. The bank's share of 400 ps leaves 160 ps after the SRAM, which
+is why the link macro sits at the bank's pin edge. The top's share is 710 ps. If OCV
+were applied to the SRAM on top of its 10% derate, its delay would grow by a
+further 12 ps.
+
+The loop's margin is the setup slack that flat timing reports on this path
+across both levels at SS. It is to be measured. Until then every figure in
+Table 6 rests on the SRAM's typical-only view and is an estimate.
+
+7. Admission, trimming and release
+==================================
+
+A cell of data queue q is admitted while the cells held for q, those accepted
+and not yet appended included, stay below alpha(q) times the free shared cells.
+alpha is a power of two from 1/8 to 8, set per queue in the ``ALPHA``
+registers. The check is made per cell from registered counts a few cycles after
+acceptance. The exact rule, and its outcome for trimmed headers and disabled
+queues, is in *ports and registers*, section 4.2.
+
+When a cell of a packet fails, the packet is trimmed. The first cell is kept
+and appended to its port's trimmed-header queue as a one-cell packet with the
+trim flag. The packet builder hands the packet's chains to its release walker
+and drops the packet's later cells as they arrive. The walker reads the links
+of cells 1 onwards and frees each cell. It uses only link-macro cycles that the
+ports leave idle, on banks that no port reads in that cycle, so release never
+takes a slot from egress. Each stream has its own builder and walker.
+
+8. Scheduling
+=============
+
+Each port has one scheduler over its eight data queues and its trimmed-header
+queue. A waiting trimmed header has strict priority at the next packet
+boundary. The data queues share the port by deficit round robin in cells, with
+a quantum per queue from the ``QUANTUM`` registers (16 cells by default). A
+queue keeps the port while its deficit is positive, so a packet may overdraw
+it. Decisions fall on packet boundaries only, and packets are stored and
+forwarded whole, because a packet is appended to its queue only at its end.
+The deficit rules are in *microarchitecture*, section 3.4.
+
+9. Egress credits
+=================
+
+Egress has no ready. Each port has a credit counter for the packet editor's
+input buffer. It is loaded from ``CREDIT_INIT`` (32 cells per port by default),
+debited at the output register for each cell sent, and credited in every cycle
+in which ``outN_credit`` is high. The read engine issues a cell only while the
+counter exceeds the cells in flight between issue and output. A port runs at
+full rate while the editor returns each credit within ``CREDIT_INIT`` cycles.
+
+A reset of one domain alone does not reload the counter (section 12).
+
+10. Throughput
+==============
+
+Each way, two cells of 512 data bits move per cycle at 800 MHz:
+
+  2 x 512 bits x 800 MHz = 819.2 Gb/s
+
+Writes never meet reads in a bank, because the allocator excludes the banks
+that the ports and walkers read in the same SRAM cycle. Two port reads and two
+walker reads exclude at most four banks, which leaves four of eight banks for
+the two writes, or two of six. The bank count therefore does not change the
+rate.
+
+When both ports' next cells lie in one bank, one port waits a cycle, the ports
+taking turns, and ``COLLISIONS`` counts the lost slot. If the cells of the two ports were spread evenly and
+independently over eight banks, about one cycle in eight would collide. This
+is an estimate, and the workload run measures the real count.
+
+Other stalls can also take slots that the target counts: a bank masked while
+its free indices are in flight, a full deferred link queue, and a correctable
+link error. The workload run (``test=workload``) measures the rate over at
+least 10,000 cycles at the ports. Accepted cells must reach 818.4 Gb/s, and
+delivered cells plus the slots lost to collisions must reach 818.4 Gb/s.
+
+11. Clocks and modes
+====================
+
+The core clock ``clk`` enters on the south edge. ``clk_axi`` is made at the top
+by a clock-gate wrapper (``tm_clock_gate``) whose enable is ``axi_phase``
+registered on ``clk``. It rises at every second edge of ``clk`` and is high
+for one high phase of ``clk``, so its duty cycle is 25%, not 50%. It is
+declared as a generated clock on the gate's output with that waveform. It is synchronous to ``clk``, so the
+slice has no asynchronous crossing. Paths between the two clocks are timed as
+one-cycle paths of ``clk``. The chip's clock controller must drive
+``axi_phase`` high and low in turn, and the testbench asserts that it does. The
+exact edge relation is in *ports and registers*, section 5.
+
+Table 7 gives the clocks in each mode.
+
+======== ========= ============= ====================================================
+Mode     Clock     Period        Notes
+======== ========= ============= ====================================================
+func     clk       1.25 ns       800 MHz at SS, 0.63 V, 100 C
+func     clk_axi   2.5 ns        Generated, AXI4-Lite ports and registers
+shift    clk       10 ns         Scan shift at 100 MHz. Every clock gate is
+                                 transparent, ``clk_axi`` equals ``clk``, and every
+                                 port is constrained on ``clk``.
+======== ========= ============= ====================================================
+
+The uncertainty is 40 ps for setup and 10 ps for hold at both levels. Hold is
+also met at the FF corner.
+
+12. Resets
+==========
+
+Resets are synchronous and active low, because the kit's scan flops have no
+asynchronous reset. Data registers have no reset. ``rst_n`` resets the core
+domain on ``clk``, and ``s_axi_aresetn`` resets the AXI4-Lite domain on
+``clk_axi``. Each must be held for at least eight cycles of its clock. No port
+accepts a transfer while the logic behind it is in reset.
+
+Table 8 gives the outcome of each reset. The cycle-level rules are in *ports
+and registers*, section 5, and this table does not change them.
+
+============================== ====================================================
+Reset                          Outcome
+============================== ====================================================
+``rst_n`` alone                Every queue is emptied, every cell freed and every
+                               disabled queue enabled again. Open packets and cells
+                               in flight are dropped without being counted.
+                               ``inN_ready`` and ``outN_valid`` are held low. Status
+                               counters and ``QUEUE_DISABLED`` clear, configuration
+                               keeps its values, and the credit counters are not
+                               reloaded. An AXI4-Lite access to a core-domain
+                               register answers SLVERR.
+``s_axi_aresetn`` alone        Configuration returns to its defaults, which are a
+                               working setting, and traffic goes on. The AXI4-Lite
+                               ready and response valid outputs are low. Status
+                               counters keep counting, and the credit counters are
+                               not reloaded.
+Both at one ``clk_axi`` edge   As ``rst_n`` alone, with default configuration, and
+                               the credit counters reload from the default
+                               ``CREDIT_INIT``.
+============================== ====================================================
+
+Three rules came from the design review (findings R7, R8 and R12):
+
+* Each bank's clock gate is also enabled by the bank's registered reset, so a
+  core reset clears every bitmap even in a bank with no access pending. The
+  bank's reset register is on the ungated clock.
+* The credit counter is debited at the output register and takes every
+  ``outN_credit``, during a core reset too. Only both resets together, or a
+  write of ``CREDIT_INIT``, reload it. After a core reset alone the editor
+  still holds the cells sent before it, and their credits come back later.
+* ``inN_ready`` comes from a register and is gated by the core reset register,
+  so no cell is taken at the first edge of a reset.
+
+A four-state simulation from an unknown start checks that no control output is
+unknown after reset.
+
+13. Partitions and budgets
+==========================
+
+13.1 Levels
+-----------
+
+``tm_bank`` is hardened once and placed eight times (``u_bank_0`` to
+``u_bank_7``). Table 9 gives the two levels.
+
+============ ============================ ================= =========================
+Level        Contents                     Signal layers     Supply
+============ ============================ ================= =========================
+tm_bank      Bank units and six SRAMs,    M1 to M5          Pins on M5
+             about 20,000 cells
+tm_slice     Top units, eight banks,      M1 to M7, over    M8 and M9, supply only
+             about 17,000 logic cells     the banks M6
+                                          and M7
+============ ============================ ================= =========================
+
+Every bank input is registered first, and every bank output except the link
+return is registered.
+
+13.2 Boundary budgets
+---------------------
+
+Each boundary path gets a share in each level's constraints. Each level
+subtracts its own 40 ps of setup uncertainty, and every path keeps a further
+100 ps for clock skew between the levels. For a bank SDC delay D, the bank
+therefore gets 1.25 - D - 0.04 ns, and the top gets D - 0.10 ns. Table 10 gives
+the three paths.
+
+==================================== ==================== =========== ===========================
+Path                                 Bank SDC             Bank share  Top share
+==================================== ==================== =========== ===========================
+Top register to bank input register  Input delay 0.70 ns  0.51 ns     0.60 ns, about 300 um with
+                                                                      repeaters
+Bank output register to top register Output delay 0.75 ns 0.46 ns     0.65 ns
+SRAM to link pin (chain loop)        Output delay 0.81 ns 0.40 ns     0.71 ns
+==================================== ==================== =========== ===========================
+
+Clock skew is held to 100 ps across the top's registers and the banks'
+registers, measured flat across the hierarchy.
+
+The static IR drop of 3% per rail is shared between the levels, because their
+drops add: 1% inside the bank, measured from its M5 pins, and 2% at the top.
+
+14. Floorplan
+=============
+
+14.1 Bank
+---------
+
+The bank's area follows from its macros and cells at 52% utilization, in which
+cells and macros count and padding does not. Table 11 gives the sum.
+
+=========================================== ===================
+Item                                        Area (um2)
+=========================================== ===================
+Four data macros, 16.72 x 84 um             5,618
+Check and link macros, 16.72 x 42 um        1,404
+Standard cells, about 20,000 (estimate)     about 2,200
+Total                                       about 9,222
+At 52% utilization                          about 17,735
+=========================================== ===================
+
+The data macros stand in two facing pairs, one macro of each pair mirrored, so
+that both pin edges face a 12 um channel that holds that pair's lane codecs.
+Pins leave on M4 straight into the channel. The check and link macros are
+stacked at one end, with the link macro toward the pin edge, and face a third
+channel. The width is five macro widths and three channels,
+5 x 16.72 + 3 x 12 = 119.6 um, so the bank is 120 um wide. The height is
+17,735 / 120 = 147.8 um, and the plan takes 147 um. That leaves a band of 63 um
+between the macros (84 um tall) and the pin edge for the logic.
+
+The bank is about 120 x 147 um (17,640 um2, 52.3% utilized with the estimated
+cells). Both sizes are derived again from the first synthesis. If the macros'
+pin access does not fit in 120 um, the fallback is a bank of about 132 x 134 um.
+The die then grows to about 718 x 359 um by the same sums, which leaves about
+80 um of height between the rows for a band of top logic. That band is then the
+top's placement region and not a channel.
+
+The pin edge is the 120 um edge that faces the spine, and it holds all 1,812
+signal pins of the bank. At the M5 pitch of 48 nm the edge has 2,500 tracks, of
+which the pins would take 72% on one layer, so they are spread over M3 and
+M5. The bank's pin-access report checks the result.
+
+14.2 Die
+--------
+
+The outline is an L, a 2:1 rectangle with its northeast corner (40% of the
+width, 50% of the height) left to the egress packet editor. Five banks in a
+row set the width, and the 2:1 ratio then sets the height:
+
+  width  = 8 + 5 x 120 + 4 x 12 + 2 = 658 um (west strip, banks, channels, margin)
+
+  height = 658 / 2 = 329 um = 2 + 147 + 12 + 147 + 21 um
+
+  notch  = x above 0.6 x 658 = 395 um, y above 0.5 x 329 = 164.5 um
+
+Three banks with two channels need 2 + 3 x 120 + 2 x 12 = 386 um, which fits
+west of the notch. Table 12 gives the placement, with columns counted from 0
+at the west.
+
+============== ==========================================================
+Item           Placement
+============== ==========================================================
+Die            658 x 329 um, the notch x 395 to 658 um and y 164.5 to
+               329 um removed (about 173,200 um2)
+Lower row      Five banks at y 2 to 149 um, x = 8 + 132c for c = 0 to 4
+Upper row      Three banks at y 161 to 308 um, x = 2 + 132c for c = 0 to
+               2, mirrored about the x axis
+Spine          y 149 to 161 um west of the notch, continued east by the
+               15 um strip between the lower row and the notch
+Channels       12 um between the banks of a row. The spine counts as a
+               channel.
+West strip     8 um beside the lower row, for the ingress registers
+============== ==========================================================
+
+The banks take 8 x 17,640 = 141,120 um2, about 81% of the outline. Both rows
+face the spine with their pin edges, the upper row by its mirroring.
+
+The ingress pins are spread over the west edge beside the lower row and the
+spine. The ingress registers sit within reach of them, and the skid buffers,
+relaunch registers, read engines, arbiter, queue manager and port 0's read
+return sit on the spine around x = 330 um, about 300 um from the farthest bank
+pin edge. The write trunk runs along the spine on M6 and drops into each
+bank's pin edge. Port 0 leaves on the notch's west edge, with its output
+registers at the notch corner. Port 1 leaves on the west half of the notch's
+south edge, with its read return and output registers in the strip below. This
+keeps every M6 cut under the notch at 70% of its tracks or less, which leaves
+room for the clock and supply vias. The AXI4-Lite block and the clock and reset
+pins sit at the foot of the channel between columns 1 and 2 (x 260 to 272 um),
+on the south edge.
+
+15. Power grid
+==============
+
+Supply enters the slice on M8 and M9, which carry supply only. Their straps
+cover the whole outline and reach the top's rows and the banks' M5 pins through
+via stacks, which take M6 and M7 tracks. In the bank, M5 straps are the supply
+pins. They feed the standard-cell rails on M1 and M2 and the macros' supply
+bars, which run on M4 across each macro.
+
+Static IR drop is held to 1% of the supply in the bank and 2% at the top
+(section 13.2). Sign-off takes the macros' power as fixed estimates, 6 mW per
+256x128 macro and 3.5 mW per 256x64 macro, which is 31 mW per bank and 248 mW
+for the slice. The logic's power comes from the workload run's activity and is
+to be measured. The grid's strap widths and pitches are set from these figures
+and are checked by the drop analysis at each level.
+
+16. Clock structure
+===================
+
+The clock pin sits at the foot of the channel between columns 1 and 2. The
+trunk runs up that channel on M7 to the spine and along the spine on M6, east
+and west, into the strip under the notch. Each bank takes its clock at its pin
+edge from the spine. Above leaf level, clock nets use M6 and M7 at the top and
+M4 and M5 in the bank.
+
+In the bank, the reset register is on the ungated clock, and every other
+register and the SRAMs sit behind the bank's one clock gate. The SRAMs' clock
+pins are balanced with the bank's registers rather than given a tree of their
+own, because the chain loop launches from the SRAM and counts against the same
+100 ps of skew. The ``clk_axi`` gate sits beside the AXI4-Lite block and feeds
+only its registers.
+
+Skew is held to 100 ps across the top's registers and all banks' registers,
+and is measured by flat timing of the whole slice.
+
+17. Scan
+========
+
+The slice has full scan with the kit's ``SDFH`` flops, which replace the
+functional flops after the floorplan and are stitched in placement order after
+a first global placement. Each bank has four chains and the top four, 36 in
+all with eight banks, each brought to its own top port (``scan_in``,
+``scan_out``). Where a chain passes from one branch of a clock gate to another,
+a lockup latch is inserted. Shift runs at 100 MHz in mode ``shift``, with every
+clock gate transparent while ``scan_en`` is high. ``scan_en`` is buffered as a
+tree. A scan shift simulation passes a pattern through every chain.
+
+18. Manufacturability rules
+===========================
+
+Three rules from the last switch's yield learning and the chip's integration
+plan tighten the kit. They are applied by script at each level. Table 13
+gives each rule, how it is applied and how it is checked.
+
+================== =============================== ============================== ==========================
+Rule               Requirement                     Applied                        Checked
+================== =============================== ============================== ==========================
+Clock layers       Clock nets above leaf level on  Layer range of the non-leaf    Zero off-layer clock trunk
+                   M6 and M7 at the top and on M4  clock nets at each level       segments
+                   and M5 in the bank
+Padding            One site beside every cell      Placement padding of one site  Padding on every listed
+                   whose master has five or more   on each side. Masters are      instance, with the list of
+                   signal pins                     picked by their count of USE   padded masters
+                                                   SIGNAL pins in the LEF. SDFH
+                                                   has four and is not padded.
+Reserved M7        Every fourth M7 track kept for  A routing blockage on every    Zero shapes on reserved
+                   the chip's routes over the      fourth M7 track over the whole tracks
+                   block                           die
+================== =============================== ============================== ==========================
+
+Padding is empty space and is not counted in utilization. A rule report reads
+every routed database of both levels, ECOs included, and gives the three
+figures of the last column.
+
+19. Targets
+===========
+
+Table 14 lists the targets of the requirements and where each is measured. No
+figure has been measured yet.
+
+=============================== =========================== ============================== ==============
+Target                          Limit                       Measured by                    Measured
+=============================== =========================== ============================== ==============
+Core clock                      800 MHz at SS, 0.63 V,      Sign-off timing, both levels,  to be measured
+                                100 C                       both modes
+Uncertainty                     40 ps setup, 10 ps hold,    Sign-off timing and SDC check  to be measured
+                                hold also at FF
+Cell stream ports               625 ps input delay          Sign-off port budgets          to be measured
+Egress stream ports             450 ps output delay         Sign-off port budgets          to be measured
+AXI4-Lite ports                 1,100 ps of 2.5 ns, each    Sign-off port budgets          to be measured
+                                way
+Skew                            100 ps across partitions    Flat timing of the slice       to be measured
+                                and top
+SLVT cells                      At most 25% of cells        Count in each level's final    to be measured
+                                                            netlist
+Partition utilization           52%                         Floorplan check in CI, bank    to be measured
+                                                            placement
+Channels between partitions     At most 12 um               Floorplan check in CI          to be measured
+Static IR drop                  3% per rail, 1% bank and    Sign-off drop analysis at      to be measured
+                                2% top                      each level
+Chain turnaround                At most 4 cycles, read to   ``test=alternate``, flat       to be measured
+                                read                        timing of the chain loop
+Throughput                      819.2 Gb/s each way, less   ``test=workload``              to be measured
+                                bank collisions
+Size                            About 177,000 cells, 48     Sign-off size check, first     to be measured
+                                SRAM macros                 synthesis
+Manufacturability rules         Zero shapes on reserved     Rule report of every routed    to be measured
+                                tracks, zero off-layer      database
+                                clock trunk segments,
+                                padding on every listed
+                                instance
+=============================== =========================== ============================== ==============
+
+The SRAM power of 6 mW and 3.5 mW per macro is an estimate given to sign-off,
+not a target. Figures that rest on the SRAMs' typical-only view, such as the
+chain loop's margin, remain estimates after they are measured.
