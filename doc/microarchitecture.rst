@@ -144,34 +144,121 @@ reset register itself is on the ungated clock.
 3.1 Write side
 --------------
 
-For each stream ``s``:
+Each stream has its own ingress, packet builder and release walker.
+Admission and the allocator serve both streams. At full rate a cell passes
+the registers below, one edge apart.
 
-* Ingress: the input register by the west pins takes each accepted cell. The
-  header and data then pass a relaunch register on the spine, from which they
-  drive the stream bus ``s<s>_data``, ``s<s>_hdr`` to every bank in one cycle.
-  A skid buffer between them holds the cells accepted while a stall takes
-  effect, so that ``inN_ready`` comes from a register.
-* Admission: decides each cell from registered per-queue counts, free count,
-  ``ALPHA``, ``QUEUE_ENABLE`` and ``QUEUE_DISABLED`` (interface 4.2).
-* Allocator: gives each stored cell a bank and index, two distinct banks per
-  cycle, least loaded first. It never picks a bank that either port's next
-  read (``rd_cand_bank``, 3.3) or a walker read targets in the same cycle, and
-  never a masked bank. A quarter that it allocated from at edge A is not used
-  again for the allocations registered at edges A+1 to A+3, because the bank's
-  report reflects that write only from then on (2.2). A bank with no usable
+====== ============================================================ ===========
+Edge   Register                                                     Place
+====== ============================================================ ===========
+n      Input register, taking the cell accepted before edge n       West pins
+n+1    Skid buffer slot                                             Spine
+n+2    Admission tag, written into the same slot                    Spine
+n+3    Relaunch register (``s<s>_data``, ``s<s>_hdr``,               Spine
+       ``s<s>_inject``) and ``wr_en``, ``wr_stream``,
+       ``wr<s>_index``
+n+4    Packet builder: open packet, link queue, append queue        Spine
+====== ============================================================ ===========
+
+Ingress:
+
+* The skid buffer has four slots. The ready register is set for the next
+  cycle when the input register and the slots will hold at most three cells
+  after the edge, so a cell accepted in that cycle always finds a slot.
+  ``inN_ready`` is this register ANDed with ``core_rst_n``. It is therefore low
+  in every cycle of a core reset, the first included, and can be high from the
+  second cycle after it.
+* The relaunch register takes the oldest decided slot at every edge.
+  ``wr_en`` says whether a bank takes the cell.
+
+Admission:
+
+* One decision per stream and cycle, for the oldest undecided slot, by the
+  rules of interface 4.2, with alpha as a shift of the free count. The count
+  of queue q holds cells from admission to port issue (``rd_issue_*``,
+  registered before use, so one cycle late). The cells of a trimmed packet
+  leave it at one per cycle through the walker.
+* The free count (``free_cells``) is decremented at admission, not at the
+  write, and incremented by port issues and walker reads. Every admitted cell
+  thus has a free cell in some bank, and open packets cannot take the whole
+  store between them.
+* Stream 1 counts stream 0's cell of the same cycle as one more cell in its
+  queue (same queue), one more in the trimmed-header queue (same port), and
+  one cell less free, so two cells never pass on one count.
+* The decision is written into the slot as a tag: store, store as a trimmed
+  header (a first cell that failed its data queue and passed the
+  trimmed-header queue), drop, or fail (a later cell failed). A fail carries
+  the number of cells stored and whether the first cell stays as a trimmed
+  header or the whole packet is dropped. A trimmed-header queue that
+  ``queue_disabled`` marks fails its check.
+
+Allocator:
+
+* ``bank_free_valid`` and ``bank_free_index`` are registered first. A bank's
+  quarter is open if it reports a free index and is not resting. A quarter
+  written at edge A is closed for the allocation of edge A+1 by the write
+  register itself, and for those of A+2 and A+3 by a rest counter loaded from
+  it. The registered report shows the quarter's new lowest index from edge
+  A+3 (2.2, 2.5), in time for the allocation of A+4. A bank with no open
   quarter is masked.
-* Packet builder: holds the open packet's first four cells and last cell per
-  chain. Cell k of the packet lies on packet chain ``k mod 4``. For k of 4 or
-  more it sends the link ``cell k-4 -> cell k`` (sop 0, eop from the header,
-  trim 0, len 0) at once to the link writer, and stalls the stream while that
-  is refused. At ``eop`` it hands the packet to the queue manager (3.2) with its
-  queue, length, first four cells and last cell per chain.
-* Trim and release walker: when a cell of an open packet fails admission, the
-  builder hands the walker the packet's chains. The walker reads the links of
-  cells 1 onwards by link reads (``wk_en``), which free each cell, following
-  each chain to its last cell, on banks that no port reads in that cycle. The
-  first cell is appended to the trimmed-header queue of its port as a one-cell
-  packet with the trim flag. The builder drops the packet's later cells.
+* The banks are ordered by free cells, most first, from per-bank counts kept
+  at the top (-1 per write, +1 per port issue and per walker read). The order
+  follows the counts two cycles late. The first six open banks in that order
+  are found from registers alone. The port candidates (``rd_cand_*``) and the
+  two walker requests close at most four banks, so the late logic only
+  compares these six with them and takes the first two that remain. The
+  stream that gets the first bank alternates every cycle.
+* A bank that a walker requests gets no write in that cycle, whether or not
+  the walker is granted. Walker reads are granted on banks that no
+  ``rd_cand_bank`` names, and walker 1 yields a bank that walker 0 requests.
+* A pending ``inject_data`` goes out with the next stored cell on its stream's
+  ``s<s>_inject`` (stream 0's if both streams store), ``inject_data_used``
+  pulses once, and the field is not used again in the cycle of the pulse.
+
+Packet builder:
+
+* It takes the cell that left the skid buffer at the previous edge, with the
+  pointer from the command registers of that edge. Cell k of the packet lies
+  on packet chain ``k mod 4``. It keeps the first four cells, cell 4, and the
+  last cell of each chain.
+* For k of 4 or more it queues the link ``cell k-4 -> cell k`` (sop 0, eop from
+  the header, trim 0, len 0). At ``eop`` it queues the append with the queue,
+  length, first four cells and last cell per chain. The link queue and the
+  append queue have three entries each. Entry 0 of each drives ``bl_*`` and
+  ``app_*`` from registers.
+* A decided cell leaves the skid buffer only while both queues have room,
+  counting the entries of the cell taken at the previous edge, and, for a
+  failed cell, while the walker is idle. Otherwise the stream stalls.
+* An append, and a walker start, wait until every builder link queued before
+  them has been accepted. The link writer takes an accepted link onto
+  ``lw<s>`` at the same edge (3.5), so the link reaches the bank no later than
+  a read registered at that edge, and the bank forwards it (2.4).
+* A trimmed packet is appended as its first cell alone, to queue 16 or 17 by
+  header bit 3, with ``app_trim`` high and ``app_len`` 1.
+
+Trim and release walker:
+
+* With the first cell kept, it reads chains 1 to 3 from cells 1 to 3 and chain
+  0 from cell 4. When the whole packet is dropped, chain 0 starts at cell 0.
+  Chain c holds the cells c, c+4, ... below the number stored, which fixes the
+  reads per chain.
+* It issues up to one read per cycle, in round robin over the chains whose
+  next pointer is known. The link of a read registered at edge W leaves the
+  bank between edges W+2 and W+3. The walker registers it raw at W+3 and
+  decodes it with ``tm_pkg::link_decode`` in the next cycle, so each chain
+  reads at most every fifth cycle. The link of a chain's last cell is not
+  decoded.
+* The corrected pointer is used, and counted on ``ev_link_fixed``. An
+  uncorrectable link ends its chain and is counted on ``ev_link_bad``. The
+  later cells of that chain stay allocated until a core reset.
+* From its start, the cells of the packet leave the count of their data queue
+  at one per cycle. Each is also a dropped cell, except cell 0 when it stays
+  as a trimmed header.
+* Both walkers share ``ev_link_fixed`` and ``ev_link_bad``. A second event in
+  one cycle is held in a count of up to seven and sent in a later cycle.
+
+``ev_drop`` adds, per cycle, each stream's cell dropped at admission and each
+walker's dropped cell.
 
 3.2 Queue manager
 -----------------
@@ -179,82 +266,189 @@ For each stream ``s``:
 There are 18 queues: 0 to 15 for data (bit 3 is the port) and 16, 17 for the
 trimmed headers of ports 0 and 1. Each queue is threaded as four chains across
 packet boundaries: the n-th cell ever appended to a queue lies on chain
-``n mod 4``. A queue holds, per chain, the head (pointer and the flags of the
-head cell: sop, eop, trim, len), whether the head is valid, the tail pointer
-and whether the chain is empty, and per queue the next chain to read, the next
-chain to append, the cell count and the packet count.
+``n mod 4``. The queue manager holds the state in the table below. The heads of
+each queue and chain, not of each port, are the registers of the chain loop,
+so a port can alternate queues on every cell.
+
+============== =============== ==================================================
+Register       Per             Contents
+============== =============== ==================================================
+Head           queue, chain    Link entry of the next cell to read (pointer,
+                               sop, eop, trim, len), valid, bad
+Tail           queue, chain    Pointer of the last cell appended, chain empty
+Read chain     queue           One-hot chain of the next cell to read
+Write chain    queue           One-hot chain of the next cell to append
+Cell count     queue           Cells held, read as ``queue_depth``
+Packet count   queue           Packets whose last cell has not issued
+============== =============== ==================================================
 
 Append of a packet with n cells, first cells P0 to P3, to queue q, whose next
 append chain is w: for each i below min(n, 4), chain ``c = (w + i) mod 4``
-gets P_i with flags sop (i = 0), eop (i = n-1), trim, and len n (on i = 0). If
-chain c is empty (no cell, or its tail cell was issued, in the same cycle
-included), the head is set to P_i directly and marked valid. Otherwise the link
-``tail(c) -> P_i`` is queued for the link writer. The tails become the packet's
-last cells per chain, and w advances by n mod 4. One append per queue per
-cycle; two appends for one queue in one cycle take stream 0's first.
+gets P_i with flags sop (i = 0), eop (i = n-1), trim, and len n (on i = 0). A
+chain is empty when each of its cells has issued. The chain whose tail issues
+in the same cycle counts as empty. If chain c is empty, the head is set to P_i
+directly and marked valid. Otherwise the link ``tail(c) -> P_i`` is queued for
+the link writer. The tails become the packet's last cells per chain, and w
+advances by n mod 4.
+
+The append-link queue slots are taken before the issue of the same cycle is
+known. A link whose tail issues in that cycle is therefore written into its
+slot dead, and the link writer drops it (3.5).
+
+``app_ready[s]`` is high while stream s's append-link queue holds four entries
+or fewer, so that it can take the four links of one append, and it is low
+during a core reset. ``app_ready[1]`` is also low while stream 0 presents an
+append to the same queue, so two appends for one queue in one cycle go stream
+0 first.
+
+The counts take an append from registered copies one cycle after it is
+accepted, and an issue at its issue edge. A packet appended in cycle t is
+therefore seen by the scheduler from cycle t+2 on.
 
 3.3 Read engines, chain loop and arbiter
 ----------------------------------------
 
 Each port's read engine serves one queue at a time, chosen by its scheduler at
 packet boundaries. Its candidate in a cycle is the head of the served queue's
-next read chain. ``rd_cand_bank`` (per port, with a valid bit) is that head's
-bank, given to the allocator and walkers in the same cycle.
+next read chain. The served queue and every queue's read chain are one-hot
+registers, so the candidate is one AND-OR over the 36 heads of the port. The
+engine issues at most one cell per cycle.
 
 The chain loop:
 
-* Edge 0: the issue register takes the head of queue q, chain c. The head
-  is marked not valid, or, if it was the chain's tail, the chain becomes empty
-  and the returning link will be discarded.
+* Edge 0: the issue register takes the head of queue q, chain c, with the
+  record in the table below. The head is marked not valid. If it was the
+  chain's tail, the chain becomes empty and the returning link is discarded.
 * Edge 1: the bank's input register takes the read. Edge 2: the SRAM.
-* Edge 3: the returning ``lk_data`` (selected by the bank number that the
-  top recorded at issue) is written into the head register of q, c, raw.
-* Between edges 3 and 4 the link's SEC-DED check runs on the head register,
-  and the head is issued again at edge 4 if the engine still serves q.
-* Edge 4: a correctable error writes the corrected head back and cancels the
-  read issued at edge 4 from that head before it reaches the bank (its per-bank
-  ``rd_en`` is gated), and the engine issues the corrected head at edge 5. An
-  uncorrectable error cancels the read likewise, disables the queue and ends
-  the packet with an error cell (interface 4.3).
+* Edge 3: the returning ``lk_data`` of the recorded bank, or the looked-up
+  entry, is written into the head register of q, c. A raw entry is also loaded
+  into the port's check register. Only the one-hot select of the recorded bank,
+  with the looked-up entry as a ninth input, lies between the bank pins and the
+  head register.
+* Between edges 3 and 4 the check register is decoded with
+  ``tm_pkg::link_decode``, while the raw head can already be the candidate.
+* Edge 4: a correctable error writes the corrected head back. An uncorrectable
+  error marks the head bad and disables the queue (``queue_disabled``). In both
+  cases a read issued at edge 4 from that head is cancelled before it reaches
+  the bank: its per-bank ``rd_en`` is gated by a cancel register.
 
-A link write that the queue manager has queued for the link writer and not yet
-sent is looked up by pointer at issue, and its entry replaces ``lk_data`` at
-edge 3. A link write sent at or before the read's issue edge reaches the bank
-no later than the read, and the bank forwards it.
+The issue record travels with each read through three stages to edge 3, and
+its trim flag and error-cell flag one stage further to the egress register.
+The table below lists its fields.
 
-When both ports' candidates lie in one bank, one port waits (round robin) and
-``COLLISIONS`` counts the lost slot. Walkers take only banks that neither
-port's candidate names.
+============== ==================================================================
+Field          Use
+============== ==================================================================
+Bank           One-hot, selects ``bank_lk_data`` at edge 3
+Index          Drives ``rd<p>_index``
+Queue, chain   One-hot, the head written at edge 3
+Discard        The head was the chain's tail, its link is not written
+Trim           ``outN_trim`` of the cell
+Lookup         A held link was found at issue, and its entry
+Error cell     An error cell in place of a read
+============== ==================================================================
+
+A cancelled read loads the issue register but moves no other state. The head
+stays valid, and the read chain, counts, deficit, credits and the append logic
+see no issue, so the same head is the candidate again at edge 4 and issues,
+corrected, at edge 5. When the served queue's candidate is a bad head inside a
+packet, the engine issues an error cell in its place, which takes a credit but
+no bank, and leaves the queue. At a packet boundary it leaves the queue without
+an error cell, because no packet is being sent. The cells issued before the
+bad head stay in order.
+
+A link that is still held by the top is looked up at issue. The candidate's
+pointer is compared with the source pointer of each entry in both append-link
+queues and of each builder link presented on ``bl_*`` and not yet taken. A hit
+supplies the entry at edge 3 in place of ``lk_data``, and the held copy is
+killed: an append-link entry is dropped, and a builder link is taken in the
+next cycle without a write. A write that went out later could otherwise land
+on the cell after it has been freed and allocated again. A link write sent at
+or before the issue edge is in the bank's input register no later than the
+read, and the bank forwards it (2.4), so only the links still held need the
+lookup. The packet builder must present each link of a packet on ``bl_*`` no
+later than the cycle after the packet's append is accepted.
+
+``rd_cand_valid[p]`` is high when the candidate is a valid head that is not
+bad and the port has a credit, before arbitration and before the check.
+``rd_cand_bank[p]`` is its bank. ``rd_issue_valid``, ``rd_issue_bank`` and
+``rd_issue_queue`` show a read as it reaches the banks, after any cancel, in
+the cycle after its issue edge.
+
+When both ports request one bank in a cycle, the port that lost the last such
+contest wins and the other waits. ``ev_collision`` pulses in the next cycle,
+once per lost slot. Walkers take only banks that neither port's candidate
+names.
 
 3.4 Scheduler
 -------------
 
-The trimmed-header queue of the port has strict priority at each packet
-boundary. Data queues are served by deficit round robin in cells: when a queue
-becomes the served queue its deficit gains its quantum; the length of each
-packet (the len of its first cell) is subtracted when its first cell issues;
-the queue keeps the port after a packet while its deficit stays above zero and
-it has another packet; otherwise the next non-empty enabled queue in round
-robin order takes the port, and an empty queue's deficit returns to zero.
+Each port has one scheduler. Its trimmed-header queue has strict priority: when
+it holds a packet, it takes the port at the next packet boundary and keeps it
+while it holds more. It also takes the port at once when the engine waits at a
+packet boundary without issuing.
+
+Data queues share the port by deficit round robin in cells, with a deficit per
+queue that can go negative. The length of each packet (the len of its first
+cell) is subtracted when its first cell issues. A queue keeps the port after a
+packet while its deficit is above zero and it holds another packet. Otherwise
+the next queue after it in round robin order with a positive deficit takes the
+port. Disabled queues are skipped, and an empty queue's deficit is zero.
+
+A round adds each backlogged queue's quantum (0 acts as 1) to its deficit. It is
+made in any cycle in which no backlogged queue has a positive deficit, so that
+long packets make up their deficit while they are read. At a packet boundary
+where no queue has a positive deficit, the scheduler chooses as if a round were
+made, and makes it, so that one-cell packets lose no cycle. A queue that a
+trimmed header interrupted resumes after it while its deficit is positive.
+
+The choice at a boundary is formed in the cycle of the last cell's issue. The
+choices are computed from registers, and the candidate's sop and eop flags and
+the issue select among them. The new queue's head is the candidate in the next
+cycle.
 
 3.5 Link writer
 ---------------
 
 Each stream has one link bus (``lw<s>_index``, ``lw<s>_data``, and the per-bank
-``lw_en[s]``). Stream s's builder links go first, then the queue manager's
-append links for appends that stream s made, from an 8-entry queue. A link
-write waits while its bank's credit is zero. ``ECC_INJECT[3:2]`` flips bit 0
-(one bit) or bits 0 and 1 (two bits) of the next entry sent.
+``lw_en[s]``), driven from registers. Stream s's builder link goes first, then
+the oldest entry of the 8-entry append-link queue that holds the links of
+stream s's appends. A dead entry at the head of that queue is dropped without
+a write. ``bl_ready[s]`` is high in a cycle in which the presented builder link
+is taken.
+
+Each bank has a credit of 8, spent for each link sent to it and regained for
+each ``lw_done``. A link waits while its bank has no credit. Stream 1 needs
+two credits for a bank that either link held by stream 0 names, so that it
+need not wait for stream 0's choice.
+
+Entries are encoded with ``tm_pkg::link_encode``. ``ECC_INJECT[3:2]`` flips bit
+0 (01) or bits 0 and 1 (10) of the next entry sent, stream 0's when both
+streams send. ``inject_link_used`` is high in the cycle whose edge registers
+that entry.
 
 3.6 Egress and credits
 ----------------------
 
-Each port's read return selects the bank whose ``rd_valid`` is high with
-``rd_port_out`` equal to the port, and registers it as ``outN_*`` with the trim
-flag and queue recorded at issue. The error cell of an uncorrectable link error
-travels the same number of cycles without a bank. The credit counter and the
-count of cells in flight between issue and output belong to the read engine:
-it issues only while the counter exceeds the cells in flight.
+Each port's read return registers ``outN_*`` at edge 4 of the loop, the edge
+after the banks' results. The issue record says whether a cell or an error
+cell is due, and sets ``outN_valid``. The bank with ``rd_valid`` high and
+``rd_port_out`` equal to the port supplies the data, the header and
+``rd_err``, and the record supplies the trim flag. An error cell has
+``outN_err`` and eop high, the queue number in header bits 3:0, and zeros
+elsewhere. ``ev_data_fixed`` and ``ev_data_bad`` pulse with the cell.
+``outN_valid`` is low in every cycle after an edge at which ``core_rst_n`` was
+low.
+
+The credit counter of each port is loaded from ``cfg_credit_init`` while
+``credit_load`` is high and is not cleared by ``core_rst_n``. It adds one for
+each cycle in which ``outN_credit`` was high, registered first, and subtracts
+one at each edge that loads a cell into the output register. A credit returned
+in the same cycle as ``credit_load`` is taken into the loaded value. The count
+of cells in flight rises at each issue, bank read or error cell, falls with the
+counter's debit, and is cleared by a core reset. A registered flag, formed
+after each cycle's issue, says whether the counter exceeds the cells in flight,
+and the engine issues only while it is set.
 
 3.7 Registers and clocks
 ------------------------
@@ -301,7 +495,7 @@ app_trim                 out   2                A trimmed header (len 1, queue 1
 app_first                out   [1:0][3:0][10:0] First four cells; [i] valid for i < len
 app_last                 out   [1:0][3:0][10:0] Last cell on packet chain i, valid for i < min(len,4)
 bl_valid                 out   2                Builder link per stream
-bl_ready                 in    2
+bl_ready                 in    2                Taken at this edge onto ``lw<s>`` (3.1)
 bl_from                  out   [1:0][10:0]      Cell whose link entry is written
 bl_link                  out   [1:0][21:0]      Entry data (tm_pkg::link_t), not encoded
 s0_data, s0_hdr,         out                    Stream buses (2.1)
@@ -316,9 +510,14 @@ bank_lk_data             in    [NB-1:0][27:0]   For the walkers' reads
 free_cells               out   12               Cells free
 ev_drop                  out   4                Cells to add to DROP_CELLS this cycle
 ev_trim                  out   2                Packet trimmed, per stream
-ev_link_fixed            out   1                Walker read a corrected link
-ev_link_bad              out   1                Walker read an uncorrectable link
+ev_link_fixed            out   1                A walker read a corrected link (3.1)
+ev_link_bad              out   1                A walker read an uncorrectable link (3.1)
 ======================== ===== ================ =========================================================
+
+Every output comes from a register, except ``inN_ready`` (the ready register
+ANDed with ``core_rst_n``) and ``app_valid`` and ``bl_valid`` (a short compare
+of registered counts). ``free_cells`` counts the cells that are neither stored
+nor taken by an admitted cell.
 
 4.2 tm_read_path
 ----------------
