@@ -1,0 +1,51 @@
+# ============================================================================
+# tools.mk : commands of the synthesis, layout and equivalence tools
+# ============================================================================
+
+TOOLS_DIR := $(FLOW_ROOT)/tools
+
+# ---------------------------------------------------------------- synthesis
+# $(1) top, $(2) build folder, $(3) constraints, $(4) black boxes
+define run_synthesis
+	mkdir -p $(2)/logs
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_BLACKBOX="$(4)" \
+	SYNTH_RTL="$(RTL)" SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) MACRO_LIB="$(MACRO_LIB)" MACRO_LEF="$(MACRO_LEF)" \
+	gatesyn $(TOOLS_DIR)/synth.tcl > $(2)/logs/synth.log 2>&1 \
+	  || { tail -20 $(2)/logs/synth.log; exit 1; }
+endef
+
+# ---------------------------------------------------------------- layout
+# Under --no-guess a constraint that matches nothing, or anything else that
+# the tool would drop or guess, stops the stage. At the top, the bank's
+# timing view cannot tell that two of its inputs switch together (STA-3792),
+# which the stage accepts until the view comes from the routed bank.
+PNR_ALLOW_TOP := STA-3792
+
+# $(1) build folder, $(2) level, $(3) stage script, $(4) further settings
+define run_layout
+	mkdir -p $(1)/logs
+	$(4) LEVEL_DIR=$(1) STAGE_HOOKS=$(TOOLS_DIR)/hooks MACRO_LIB="$(MACRO_LIB)" MACRO_LEF="$(MACRO_LEF)" \
+	laypnr --no-guess $(addprefix --allow ,$(PNR_ALLOW)) -exit $(FLOW_ROOT)/flow/$(2)/$(3).tcl > $(1)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(1)/logs/$(3).log; exit 1; }
+endef
+
+# $(1) build folder, $(2) check script; its verdict lines are printed either way
+define run_layout_check
+	mkdir -p $(1)/logs
+	status=0; LEVEL_DIR=$(1) MACRO_LIB="$(MACRO_LIB)" MACRO_LEF="$(MACRO_LEF)" \
+	laypnr -exit $(2) > $(1)/logs/$(notdir $(basename $(2))).log 2>&1 || status=$$?; \
+	grep -E '^(check|CHECK)' $(1)/logs/$(notdir $(basename $(2))).log || true; exit $$status
+endef
+
+# ---------------------------------------------------------------- equivalence
+# $(1) build folder, $(2) top, $(3) stage whose netlist is proved, $(4) black boxes
+define run_equivalence
+	mkdir -p $(1)/logs
+	EQ_BLACKBOX="$(4)" EQ_BUDGET_S=$(EQ_BUDGET_S) RTL="$(RTL)" MACRO_LIB="$(MACRO_LIB)" \
+	tclsh $(TOOLS_DIR)/eqcheck_job.tcl $(1) $(2) $(3) > $(1)/logs/eqcheck_job.log 2>&1 \
+	  || { tail -20 $(1)/logs/eqcheck_job.log; exit 1; }
+	cd $$(realpath $(1))/eqcheck && eqcheck --config job.yaml > $(1)/logs/eqcheck.log 2>&1 \
+	  || { tail -20 $(1)/logs/eqcheck.log; exit 1; }
+	tail -3 $(1)/logs/eqcheck.log
+endef
