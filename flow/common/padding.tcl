@@ -1,0 +1,37 @@
+# ============================================================================
+# padding.tcl : one site beside cells with many signal pins
+# ============================================================================
+
+# Masters in use with at least this many LEF pins of USE SIGNAL get one free
+# site on each side. Clock and supply pins do not count, so SDFH has four.
+set padding_pin_count 5
+
+proc signal_pin_count {master} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc padded_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock] || [$master getType] ne "CORE"} continue
+      if {[signal_pin_count $master] >= $::padding_pin_count} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return [lsort $names]
+}
+
+proc pad_wide_cells {} {
+  set masters [padded_masters]
+  set_placement_padding -masters $masters -left 1 -right 1
+  puts "padding: [llength $masters] masters get one site each side"
+  return $masters
+}

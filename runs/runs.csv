@@ -1,0 +1,11 @@
+run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
+001,tm_bank,place,first placement: 12 um pair channels and 10.3 um stack channel,-326.6,-2387.4,-11.5,6962,,1995.2
+001,tm_bank,place,18 um pair channels on a 132 um bank without the bottom strip,-1212.8,-1224.4,-8.6,450,,1975.5
+001,tm_bank,place,12.96 um bottom strip under the macros with 12 um pair channels,-15.9,-15.9,-11.6,7774,,1981.2
+001,tm_bank,place,pair channels 15.7 um and stack channel 5 um,-183.8,-252.5,-11.5,4891,,1980.0
+001,tm_bank,place,pair channels 14.2 um and stack channel 8 um (kept),-39.6,-39.6,-9.7,4590,,1986.8
+001,tm_bank,place,as kept with routability-driven placement at density 0.5,-37.6,-37.6,-9.9,5517,,1988.1
+001,tm_bank,place,as kept on a 132 x 134 um bank (20.3 um pair channels),-20.4,-20.4,-11.1,403,,1978.3
+001,tm_bank,place,as kept with M5 straps at 10.8 um,-31.4,-60.4,-10.3,5093,,1988.7
+003,tm_slice,place,first placement of the L-shaped top on placed bank views,-1436.4,-3437944.7,-8.6,2036566,,14716.3
+004,tm_bank,place,kept floorplan on the current RTL (the CI path),-6.2,-6.2,-11.4,4915,,2000.9
