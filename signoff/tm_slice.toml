@@ -1,0 +1,42 @@
+# ============================================================================
+# tm_slice.toml : sign-off configuration of the slice top level
+# ============================================================================
+
+include  = "signoff/tm_slice.limits.toml"
+name     = "tm_slice"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/tm_slice/synth.v"
+def   = "build/tm_slice/final.def"
+gds   = "build/tm_slice/final.gds"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/tm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/tm_slice_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+[[macro]]
+name = "tm_bank"
+lef  = "build/tm_bank/views/tm_bank.lef"
+gds  = "build/tm_bank/final.gds"
+lib  = { slow = "build/tm_bank/views/tm_bank_ss.lib", typical = "build/tm_bank/views/tm_bank_tt.lib", fast = "build/tm_bank/views/tm_bank_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after placement"
