@@ -39,8 +39,9 @@ Bits     Field        Meaning
 
 A packet is a run of cells on one ingress stream that starts with ``sop`` and
 ends with ``eop`` (a one-cell packet has both). Cells of one packet are
-contiguous on their stream. Packets are at most 255 cells long. A stream that
-breaks these rules gives undefined results.
+contiguous on their stream, and idle cycles may fall between them. Packets are
+at most 255 cells long. A stream that breaks these rules gives undefined
+results.
 
 3. Ports
 ========
@@ -107,7 +108,8 @@ Each cell of data queue ``q`` is admitted while the cells held for ``q``
 (stored, or accepted and not yet appended) are fewer than
 ``alpha(q) * FREE_CELLS``, with ``alpha(q)`` from the ``ALPHA`` registers.
 The check is made per cell, a few cycles after acceptance, so a cell that
-arrives at the bound can fall either side of it.
+arrives at the bound can fall either side of it. A queue filled at the full
+rate stops within 16 cells of the bound.
 
 When a cell of a packet fails admission, the packet is trimmed:
 
@@ -121,7 +123,9 @@ When a cell of a packet fails admission, the packet is trimmed:
 
 A trimmed first cell is itself admitted while the trimmed-header queue holds
 fewer than ``FREE_CELLS`` cells (an alpha of 1). If it fails, the whole packet
-is dropped and every one of its cells is counted in ``DROP_CELLS``.
+is dropped and every one of its cells is counted in ``DROP_CELLS``. Such a
+packet is not counted in ``TRIM_PKTS``, which counts exactly the trimmed
+headers queued.
 
 A packet for a queue whose ``QUEUE_ENABLE`` bit is 0 when its first cell is
 checked, or that ``QUEUE_DISABLED`` marks, is dropped whole and counted in
@@ -145,20 +149,26 @@ Cells leave on the port given by header bit 3. On each port:
   (their ``eop`` cells accepted). Two packets for one queue completed in the
   same cycle leave stream 0's first.
 * A waiting trimmed header leaves ahead of every data queue, at the next
-  packet boundary.
+  packet boundary. While a port has no credit, the packet that it sends next
+  may already be chosen, and a trimmed header that arrives then leaves after
+  that packet.
 * Data queues share the port by deficit round robin in cells, with the
   quantum of each queue from the ``QUANTUM`` registers. A queue keeps the port
   while its deficit is positive, so a packet may overdraw it. With every queue
   backlogged, the cells that each queue sends in a long run are in proportion
-  to its quantum. The order of packets of different queues is otherwise free.
+  to its quantum, within the sum of the port's quanta plus twice the longest
+  packet. The order of packets of different queues is otherwise free.
 
 Each port sends at one cell per cycle while it has cells and credits, except
 in a cycle in which both ports' next cells lie in the same bank. One port then
 waits a cycle, the two ports taking turns, and ``COLLISIONS`` counts the lost
 slot.
 
-``outN_err`` is high on a cell with an uncorrectable data error. A single-bit
-data error in any 128-bit lane is corrected and counted in ``ECC_CORRECTED``.
+``outN_err`` is high on a cell with an uncorrectable data error. Such a cell
+keeps its place in its packet. Its lanes without an error are as received, and
+so is its header when the error lies in data bits (as an ``ECC_INJECT`` error
+does). The lane in error is not defined. A single-bit data error in any
+128-bit lane is corrected and counted in ``ECC_CORRECTED``.
 An uncorrectable error in a link entry of a data queue ends the packet being
 sent with one extra cell that has ``outN_err`` high, ``eop`` high and the
 queue's number in header bits 3:0, and zeros elsewhere in data and header. The
@@ -201,10 +211,14 @@ edge                                                                      reload
 
 ``inN_ready`` is low in every cycle after an edge at which ``rst_n`` was
 sampled low, and can be high from the second cycle after the first edge at
-which it is sampled high. A cell held valid from the first cycle after the
-reset ends is accepted once ``inN_ready`` rises. A credit returned during a
-core reset alone is counted. The first AXI4-Lite access can be presented at
-the first ``clk_axi`` edge after ``s_axi_aresetn`` is sampled high.
+which it is sampled high. ``outN_valid`` is low from the second cycle after
+the first edge at which ``rst_n`` is sampled low, to the first cycle after the
+first edge at which it is sampled high. A cell can still leave in the first
+cycle after that first low edge, and is then counted against the credits. A
+cell held valid from the first cycle after the reset ends is accepted once
+``inN_ready`` rises. A credit returned during a core reset alone is counted.
+The first AXI4-Lite access can be presented at the first ``clk_axi`` edge
+after ``s_axi_aresetn`` is sampled high.
 
 An AXI4-Lite access to a core-domain register (Table 5) while ``rst_n`` is low
 completes with SLVERR, and a write then has no effect. Configuration registers
@@ -224,7 +238,8 @@ accepted while its response waits.
 A write and a read of the same register accepted at the same edge return the
 value from before the write. Reads of counters return the value at the read's
 acceptance. Unmapped addresses answer SLVERR, and their reads return 0.
-Writes to read-only registers are ignored and answer OKAY.
+Writes to read-only registers are ignored and answer OKAY. Register bits that
+no field names read 0 and ignore writes.
 
 7. Registers
 ============
@@ -250,8 +265,8 @@ Offset   Name           Access Default      Fields
 0x02C    QUANTUM_3      RW     0x10101010   Queues 12 to 15
 ======== ============== ====== ============ ====================================================
 
-An alpha code c gives ``alpha = 2^(c-3)``: 0 is 1/8, 3 is 1 and 6 is 8. Code 7
-acts as 6. A quantum of 0 acts as 1.
+An alpha code c gives ``alpha = 2^(c-3)``: 0 is 1/8, 3 is 1 and 6 is 8. Codes
+7 to 15 act as 6, and a field reads back as written. A quantum of 0 acts as 1.
 
 7.2 Core-domain registers
 -------------------------

@@ -73,18 +73,33 @@ package tm_pkg;
     return position;
   endfunction
 
+  // Hamming check k covers the data bits whose position has bit k set
+  function automatic logic [LINK_DATA_BITS-1:0] link_mask(input int check_index);
+    logic [LINK_DATA_BITS-1:0] mask;
+    mask = '0;
+    for (int i = 0; i < LINK_DATA_BITS; i++) begin
+      mask[i] = ((link_position(i) >> check_index) & 1) == 1;
+    end
+    return mask;
+  endfunction
+
+  // position tables, folded at elaboration
+  localparam logic [LINK_DATA_BITS-1:0] LINK_MASK_0 = link_mask(0);
+  localparam logic [LINK_DATA_BITS-1:0] LINK_MASK_1 = link_mask(1);
+  localparam logic [LINK_DATA_BITS-1:0] LINK_MASK_2 = link_mask(2);
+  localparam logic [LINK_DATA_BITS-1:0] LINK_MASK_3 = link_mask(3);
+  localparam logic [LINK_DATA_BITS-1:0] LINK_MASK_4 = link_mask(4);
+
+  function automatic logic [4:0] link_checks(input logic [LINK_DATA_BITS-1:0] data);
+    return {^(data & LINK_MASK_4), ^(data & LINK_MASK_3), ^(data & LINK_MASK_2),
+            ^(data & LINK_MASK_1), ^(data & LINK_MASK_0)};
+  endfunction
+
   // SEC-DED (28,22): word[21:0] data, word[26:22] Hamming checks, word[27] overall parity
   function automatic logic [LINK_BITS-1:0] link_encode(input logic [LINK_DATA_BITS-1:0] data);
     logic [4:0] check;
     logic       parity;
-    check = '0;
-    for (int i = 0; i < LINK_DATA_BITS; i++) begin
-      for (int k = 0; k < 5; k++) begin
-        if (((link_position(i) >> k) & 1) == 1) begin
-          check[k] = check[k] ^ data[i];
-        end
-      end
-    end
+    check = link_checks(data);
     parity = (^data) ^ (^check);
     return {parity, check, data};
   endfunction
@@ -94,29 +109,38 @@ package tm_pkg;
     logic [4:0]                syndrome;
     logic                      parity;
     logic [LINK_DATA_BITS-1:0] data;
+    logic [LINK_DATA_BITS-1:0] flip;
     logic                      corrected;
     logic                      uncorrectable;
-    syndrome = word[26:22];
     data = word[LINK_DATA_BITS-1:0];
-    for (int i = 0; i < LINK_DATA_BITS; i++) begin
-      for (int k = 0; k < 5; k++) begin
-        if (((link_position(i) >> k) & 1) == 1) begin
-          syndrome[k] = syndrome[k] ^ word[i];
-        end
-      end
-    end
+    syndrome = word[26:22] ^ link_checks(data);
     parity = ^word;
-    corrected = 1'b0;
-    uncorrectable = 1'b0;
+    flip[0]  = syndrome == 5'd3;
+    flip[1]  = syndrome == 5'd5;
+    flip[2]  = syndrome == 5'd6;
+    flip[3]  = syndrome == 5'd7;
+    flip[4]  = syndrome == 5'd9;
+    flip[5]  = syndrome == 5'd10;
+    flip[6]  = syndrome == 5'd11;
+    flip[7]  = syndrome == 5'd12;
+    flip[8]  = syndrome == 5'd13;
+    flip[9]  = syndrome == 5'd14;
+    flip[10] = syndrome == 5'd15;
+    flip[11] = syndrome == 5'd17;
+    flip[12] = syndrome == 5'd18;
+    flip[13] = syndrome == 5'd19;
+    flip[14] = syndrome == 5'd20;
+    flip[15] = syndrome == 5'd21;
+    flip[16] = syndrome == 5'd22;
+    flip[17] = syndrome == 5'd23;
+    flip[18] = syndrome == 5'd24;
+    flip[19] = syndrome == 5'd25;
+    flip[20] = syndrome == 5'd26;
+    flip[21] = syndrome == 5'd27;
+    corrected = parity;
+    uncorrectable = !parity && (syndrome != 5'd0);
     if (parity) begin
-      corrected = 1'b1;
-      for (int i = 0; i < LINK_DATA_BITS; i++) begin
-        if (syndrome == 5'(link_position(i))) begin
-          data[i] = ~data[i];
-        end
-      end
-    end else if (syndrome != 5'd0) begin
-      uncorrectable = 1'b1;
+      data = data ^ flip;
     end
     return {uncorrectable, corrected, data};
   endfunction

@@ -1,0 +1,1294 @@
+// ============================================================================
+// tm_slice_tb.sv : self-checking top-level testbench of tm_slice
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tm_slice_tb;
+
+  import tm_pkg::*;
+  import tm_model_pkg::*;
+  import tm_slice_tb_pkg::*;
+
+  localparam int TOTAL = TOTAL_CELLS;
+
+  // ==========================================================================
+  // Clock, phase and pins
+  // ==========================================================================
+
+  real  period_ns = 1.25;
+  logic clk       = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  logic                   rst_n         = 1'b0;
+  logic                   s_axi_aresetn = 1'b0;
+  logic                   axi_phase     = 1'b0;
+
+  logic [1:0]             in_valid      = '0;
+  logic [1:0][511:0]      in_data       = '0;
+  logic [1:0][23:0]       in_hdr        = '0;
+  wire  [1:0]             in_ready;
+
+  wire  [1:0]             out_valid;
+  wire  [1:0][511:0]      out_data;
+  wire  [1:0][23:0]       out_hdr;
+  wire  [1:0]             out_trim;
+  wire  [1:0]             out_err;
+  logic [1:0]             out_credit    = '0;
+
+  logic                   s_axi_awvalid = 1'b0;
+  wire                    s_axi_awready;
+  logic [11:0]            s_axi_awaddr  = '0;
+  logic                   s_axi_wvalid  = 1'b0;
+  wire                    s_axi_wready;
+  logic [31:0]            s_axi_wdata   = '0;
+  logic [3:0]             s_axi_wstrb   = 4'hF;
+  wire                    s_axi_bvalid;
+  logic                   s_axi_bready  = 1'b1;
+  wire  [1:0]             s_axi_bresp;
+  logic                   s_axi_arvalid = 1'b0;
+  wire                    s_axi_arready;
+  logic [11:0]            s_axi_araddr  = '0;
+  wire                    s_axi_rvalid;
+  logic                   s_axi_rready  = 1'b1;
+  wire  [31:0]            s_axi_rdata;
+  wire  [1:0]             s_axi_rresp;
+
+  logic                   scan_en       = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in       = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  tm_slice dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_phase     (axi_phase),
+    .s_axi_aresetn (s_axi_aresetn),
+    .in0_valid     (in_valid[0]),
+    .in0_ready     (in_ready[0]),
+    .in0_data      (in_data[0]),
+    .in0_hdr       (in_hdr[0]),
+    .in1_valid     (in_valid[1]),
+    .in1_ready     (in_ready[1]),
+    .in1_data      (in_data[1]),
+    .in1_hdr       (in_hdr[1]),
+    .out0_valid    (out_valid[0]),
+    .out0_data     (out_data[0]),
+    .out0_hdr      (out_hdr[0]),
+    .out0_trim     (out_trim[0]),
+    .out0_err      (out_err[0]),
+    .out0_credit   (out_credit[0]),
+    .out1_valid    (out_valid[1]),
+    .out1_data     (out_data[1]),
+    .out1_hdr      (out_hdr[1]),
+    .out1_trim     (out_trim[1]),
+    .out1_err      (out_err[1]),
+    .out1_credit   (out_credit[1]),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  tm_reference_model model     = new();
+  stream_source      source_0  = new();
+  stream_source      source_1  = new();
+  editor_model       editor_0  = new(0);
+  editor_model       editor_1  = new(1);
+  axi_master         axi       = new();
+  traffic_generator  generator = new(model, source_0, source_1);
+
+  string       test_name          = "";
+  longint      cycle              = 0;
+  longint      cycle_limit        = 20000;
+  bit          finished           = 1'b0;
+
+  // requests from the test, applied by the driver
+  bit          rst_request        = 1'b0;
+  bit          aresetn_request    = 1'b0;
+
+  // edge history
+  bit          phase_sampled      = 1'b0;
+  bit          phase_before       = 1'b0;
+  bit          axi_edge_last      = 1'b0;
+  bit          core_low_1         = 1'b1;
+  bit          core_low_2         = 1'b1;
+  bit          axi_low_last       = 1'b1;
+  bit          axi_checked        = 1'b0;
+  longint      aresetn_high_edge  = -1;
+  longint      rst_high_edge      = -1;
+
+  // activity
+  longint      cells_in           = 0;
+  longint      cells_out          = 0;
+  longint      port_cells [2]     = '{0, 0};
+  longint      last_activity      = 0;
+
+  // ==========================================================================
+  // Monitor: every check at the rising edge of clk, with the values of the
+  // cycle that ends there
+  // ==========================================================================
+
+  task automatic sample_edge();
+    bit axi_edge;
+    bit core_low_now;
+
+    now = cycle;
+    axi_edge = phase_sampled;
+    phase_sampled = axi_phase;
+    core_low_now = !rst_n;
+
+    if (cycle >= 2) begin
+      // ingress
+      for (int stream = 0; stream < 2; stream++) begin
+        require(!$isunknown(in_ready[stream]), $sformatf("in%0d_ready unknown", stream));
+        if (core_low_1 || core_low_2) begin
+          require(in_ready[stream] !== 1'b1,
+                  $sformatf("in%0d_ready high during a core reset or in the first cycle after it", stream));
+        end else if (in_valid[stream] && in_ready[stream] === 1'b1) begin
+          model.accept(stream, in_data[stream], in_hdr[stream]);
+          if (stream == 0) begin
+            source_0.accepted();
+          end else begin
+            source_1.accepted();
+          end
+          cells_in++;
+          last_activity = cycle;
+        end
+      end
+    end
+
+    if (cycle >= 3) begin
+      // egress
+      for (int port = 0; port < 2; port++) begin
+        require(!$isunknown(out_valid[port]), $sformatf("out%0d_valid unknown", port));
+        if (core_low_2) begin
+          require(out_valid[port] !== 1'b1, $sformatf("out%0d_valid high during a core reset", port));
+        end else if (out_valid[port] === 1'b1) begin
+          require(!$isunknown({out_trim[port], out_err[port], out_hdr[port]}),
+                  $sformatf("out%0d flags or header unknown", port));
+          if (port == 0) begin
+            editor_0.receive();
+          end else begin
+            editor_1.receive();
+          end
+          model.deliver(port, out_data[port], out_hdr[port], out_trim[port], out_err[port]);
+          cells_out++;
+          port_cells[port]++;
+          last_activity = cycle;
+        end
+      end
+    end
+
+    // credits take effect after the cells of the same cycle
+    if (out_credit[0]) begin
+      editor_0.credit_seen();
+    end
+    if (out_credit[1]) begin
+      editor_1.credit_seen();
+    end
+
+    // a core reset discards everything accepted before it
+    if (core_low_1 && cycle >= 2) begin
+      model.flush();
+    end
+
+    // AXI4-Lite at edges of clk_axi
+    if (axi_edge) begin
+      if (axi_checked && axi_low_last) begin
+        require({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'b00000,
+                "AXI4-Lite ready or valid high during s_axi_aresetn");
+      end
+      if (axi_checked && !axi_low_last) begin
+        require(!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
+                "AXI4-Lite ready or valid unknown");
+      end
+      if (axi_checked) begin
+        axi.sample(s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                   s_axi_rresp, s_axi_rdata, cycle);
+        if (axi.read_accepted != null) begin
+          axi.read_accepted.cells_in = cells_in;
+          axi.read_accepted.cells_out = cells_out;
+        end
+        if (axi.write_accepted != null) begin
+          if (axi.write_accepted.address == REG_CREDIT_INIT) begin
+            editor_0.ledger.load(int'(axi.write_accepted.data[7:0]));
+            editor_1.ledger.load(int'(axi.write_accepted.data[15:8]));
+          end
+        end
+      end
+
+      // both resets at one edge reload the credits from the default
+      if (!s_axi_aresetn && core_low_now) begin
+        editor_0.ledger.load(CREDIT_DEFAULT);
+        editor_1.ledger.load(CREDIT_DEFAULT);
+      end
+      if (axi_low_last && s_axi_aresetn) begin
+        aresetn_high_edge = cycle;
+      end
+      axi_low_last = !s_axi_aresetn;
+      if (!s_axi_aresetn) begin
+        axi_checked = 1'b1;
+      end
+    end
+    axi_edge_last = axi_edge;
+
+    if (core_low_1 && !core_low_now) begin
+      rst_high_edge = cycle;
+    end
+    core_low_2 = core_low_1;
+    core_low_1 = core_low_now;
+
+    // watchdog
+    if (cycle >= cycle_limit && !finished) begin
+      report_error($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+    cycle++;
+  endtask
+
+  always @(posedge clk) begin
+    sample_edge();
+  end
+
+  // ==========================================================================
+  // Driver: inputs change at the falling edge of clk, AXI4-Lite inputs only
+  // in cycles that start at an edge of clk_axi
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    logic [511:0] cell_data;
+    logic [23:0]  cell_header;
+    bit           valid;
+    bit           credit;
+
+    axi_phase <= ~axi_phase;
+    rst_n <= rst_request;
+
+    valid = source_0.drive(cell_data, cell_header);
+    in_valid[0] <= valid;
+    in_data[0] <= cell_data;
+    in_hdr[0] <= cell_header;
+    valid = source_1.drive(cell_data, cell_header);
+    in_valid[1] <= valid;
+    in_data[1] <= cell_data;
+    in_hdr[1] <= cell_header;
+
+    credit = editor_0.step();
+    out_credit[0] <= credit;
+    credit = editor_1.step();
+    out_credit[1] <= credit;
+
+    if (axi_edge_last) begin
+      s_axi_aresetn <= aresetn_request;
+      if (axi_checked) begin
+        axi.drive();
+      end
+      s_axi_awvalid <= axi.awvalid;
+      s_axi_awaddr <= axi.awaddr;
+      s_axi_wvalid <= axi.wvalid;
+      s_axi_wdata <= axi.wdata;
+      s_axi_bready <= axi.bready;
+      s_axi_arvalid <= axi.arvalid;
+      s_axi_araddr <= axi.araddr;
+      s_axi_rready <= axi.rready;
+    end
+  end
+
+  // traffic top-up, between the edges
+  always @(posedge clk) begin
+    #(period_ns * 0.3);
+    generator.step();
+  end
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic tick(int count = 1);
+    repeat (count) begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+    end
+  endtask
+
+  task automatic finish_run();
+    finished = 1'b1;
+    $display("cycles %0d, cells in %0d, cells out %0d", cycle, cells_in, cells_out);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+      $fatal(1, "run %s failed", test_name);
+    end
+  endtask
+
+  task automatic access(axi_request request);
+    if (request.write) begin
+      axi.write_queue.push_back(request);
+    end else begin
+      axi.read_queue.push_back(request);
+    end
+    while (!request.done) begin
+      tick();
+    end
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] value);
+    axi_request request;
+    request = new(1'b1, address, value);
+    access(request);
+    require(request.response == RESP_OKAY,
+            $sformatf("write of %08h to %03h answered %02b", value, address, request.response));
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] value);
+    axi_request request;
+    request = new(1'b0, address, '0);
+    access(request);
+    require(request.response == RESP_OKAY, $sformatf("read of %03h answered %02b", address, request.response));
+    value = request.read_data;
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    read_register(address, value);
+    require(value == expected, $sformatf("register %03h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  task automatic expect_response(bit write, logic [11:0] address, logic [31:0] value, logic [1:0] response);
+    axi_request request;
+    request = new(write, address, value);
+    access(request);
+    require(request.response == response,
+            $sformatf("%s of %03h answered %02b, expected %02b", write ? "write" : "read", address,
+                      request.response, response));
+  endtask
+
+  task automatic load_credits(int port_0, int port_1);
+    int waited;
+    waited = 0;
+    while (!(editor_0.idle() && editor_1.idle()) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    require(editor_0.idle() && editor_1.idle(), "bench loads credits with cells outstanding");
+    write_register(REG_CREDIT_INIT, {16'h0, 8'(port_1), 8'(port_0)});
+  endtask
+
+  task automatic send(int stream, int queue, int length, expect_t expectation);
+    tm_packet packet;
+    packet = model.create(queue, length, expectation);
+    if (stream == 0) begin
+      source_0.push(packet, 0, 0);
+    end else begin
+      source_1.push(packet, 0, 0);
+    end
+  endtask
+
+  task automatic wait_sources(int limit);
+    int waited;
+    waited = 0;
+    while ((source_0.cells() > 0 || source_1.cells() > 0) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    require(waited < limit, "sources did not empty");
+  endtask
+
+  task automatic run_traffic(int cycles);
+    generator.on = 1'b1;
+    tick(cycles);
+    generator.on = 1'b0;
+  endtask
+
+  // wait until every packet that must arrive has arrived, the ports are
+  // quiet and every cell is free again
+  task automatic drain(int limit);
+    int          waited;
+    logic [31:0] free;
+    generator.on = 1'b0;
+    wait_sources(limit);
+    waited = 0;
+    free = 0;
+    while (waited < limit) begin
+      if (model.waiting_intact() == 0 && cycle - last_activity >= 48) begin
+        read_register(REG_FREE_CELLS, free);
+        if (int'(free) == TOTAL - model.stuck_cells) begin
+          break;
+        end
+      end
+      tick();
+      waited++;
+    end
+    require(waited < limit, $sformatf("buffer did not drain, %0d packets still due, %0d cells free",
+                                      model.waiting_intact(), free));
+  endtask
+
+  task automatic wait_delivered(int limit);
+    int waited;
+    waited = 0;
+    while ((source_0.cells() > 0 || source_1.cells() > 0 || model.waiting_intact() > 0) && waited < limit) begin
+      tick();
+      waited++;
+    end
+    require(waited < limit, "packet not delivered in time");
+    tick(4);
+  endtask
+
+  task automatic read_depths(output int depth [QUEUES], output int sum);
+    logic [31:0] value;
+    sum = 0;
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      read_register(REG_QUEUE_DEPTH + 12'(4 * queue), value);
+      depth[queue] = int'(value[11:0]);
+      sum += depth[queue];
+    end
+  endtask
+
+  // end of every run: counters against the scoreboard, buffer empty
+  task automatic account(bit allow_loss);
+    logic [31:0] drops;
+    logic [31:0] trims;
+    logic [31:0] value;
+    int          depth [QUEUES];
+    int          sum;
+
+    read_register(REG_DROP_CELLS, drops);
+    read_register(REG_TRIM_PKTS, trims);
+    model.account(drops, trims, allow_loss);
+    expect_register(REG_ECC_CORRECTED, model.expected_corrected);
+    expect_register(REG_ECC_UNCORRECTABLE, model.expected_uncorrectable);
+    expect_register(REG_QUEUE_DISABLED, (model.disabled_queue >= 0) ? (32'h1 << model.disabled_queue) : 32'h0);
+    expect_register(REG_FREE_CELLS, TOTAL - model.stuck_cells);
+    read_depths(depth, sum);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      if (queue != model.disabled_queue) begin
+        require(depth[queue] == 0, $sformatf("QUEUE_DEPTH_%0d is %0d after the drain", queue, depth[queue]));
+      end
+    end
+    require(editor_0.ledger.outstanding == 0 && editor_1.ledger.outstanding == 0, "credits missing at the end");
+  endtask
+
+  task automatic start_run();
+    rst_request = 1'b0;
+    aresetn_request = 1'b0;
+    tick(20);
+    rst_request = 1'b1;
+    aresetn_request = 1'b1;
+    tick(8);
+    while (aresetn_high_edge < 0) begin
+      tick();
+    end
+    tick(4);
+  endtask
+
+  task automatic wait_axi_cycle();
+    tick();
+    while (!axi_edge_last) begin
+      tick();
+    end
+  endtask
+
+  task automatic wait_outstanding(editor_model editor, int expected, int limit);
+    int waited;
+    waited = 0;
+    while (editor.ledger.outstanding != expected && waited < limit) begin
+      tick();
+      waited++;
+    end
+    require(editor.ledger.outstanding == expected,
+            $sformatf("port %0d has %0d cells outstanding, expected all %0d credits used", editor.port,
+                      editor.ledger.outstanding, expected));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- workload
+  task automatic run_workload();
+    axi_request first;
+    axi_request last;
+    real        window;
+    real        in_gbps;
+    real        out_gbps;
+    real        collision_gbps;
+
+    cycle_limit = 16000;
+    start_run();
+    write_register(REG_ALPHA_LO, 32'h66666666);
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    load_credits(64, 64);
+
+    generator.mirrored = 1'b1;
+    generator.length_min = 1;
+    generator.length_max = 16;
+    generator.depth = 40;
+    generator.on = 1'b1;
+    tick(800);
+
+    first = new(1'b0, REG_COLLISIONS, '0);
+    access(first);
+    while (cycle < first.accept_cycle + 10000) begin
+      tick();
+    end
+    last = new(1'b0, REG_COLLISIONS, '0);
+    access(last);
+    generator.on = 1'b0;
+
+    window = real'(last.accept_cycle - first.accept_cycle);
+    in_gbps = real'(last.cells_in - first.cells_in) * 512.0 * 0.8 / window;
+    out_gbps = real'(last.cells_out - first.cells_out) * 512.0 * 0.8 / window;
+    collision_gbps = real'(last.read_data - first.read_data) * 512.0 * 0.8 / window;
+    $display("FIGURE in_gbps %0.2f", in_gbps);
+    $display("FIGURE out_gbps %0.2f", out_gbps);
+    $display("FIGURE collision_gbps %0.2f", collision_gbps);
+    $display("FIGURE cycles %0d", last.accept_cycle - first.accept_cycle);
+    $display("FIGURE window_start_ns %0.1f", real'(first.accept_cycle) * period_ns);
+    $display("FIGURE window_end_ns %0.1f", real'(last.accept_cycle) * period_ns);
+
+    // two cells each way per cycle, less the slots lost to collisions
+    require(in_gbps >= 818.4, $sformatf("ingress at %0.2f Gb/s", in_gbps));
+    require(out_gbps + collision_gbps >= 818.4,
+            $sformatf("egress at %0.2f Gb/s with %0.2f Gb/s lost to collisions", out_gbps, collision_gbps));
+
+    drain(3000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- trim
+  task automatic run_trim();
+    int intact_before;
+
+    cycle_limit = 9000;
+    start_run();
+    write_register(REG_ALPHA_LO, 32'h00000000);
+    editor_0.drain_every = 4;
+
+    generator.queue_mask[0] = 16'h00FF;
+    generator.queue_mask[1] = 16'hFFFF;
+    generator.port_expectation[0] = EXPECT_ANY;
+    generator.length_min = 1;
+    generator.length_max = 16;
+    run_traffic(2000);
+
+    wait_sources(200);
+    editor_0.drain_every = 1;
+    drain(4000);
+    require(model.trimmed_seen >= 10, $sformatf("only %0d packets trimmed", model.trimmed_seen));
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- full
+  task automatic run_full();
+    logic [31:0] free;
+    logic [31:0] drops;
+    logic [31:0] trims;
+    int          depth [QUEUES];
+    int          sum;
+    int          held;
+    int          trimmed;
+    int          bound;
+    int          offered;
+
+    cycle_limit = 9000;
+    start_run();
+    load_credits(0, 0);
+
+    // one queue alone at alpha 1, then its trimmed headers at alpha 1
+    offered = TOTAL + TOTAL / 4 + 64;
+    for (int index = 0; index < offered; index++) begin
+      send(index % 2, 1, 1, EXPECT_ANY);
+    end
+    wait_sources(2 * offered);
+    tick(40);
+    read_register(REG_FREE_CELLS, free);
+    read_register(REG_DROP_CELLS, drops);
+    read_register(REG_TRIM_PKTS, trims);
+    read_depths(depth, sum);
+    held = depth[1];
+    trimmed = depth[TRIM_QUEUE_0];
+    bound = tm_reference_model::fill_bound(TOTAL, 3);
+    $display("full: queue 1 holds %0d (bound %0d), trimmed headers %0d, free %0d, dropped %0d",
+             held, bound, trimmed, free, drops);
+    require(held >= bound - 16 && held <= bound + 16,
+            $sformatf("queue 1 holds %0d cells, admission bound %0d", held, bound));
+    bound = tm_reference_model::fill_bound(TOTAL - held, 3);
+    require(trimmed >= bound - 16 && trimmed <= bound + 16,
+            $sformatf("trimmed-header queue holds %0d, bound %0d", trimmed, bound));
+    require(sum + int'(free) == TOTAL, $sformatf("depths %0d and free %0d do not add up", sum, free));
+    require(int'(drops) == offered - held - trimmed,
+            $sformatf("DROP_CELLS %0d, expected %0d", drops, offered - held - trimmed));
+    require(int'(trims) == trimmed, $sformatf("TRIM_PKTS %0d, expected %0d", trims, trimmed));
+
+    // port 1 queues at alpha 8 take what is left
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    generator.queue_mask[0] = 16'h0000;
+    generator.queue_mask[1] = 16'hFF00;
+    generator.port_expectation[1] = EXPECT_ANY;
+    generator.length_min = 2;
+    generator.length_max = 12;
+    run_traffic(700);
+    wait_sources(200);
+    tick(64);
+    read_register(REG_FREE_CELLS, free);
+    read_depths(depth, sum);
+    $display("full: free %0d after port 1 filled", free);
+    require(sum + int'(free) == TOTAL, $sformatf("depths %0d and free %0d do not add up", sum, free));
+    require(int'(free) <= TOTAL / 16, $sformatf("%0d cells still free at the admission bound", free));
+    require(depth[1] == held && depth[TRIM_QUEUE_0] == trimmed, "port 0 queues changed while port 0 was idle");
+
+    // egress resumes: trimmed headers go first, after at most the one
+    // packet that each port chose while it had no credit
+    load_credits(32, 32);
+    drain(4000);
+    for (int port = 0; port < 2; port++) begin
+      int headers;
+      int first;
+      headers = depth[TRIM_QUEUE_0 + port];
+      first = 0;
+      while (first < model.log_size(port) && model.log_at(port, first) != DATA_QUEUES + port) begin
+        first++;
+      end
+      require(first <= 12, $sformatf("port %0d sent %0d data cells before its trimmed headers", port, first));
+      for (int position = first; position < first + headers; position++) begin
+        if (model.log_at(port, position) != DATA_QUEUES + port) begin
+          report_error($sformatf("port %0d sent a data cell among its %0d waiting trimmed headers", port, headers));
+          break;
+        end
+      end
+    end
+    expect_register(REG_FREE_CELLS, TOTAL);
+
+    // and the slice works as before
+    generator.defaults();
+    run_traffic(400);
+    drain(2000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- core reset
+  task automatic run_core_reset();
+    tm_packet    probe [2];
+    longint      reset_start;
+    logic [31:0] free;
+    int          depth [QUEUES];
+    int          sum;
+
+    cycle_limit = 9000;
+    start_run();
+    write_register(REG_ALPHA_LO, 32'h66666666);
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    write_register(REG_QUANTUM_0, 32'h01020304);
+    write_register(REG_QUANTUM_3, 32'h0A0B0C0D);
+
+    // fill the buffer with every egress credit used
+    editor_0.drain_every = 0;
+    editor_1.drain_every = 0;
+    generator.port_expectation[0] = EXPECT_ANY;
+    generator.port_expectation[1] = EXPECT_ANY;
+    generator.on = 1'b1;
+    tick(1200);
+    require(editor_0.ledger.outstanding == CREDIT_DEFAULT && editor_1.ledger.outstanding == CREDIT_DEFAULT,
+            "egress credits not all used before the reset");
+
+    // core reset alone, with cells offered throughout
+    rst_request = 1'b0;
+    reset_start = cycle;
+    tick();
+    generator.on = 1'b0;
+    source_0.clear();
+    source_1.clear();
+    probe[0] = model.create(2, 1, EXPECT_INTACT);
+    probe[1] = model.create(11, 1, EXPECT_INTACT);
+    source_0.push(probe[0], 0, 0);
+    source_1.push(probe[1], 0, 0);
+    editor_0.drain_every = 2;
+    editor_1.drain_every = 2;
+    tick(6);
+    expect_response(1'b0, REG_FREE_CELLS, '0, RESP_SLVERR);
+    expect_response(1'b1, REG_ECC_INJECT, 32'h1, RESP_SLVERR);
+    expect_response(1'b1, REG_QUANTUM_1, 32'h05060708, RESP_OKAY);
+    while (cycle < reset_start + 48) begin
+      tick();
+    end
+    rst_request = 1'b1;
+    tick();
+    editor_0.drain_every = 0;
+    editor_1.drain_every = 0;
+    while (rst_high_edge < reset_start) begin
+      tick();
+    end
+
+    // the cells offered from the first cycle after the reset get through
+    tick(20);
+    for (int stream = 0; stream < 2; stream++) begin
+      require(probe[stream].start_cycle >= rst_high_edge + 2 && probe[stream].start_cycle <= rst_high_edge + 16,
+              $sformatf("stream %0d: cell offered after the reset accepted at %0d, reset ended at %0d", stream,
+                        probe[stream].start_cycle, rst_high_edge));
+    end
+    tick(60);
+    require(probe[0].state == PACKET_DELIVERED && probe[1].state == PACKET_DELIVERED,
+            "cells offered after the core reset not delivered");
+
+    // configuration kept, status cleared
+    expect_register(REG_QUANTUM_0, 32'h01020304);
+    expect_register(REG_QUANTUM_1, 32'h05060708);
+    expect_register(REG_QUANTUM_3, 32'h0A0B0C0D);
+    expect_register(REG_ALPHA_LO, 32'h66666666);
+    expect_register(REG_ALPHA_HI, 32'h66666666);
+    expect_register(REG_CREDIT_INIT, 32'h00002020);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_DROP_CELLS, 32'h0);
+    expect_register(REG_TRIM_PKTS, 32'h0);
+    expect_register(REG_FREE_CELLS, TOTAL);
+
+    // every cell usable again, and credits as before the reset
+    generator.on = 1'b1;
+    tick(1150);
+    generator.on = 1'b0;
+    wait_sources(400);
+    tick(64);
+    wait_outstanding(editor_0, CREDIT_DEFAULT, 10);
+    wait_outstanding(editor_1, CREDIT_DEFAULT, 10);
+    read_register(REG_FREE_CELLS, free);
+    read_depths(depth, sum);
+    $display("core_reset: free %0d after the refill", free);
+    require(sum + int'(free) == TOTAL, $sformatf("depths %0d and free %0d do not add up", sum, free));
+    require(int'(free) <= TOTAL / 32, $sformatf("%0d cells free after the refill", free));
+
+    editor_0.drain_every = 1;
+    editor_1.drain_every = 1;
+    drain(4000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- AXI4-Lite reset
+  task automatic run_axi_reset();
+    axi_request request;
+    longint     reset_start;
+    longint     cells_before;
+
+    cycle_limit = 8000;
+    start_run();
+    load_credits(24, 24);
+    write_register(REG_QUEUE_ENABLE, 32'h00007FFF);
+    write_register(REG_QUANTUM_2, 32'h02020202);
+    editor_0.drain_every = 2;
+
+    send(1, 15, 3, EXPECT_DROP);
+    send(1, 15, 4, EXPECT_DROP);
+    send(1, 15, 5, EXPECT_DROP);
+    tick(40);
+    generator.queue_mask[0] = 16'h7FFF;
+    generator.queue_mask[1] = 16'h7FFF;
+    generator.on = 1'b1;
+    tick(300);
+    expect_register(REG_DROP_CELLS, 12);
+
+    // reset of the AXI4-Lite domain alone, traffic running
+    while (!axi.idle()) begin
+      tick();
+    end
+    aresetn_request = 1'b0;
+    reset_start = cycle;
+    cells_before = cells_in;
+    tick(20);
+    aresetn_request = 1'b1;
+    while (aresetn_high_edge < reset_start) begin
+      tick();
+    end
+    request = new(1'b0, REG_QUEUE_ENABLE, '0);
+    access(request);
+    require(request.first_edge == aresetn_high_edge + 2,
+            $sformatf("read first presented at %0d, reset ended at %0d", request.first_edge, aresetn_high_edge));
+    require(request.response == RESP_OKAY && request.read_data == 32'h0000FFFF,
+            $sformatf("QUEUE_ENABLE after the reset reads %08h", request.read_data));
+    require(cells_in - cells_before >= 2 * (cycle - reset_start) - 8, "ingress stalled during the AXI4-Lite reset");
+
+    // defaults back, counters kept, credits not reloaded
+    expect_register(REG_CREDIT_INIT, 32'h00002020);
+    expect_register(REG_QUANTUM_2, 32'h10101010);
+    expect_register(REG_DROP_CELLS, 12);
+    generator.on = 1'b0;
+    send(0, 15, 3, EXPECT_INTACT);
+    send(1, 15, 6, EXPECT_INTACT);
+    generator.queue_mask[0] = 16'hFFFF;
+    generator.queue_mask[1] = 16'hFFFF;
+    run_traffic(300);
+    editor_0.drain_every = 1;
+    drain(3000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- data ECC
+  task automatic run_ecc_data();
+    cycle_limit = 6000;
+    start_run();
+    run_traffic(400);
+    wait_sources(200);
+    tick(16);
+
+    // one bit: corrected
+    write_register(REG_ECC_INJECT, 32'h1);
+    expect_register(REG_ECC_INJECT, 32'h1);
+    model.arm_data(1);
+    send(0, 3, 3, EXPECT_INTACT);
+    wait_delivered(400);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_ECC_CORRECTED, 1);
+    expect_register(REG_ECC_UNCORRECTABLE, 0);
+
+    // two bits: flagged on that cell
+    write_register(REG_ECC_INJECT, 32'h2);
+    model.arm_data(2);
+    send(1, 12, 3, EXPECT_INTACT);
+    wait_delivered(400);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_ECC_CORRECTED, 1);
+    expect_register(REG_ECC_UNCORRECTABLE, 1);
+
+    run_traffic(400);
+    drain(2000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- link ECC
+  task automatic run_ecc_link();
+    int waited;
+
+    cycle_limit = 8000;
+    start_run();
+    run_traffic(300);
+    drain(2000);
+
+    // one bit: corrected. With the queue empty, the first link that an
+    // eight-cell packet writes is its own cell 0 to cell 4.
+    write_register(REG_ECC_INJECT, 32'h4);
+    model.arm_link(1);
+    send(0, 5, 8, EXPECT_INTACT);
+    wait_delivered(400);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_ECC_CORRECTED, 1);
+
+    // two bits: the packet ends with an error cell and queue 5 stops
+    write_register(REG_ECC_INJECT, 32'h8);
+    model.arm_link(2);
+    send(0, 5, 8, EXPECT_ANY);
+    waited = 0;
+    while (model.error_cells_seen == 0 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    require(model.error_cells_seen == 1, "no error cell after an uncorrectable link entry");
+    tick(16);
+    expect_register(REG_QUEUE_DISABLED, 32'h1 << 5);
+    expect_register(REG_ECC_UNCORRECTABLE, 1);
+
+    // every other queue unharmed, queue 5 dropped
+    generator.drop_mask = 16'h0020;
+    run_traffic(400);
+    drain(2000);
+    account(1'b0);
+
+    // a core reset recovers the queue and its cells
+    rst_request = 1'b0;
+    tick(16);
+    rst_request = 1'b1;
+    tick(8);
+    expect_register(REG_QUEUE_DISABLED, 32'h0);
+    expect_register(REG_FREE_CELLS, TOTAL);
+    generator.drop_mask = 16'h0000;
+    send(0, 5, 6, EXPECT_INTACT);
+    send(1, 5, 9, EXPECT_INTACT);
+    run_traffic(200);
+    drain(2000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- alternate
+  task automatic run_alternate();
+    longint start;
+    int     queues [$];
+    int     quanta [$];
+
+    cycle_limit = 9000;
+    start_run();
+    load_credits(0, 0);
+
+    // two queues of port 0, one-cell packets, quantum 1
+    write_register(REG_QUANTUM_0, 32'h10101001);
+    write_register(REG_QUANTUM_1, 32'h10100110);
+    for (int index = 0; index < 300; index++) begin
+      send(0, 0, 1, EXPECT_INTACT);
+      send(1, 5, 1, EXPECT_INTACT);
+    end
+    wait_sources(800);
+    tick(20);
+    load_credits(32, 0);
+    while (port_cells[0] == 0) begin
+      tick();
+    end
+    start = port_cells[0];
+    tick(500);
+    $display("alternate: port 0 sent %0d cells in 500 cycles", port_cells[0] - start);
+    require(port_cells[0] - start >= 499,
+            $sformatf("port 0 sent %0d cells in 500 cycles while two queues alternate", port_cells[0] - start));
+    queues = '{0, 5};
+    quanta = '{1, 1};
+    model.check_shares(0, 0, 500, queues, quanta, 1 + 1 + 2 * 1);
+    drain(1000);
+
+    // three queues of port 1 with quanta 2, 4 and 6, all backlogged
+    load_credits(0, 0);
+    write_register(REG_QUANTUM_2, 32'h10060402);
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    for (int index = 0; index < 160; index++) begin
+      send(index % 2, 8, 1 + $urandom_range(3), EXPECT_INTACT);
+      send((index + 1) % 2, 9, 1 + $urandom_range(3), EXPECT_INTACT);
+      send(index % 2, 10, 1 + $urandom_range(3), EXPECT_INTACT);
+    end
+    wait_sources(1500);
+    tick(20);
+    load_credits(0, 32);
+    while (port_cells[1] == 0) begin
+      tick();
+    end
+    start = port_cells[1];
+    tick(600);
+    require(port_cells[1] - start >= 598, $sformatf("port 1 sent %0d cells in 600 cycles", port_cells[1] - start));
+    queues = '{8, 9, 10};
+    quanta = '{2, 4, 6};
+    model.check_shares(1, 0, 600, queues, quanta, 2 + 4 + 6 + 2 * 4);
+    drain(2000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- nearly full
+  task automatic run_nearly_full();
+    logic [31:0] free;
+    int          target;
+    int          delivered;
+
+    cycle_limit = 9000;
+    start_run();
+    write_register(REG_ALPHA_LO, 32'h66666666);
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    load_credits(0, 0);
+
+    // every bank but one full
+    target = (NUM_BANKS - 1) * CELLS_PER_BANK;
+    generator.length_min = 1;
+    generator.length_max = 8;
+    generator.depth = 8;
+    generator.on = 1'b1;
+    while (model.accepted_cells < target - 16) begin
+      tick();
+    end
+    generator.on = 1'b0;
+    wait_sources(100);
+    tick(32);
+    read_register(REG_FREE_CELLS, free);
+    $display("nearly_full: %0d cells stored, %0d free", model.accepted_cells, free);
+    require(int'(free) == TOTAL - int'(model.accepted_cells),
+            $sformatf("FREE_CELLS %0d with %0d cells stored", free, model.accepted_cells));
+
+    // writes at full rate while both ports read at full rate
+    generator.mirrored = 1'b1;
+    generator.depth = 32;
+    generator.port_expectation[0] = EXPECT_ANY;
+    generator.port_expectation[1] = EXPECT_ANY;
+    delivered = model.delivered_packets;
+    load_credits(32, 32);
+    generator.on = 1'b1;
+    tick(1200);
+
+    // up to the admission bound, then reads and writes at full rate there
+    editor_0.drain_every = 0;
+    editor_1.drain_every = 0;
+    tick(400);
+    read_register(REG_FREE_CELLS, free);
+    $display("nearly_full: %0d free at the bound", free);
+    require(int'(free) <= TOTAL / 32, $sformatf("%0d cells free at the admission bound", free));
+    editor_0.drain_every = 1;
+    editor_1.drain_every = 1;
+    tick(800);
+    generator.on = 1'b0;
+    drain(4000);
+    require(model.delivered_packets - delivered >= 400,
+            $sformatf("only %0d packets delivered near full", model.delivered_packets - delivered));
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- trickle
+  task automatic run_trickle();
+    cycle_limit = 8000;
+    start_run();
+
+    // packets trickle into queues 3 and 11 while their ports drain them
+    generator.queue_mask[0] = 16'h0008;
+    generator.queue_mask[1] = 16'h0808;
+    generator.length_min = 1;
+    generator.length_max = 9;
+    generator.depth = 1;
+    generator.gap_max = 6;
+    generator.gap_inside_max = 2;
+    run_traffic(2200);
+    wait_sources(200);
+
+    // packets for one queue completed in the same cycle
+    for (int index = 0; index < 60; index++) begin
+      tm_packet first;
+      tm_packet second;
+      int       gap;
+      gap = $urandom_range(8);
+      first = model.create(3, 1 + (index % 3) * 2, EXPECT_INTACT);
+      second = model.create(3, 1 + (index % 3) * 2, EXPECT_INTACT);
+      source_0.push(first, gap, 0);
+      source_1.push(second, gap, 0);
+      wait_sources(100);
+      require(first.done_cycle == second.done_cycle, "paired packets not completed in one cycle");
+    end
+    drain(2000);
+    account(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------- registers
+  task automatic run_registers();
+    axi_request  write;
+    axi_request  read;
+    logic [31:0] pattern;
+    logic [11:0] writable [$];
+    logic [31:0] masks [$];
+    logic [11:0] read_only [$];
+    logic [11:0] unmapped [$];
+    logic [31:0] saved [$];
+    logic [31:0] value;
+    longint      reset_start;
+
+    cycle_limit = 9000;
+    start_run();
+
+    // defaults
+    expect_register(REG_ID, 32'h544D0001);
+    expect_register(REG_QUEUE_ENABLE, 32'h0000FFFF);
+    expect_register(REG_CREDIT_INIT, 32'h00002020);
+    expect_register(REG_ALPHA_LO, 32'h33333333);
+    expect_register(REG_ALPHA_HI, 32'h33333333);
+    expect_register(REG_QUANTUM_0, 32'h10101010);
+    expect_register(REG_QUANTUM_1, 32'h10101010);
+    expect_register(REG_QUANTUM_2, 32'h10101010);
+    expect_register(REG_QUANTUM_3, 32'h10101010);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_FREE_CELLS, TOTAL);
+    expect_register(REG_DROP_CELLS, 32'h0);
+    expect_register(REG_TRIM_PKTS, 32'h0);
+    expect_register(REG_ECC_CORRECTED, 32'h0);
+    expect_register(REG_ECC_UNCORRECTABLE, 32'h0);
+    expect_register(REG_COLLISIONS, 32'h0);
+    expect_register(REG_QUEUE_DISABLED, 32'h0);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      expect_register(REG_QUEUE_DEPTH + 12'(4 * queue), 32'h0);
+    end
+
+    // both resets loaded the default credits
+    editor_0.drain_every = 0;
+    for (int index = 0; index < 40; index++) begin
+      send(index % 2, 0, 1, EXPECT_INTACT);
+    end
+    wait_outstanding(editor_0, CREDIT_DEFAULT, 200);
+    tick(20);
+    require(editor_0.ledger.outstanding == CREDIT_DEFAULT, "port 0 sent beyond its default credits");
+    editor_0.drain_every = 1;
+    drain(500);
+
+    // read and write
+    writable = '{REG_QUEUE_ENABLE, REG_CREDIT_INIT, REG_ALPHA_LO, REG_ALPHA_HI, REG_QUANTUM_0, REG_QUANTUM_1,
+                 REG_QUANTUM_2, REG_QUANTUM_3, REG_ECC_INJECT};
+    masks = '{32'h0000FFFF, 32'h0000FFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF,
+              32'hFFFFFFFF, 32'h0000000F};
+    foreach (writable[k]) begin
+      for (int round = 0; round < 2; round++) begin
+        pattern = (round == 0) ? 32'hA5A5A5A5 : 32'h5A5A5A5A;
+        if (writable[k] == REG_CREDIT_INIT) begin
+          pattern = (round == 0) ? 32'hFFFF1F2E : 32'h00002424;
+        end
+        write_register(writable[k], pattern);
+        expect_register(writable[k], pattern & masks[k]);
+      end
+    end
+    write_register(REG_ECC_INJECT, 32'h0);
+    write_register(REG_QUEUE_ENABLE, 32'h0000FFFF);
+    write_register(REG_ALPHA_LO, 32'h33333333);
+    write_register(REG_ALPHA_HI, 32'h33333333);
+    for (int k = 0; k < 4; k++) begin
+      write_register(REG_QUANTUM_0 + 12'(4 * k), 32'h10101010);
+    end
+    load_credits(32, 32);
+
+    // read-only registers ignore writes
+    read_only = '{REG_ID, REG_FREE_CELLS, REG_DROP_CELLS, REG_TRIM_PKTS, REG_ECC_CORRECTED, REG_ECC_UNCORRECTABLE,
+                  REG_COLLISIONS, REG_QUEUE_DISABLED, REG_QUEUE_DEPTH, REG_QUEUE_DEPTH + 12'h044};
+    foreach (read_only[k]) begin
+      read_register(read_only[k], value);
+      write_register(read_only[k], 32'hFFFFFFFF);
+      expect_register(read_only[k], value);
+    end
+
+    // unmapped addresses
+    unmapped = '{12'h00C, 12'h018, 12'h01C, 12'h034, 12'h03C, 12'h05C, 12'h07C, 12'h0C8, 12'h100, 12'hFFC};
+    foreach (writable[k]) begin
+      read_register(writable[k], value);
+      saved.push_back(value);
+    end
+    foreach (unmapped[k]) begin
+      read = new(1'b0, unmapped[k], '0);
+      access(read);
+      require(read.response == RESP_SLVERR && read.read_data == 32'h0,
+              $sformatf("read of unmapped %03h answered %02b with %08h", unmapped[k], read.response, read.read_data));
+      expect_response(1'b1, unmapped[k], 32'hFFFFFFFF, RESP_SLVERR);
+    end
+    foreach (writable[k]) begin
+      expect_register(writable[k], saved[k]);
+    end
+
+    // a write and a read of one register at one edge
+    write = new(1'b1, REG_QUANTUM_3, 32'h11223344);
+    read = new(1'b0, REG_QUANTUM_3, '0);
+    axi.write_queue.push_back(write);
+    axi.read_queue.push_back(read);
+    while (!write.done || !read.done) begin
+      tick();
+    end
+    require(write.accept_cycle == read.accept_cycle, "write and read presented together accepted apart");
+    require(read.read_data == 32'h10101010, $sformatf("read at the write's edge returned %08h", read.read_data));
+    expect_register(REG_QUANTUM_3, 32'h11223344);
+
+    // responses wait for their ready
+    write = new(1'b1, REG_QUANTUM_2, 32'h01010101);
+    write.hold = 3;
+    access(write);
+    require(write.response == RESP_OKAY, "held write response changed");
+    read = new(1'b0, REG_QUANTUM_2, '0);
+    read.hold = 3;
+    access(read);
+    require(read.response == RESP_OKAY && read.read_data == 32'h01010101, "held read response changed");
+
+    // core-domain registers answer SLVERR during a core reset alone
+    rst_request = 1'b0;
+    reset_start = cycle;
+    tick(6);
+    expect_response(1'b0, REG_FREE_CELLS, '0, RESP_SLVERR);
+    expect_response(1'b1, REG_ECC_INJECT, 32'h1, RESP_SLVERR);
+    expect_response(1'b0, REG_DROP_CELLS, '0, RESP_SLVERR);
+    expect_register(REG_ALPHA_LO, 32'h33333333);
+    write_register(REG_QUANTUM_0, 32'h0F0E0D0C);
+    while (cycle < reset_start + 40) begin
+      tick();
+    end
+    rst_request = 1'b1;
+    tick(8);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_QUANTUM_0, 32'h0F0E0D0C);
+    send(0, 1, 4, EXPECT_INTACT);
+    wait_delivered(200);
+
+    // a credit load takes the new value, and both resets restore the default
+    load_credits(8, 8);
+    editor_0.drain_every = 0;
+    for (int index = 0; index < 20; index++) begin
+      send(0, 2, 1, EXPECT_INTACT);
+    end
+    wait_outstanding(editor_0, 8, 200);
+    tick(20);
+    require(editor_0.ledger.outstanding == 8, "port 0 sent beyond its loaded credits");
+    editor_0.drain_every = 1;
+    drain(500);
+    account(1'b0);
+
+    wait_axi_cycle();
+    rst_request = 1'b0;
+    aresetn_request = 1'b0;
+    tick(20);
+    rst_request = 1'b1;
+    aresetn_request = 1'b1;
+    tick(12);
+    expect_register(REG_CREDIT_INIT, 32'h00002020);
+    editor_0.drain_every = 0;
+    for (int index = 0; index < 40; index++) begin
+      send(index % 2, 3, 1, EXPECT_INTACT);
+    end
+    wait_outstanding(editor_0, CREDIT_DEFAULT, 200);
+    tick(20);
+    require(editor_0.ledger.outstanding == CREDIT_DEFAULT, "port 0 sent beyond the default credits");
+    editor_0.drain_every = 1;
+    drain(500);
+    account(1'b0);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("trace_queue=%d", model.trace_queue)) begin
+      model.trace_queue = -1;
+    end
+    $display("tm_slice_tb: run %s, %0d banks, %0d cells", test_name, NUM_BANKS, TOTAL);
+    case (test_name)
+      "workload":    run_workload();
+      "trim":        run_trim();
+      "full":        run_full();
+      "core_reset":  run_core_reset();
+      "axi_reset":   run_axi_reset();
+      "ecc_data":    run_ecc_data();
+      "ecc_link":    run_ecc_link();
+      "alternate":   run_alternate();
+      "nearly_full": run_nearly_full();
+      "trickle":     run_trickle();
+      "registers":   run_registers();
+      default: begin
+        report_error($sformatf("no run named %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+  // axi_phase comes from the chip's clock controller and must alternate
+  assert property (@(posedge clk) disable iff (cycle < 3) axi_phase != $past(axi_phase))
+    else report_error("axi_phase held for two cycles");
+
+endmodule
