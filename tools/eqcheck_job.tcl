@@ -11,7 +11,8 @@ file delete -force $inputs
 file mkdir $inputs
 
 # ---------------------------------------------------------------- netlist
-# The scan outputs go, since the RTL ties them low until stitching.
+# The scan outputs and their port buffers go, since the RTL ties them low
+# until stitching.
 set file [open $level_dir/$stage.v]
 set text [read $file]
 close $file
@@ -19,6 +20,7 @@ regsub -all -line {^\s*scan_out,\n} $text {} text
 regsub -all -line {,\s*\n\s*scan_out\);} $text {);} text
 regsub -all -line {^\s*output \[[0-9]+:0\] scan_out;\n} $text {} text
 regsub -all -line {^\s*assign scan_out\[[0-9]+\] = .*;\n} $text {} text
+regsub -all -line {^ *\S+ \S+ \(\.A\([^)]*\),\n *\.Y\(scan_out\[[0-9]+\]\)\);\n} $text {} text
 set file [open $inputs/net.v w]
 puts -nonewline $file $text
 close $file

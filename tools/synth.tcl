@@ -46,6 +46,23 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 # ---------------------------------------------------------------- constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# A clock whose source pin is not found is dropped with a warning only, so
+# the clocks that the level names in SYNTH_CLOCKS must each be there.
+set clock_report [open $out_dir/reports/synth_clocks.txt w]
+foreach clock [all_clocks] {
+  set sources [lmap source [get_property $clock sources] { get_full_name $source }]
+  puts $clock_report [format "%-12s %-10s %s" [get_name $clock] \
+    [expr {[get_property $clock is_generated] ? "generated" : "port"}] $sources]
+}
+close $clock_report
+if {[info exists ::env(SYNTH_CLOCKS)]} {
+  foreach name $::env(SYNTH_CLOCKS) {
+    if {![llength [get_clocks -quiet $name]]} {
+      error "clock $name is not defined by $::env(SYNTH_SDC)"
+    }
+  }
+}
+
 # ---------------------------------------------------------------- build
 synthesize -stages $out_dir/stages
 
