@@ -50,9 +50,12 @@ export FLOW_ROOT FLOW_HOME PLATFORM_DIR LIB_SS TECH_LEF CELL_LEF DONT_USE THREAD
 RTL_PKG := rtl/tm_pkg.sv $(filter-out rtl/tm_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL     := $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 
-# The bank's own modules, so that edits elsewhere leave its build alone.
-BANK_RTL := $(RTL_PKG) $(sort $(wildcard rtl/tm_bank*.sv)) rtl/tm_clock_gate.sv \
-            $(sort $(wildcard rtl/tm_sram_*.sv))
+# The bank's own modules, so that edits elsewhere leave its build alone. The
+# bank arbiter is named like them but belongs to the read path.
+BANK_PKG := rtl/tm_pkg.sv rtl/tm_bank_secded_pkg.sv
+BANK_RTL := $(BANK_PKG) \
+            $(filter-out $(BANK_PKG) rtl/tm_bank_arbiter.sv,$(sort $(wildcard rtl/tm_bank*.sv))) \
+            rtl/tm_clock_gate.sv $(sort $(wildcard rtl/tm_sram_*.sv))
 
 BANK := $(BUILD)/tm_bank
 TOP  := $(BUILD)/tm_slice
@@ -73,15 +76,28 @@ KIT_SETTINGS := $(LIB_SS) $(CELL_LEF) $(DONT_USE)
 # Bank partition
 # ============================================================================
 
-.PHONY: synth-bank floorplan-bank place-bank views-bank
+.PHONY: synth-bank floorplan-bank place-bank cts-bank route-bank final-bank views-bank
 synth-bank:     $(BANK)/synth.v
 floorplan-bank: $(BANK)/floorplan.odb
 place-bank:     $(BANK)/place.odb
+cts-bank:       $(BANK)/cts.odb
+route-bank:     $(BANK)/route.odb
+final-bank:     $(BANK)/final.odb
 views-bank:     $(BANK)/views/tm_bank.lef
 
 $(BANK)/%: PNR_ALLOW =
 $(BANK)/%: MACRO_LIB = $(SRAM_LIB)
 $(BANK)/%: MACRO_LEF = $(SRAM_LEF)
+
+# From the clock tree on, stages time the slow and fast corners in both
+# modes, and the views are written for the typical corner as well.
+LIB_TT   := $(subst _SS_,_TT_,$(LIB_SS))
+LIB_FF   := $(subst _SS_,_FF_,$(LIB_SS))
+BANK_SDC := constraints/tm_bank_func.sdc constraints/tm_bank_shift.sdc
+export LIB_TT LIB_FF
+
+$(BANK)/cts.odb: PNR_ALLOW = $(PNR_ALLOW_SCENES)
+$(BANK)/route.odb $(BANK)/final.odb: PNR_ALLOW = $(PNR_ALLOW_SCENES) $(PNR_ALLOW_ROUTE)
 
 # ---------------------------------------------------------------- synthesis
 $(BANK)/synth.stamp: FORCE
@@ -108,23 +124,63 @@ $(BANK)/place.stamp: $(BANK)/floorplan.odb FORCE
 $(BANK)/place.odb: $(BANK)/place.stamp
 	$(call run_layout,$(BANK),tm_bank,place)
 
+# ---------------------------------------------------------------- clock tree and routing
+$(BANK)/cts.stamp: $(BANK)/place.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(BANK)/place.odb $(BANK_SDC) $(FLOW_COMMON) \
+	  flow/tm_bank/setup.tcl flow/tm_bank/cts.tcl tools/hooks/cts.tcl)
+
+$(BANK)/cts.odb: $(BANK)/cts.stamp
+	$(call run_layout,$(BANK),tm_bank,cts)
+
+$(BANK)/route.stamp: $(BANK)/cts.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(BANK)/cts.odb $(BANK_SDC) $(FLOW_COMMON) \
+	  flow/tm_bank/setup.tcl flow/tm_bank/route.tcl tools/hooks/routed.tcl tools/hooks/route.tcl)
+
+$(BANK)/route.odb: $(BANK)/route.stamp
+	$(call run_layout,$(BANK),tm_bank,route)
+
+# The final stage fills the rows and writes the hand-off files: DEF, GDS,
+# netlist and one SPEF for each corner.
+$(BANK)/final.stamp: $(BANK)/route.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(BANK)/route.odb $(BANK_SDC) $(FLOW_COMMON) \
+	  flow/tm_bank/setup.tcl flow/tm_bank/final.tcl tools/hooks/stream.tcl tools/hooks/final.tcl)
+
+$(BANK)/final.odb: $(BANK)/final.stamp
+	$(call run_layout,$(BANK),tm_bank,final)
+
 # ---------------------------------------------------------------- views for the top
-# Until the bank is routed, the top is laid out against its placed views.
-$(BANK)/views.stamp: $(BANK)/place.odb FORCE
-	$(call stamp,$(KIT_SETTINGS), $(BANK)/place.odb constraints/tm_bank_func.sdc \
-	  $(FLOW_COMMON) flow/tm_bank/setup.tcl flow/tm_bank/views.tcl tools/hooks/views.tcl)
+# The views come from the filled bank and its extracted wires. Each corner's
+# timing view is written in a session of its own, so that no other corner's
+# delays leak into it.
+BANK_VIEW_SOURCE := final
+
+$(BANK)/views.stamp: $(BANK)/$(BANK_VIEW_SOURCE).odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_TT) $(LIB_FF), $(BANK)/$(BANK_VIEW_SOURCE).odb \
+	  $(BANK)/$(BANK_VIEW_SOURCE)_ss.spef \
+	  constraints/tm_bank_func.sdc $(FLOW_COMMON) flow/tm_bank/setup.tcl flow/tm_bank/views.tcl \
+	  tools/hooks/views.tcl)
 
 $(BANK)/views/tm_bank.lef: $(BANK)/views.stamp
-	$(call run_layout,$(BANK),tm_bank,views,SOURCE_STAGE=place)
+	$(call run_layout,$(BANK),tm_bank,views,SOURCE_STAGE=$(BANK_VIEW_SOURCE) VIEW_CORNER=ss)
+	mv $(BANK)/logs/views.log $(BANK)/logs/views_ss.log
+	$(call run_layout,$(BANK),tm_bank,views,SOURCE_STAGE=$(BANK_VIEW_SOURCE) VIEW_CORNER=tt)
+	mv $(BANK)/logs/views.log $(BANK)/logs/views_tt.log
+	$(call run_layout,$(BANK),tm_bank,views,SOURCE_STAGE=$(BANK_VIEW_SOURCE) VIEW_CORNER=ff)
+	mv $(BANK)/logs/views.log $(BANK)/logs/views_ff.log
+
+$(BANK)/views/tm_bank_%.lib: $(BANK)/views/tm_bank.lef ;
 
 # ============================================================================
 # Top level
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top:     $(TOP)/place.odb
+cts-top:       $(TOP)/cts.odb
+route-top:     $(TOP)/route.odb
+final-top:     $(TOP)/final.odb
 
 BANK_VIEWS := $(BANK)/views/tm_bank.lef $(BANK)/views/tm_bank_ss.lib
 $(TOP)/%: PNR_ALLOW = $(PNR_ALLOW_TOP)
@@ -137,6 +193,7 @@ $(TOP)/synth.stamp: FORCE
 
 $(TOP)/synth.v: MACRO_LIB =
 $(TOP)/synth.v: MACRO_LEF =
+$(TOP)/synth.v: export SYNTH_CLOCKS = clk clk_axi
 $(TOP)/synth.v: $(TOP)/synth.stamp
 	$(call run_synthesis,tm_slice,$(TOP),$(FLOW_ROOT)/constraints/tm_slice_func.sdc,tm_bank)
 	tclsh flow/cell_counts.tcl $@ 17000 $(SLVT_LIMIT) | tee $(TOP)/reports/synth_counts.txt
@@ -156,27 +213,35 @@ $(TOP)/place.stamp: $(TOP)/floorplan.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(call run_layout,$(TOP),tm_slice,place)
 
-# ============================================================================
-# Later stages
-# ============================================================================
-# Each stage reads the database of the one before and saves its own. Their
-# scripts (flow/LEVEL/STAGE.tcl) come with the clock tree and routing work.
+# ---------------------------------------------------------------- clock tree and routing
+# From the clock tree on, both modes are timed at the slow and fast corners,
+# each with the bank's view of that corner. The final stage writes the GDS
+# with the bank's own layout.
+TOP_SDC        := constraints/tm_slice_func.sdc constraints/tm_slice_shift.sdc
+TOP_BANK_VIEWS := $(BANK_VIEWS) $(BANK)/views/tm_bank_ff.lib
 
-define later_stage
-.PHONY: $(2)-$(3)
-$(2)-$(3): $$($(1))/$(2).odb
-$$($(1))/$(2).stamp: $$($(1))/$(4).odb FORCE
-	$$(call stamp,$$(KIT_SETTINGS), $$($(1))/$(4).odb $$(FLOW_COMMON) flow/$(5)/setup.tcl flow/$(5)/$(2).tcl)
-$$($(1))/$(2).odb: $$($(1))/$(2).stamp
-	$$(call run_layout,$$($(1)),$(5),$(2))
-endef
+$(TOP)/cts.odb $(TOP)/route.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES)
 
-$(eval $(call later_stage,BANK,cts,bank,place,tm_bank))
-$(eval $(call later_stage,BANK,route,bank,cts,tm_bank))
-$(eval $(call later_stage,BANK,final,bank,route,tm_bank))
-$(eval $(call later_stage,TOP,cts,top,place,tm_slice))
-$(eval $(call later_stage,TOP,route,top,cts,tm_slice))
-$(eval $(call later_stage,TOP,final,top,route,tm_slice))
+$(TOP)/cts.stamp: $(TOP)/place.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/place.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
+	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/cts.tcl tools/hooks/top_cts.tcl)
+
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call run_layout,$(TOP),tm_slice,cts)
+
+$(TOP)/route.stamp: $(TOP)/cts.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/cts.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
+	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/route.tcl tools/hooks/top_route.tcl)
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(call run_layout,$(TOP),tm_slice,route)
+
+$(TOP)/final.stamp: $(TOP)/route.odb $(BANK)/final.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/route.odb $(BANK)/final.gds $(TOP_BANK_VIEWS) \
+	  $(TOP_SDC) $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/final.tcl tools/hooks/top_final.tcl)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run_layout,$(TOP),tm_slice,final)
 
 # ============================================================================
 # Checks
@@ -218,7 +283,7 @@ early-top-synth: $(TOP)/synth.v
 	signoff run signoff/tm_slice.toml --early $(TOP)/synth.v
 
 pictures: picture-bank picture-top
-picture-bank: $(BANK)/place.png
+picture-bank: $(BANK)/final.png
 picture-top: $(TOP)/place.png
 
 $(BANK)/%.png: RESOLUTION = 0.1
@@ -230,3 +295,18 @@ $(TOP)/%.png:  RESOLUTION = 0.25
 # The bank's path in CI: synthesis, layout through global placement, the
 # equivalence proof, early sign-off of both levels and the floorplan checks.
 ci-flow: place-bank equivalence-bank check-floorplan-bank early-bank synth-top early-top-synth
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function checks of both levels, then the bank's layout path, the equivalence
+# proof, the floorplan checks and the early sign-off of both levels.
+
+.PHONY: ci ci-function
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run signoff/tm_slice.toml --only lock,design,bench,mutants --out build/ci/tm_slice
+	signoff run signoff/tm_bank.toml --only lock,design,bench,mutants --out build/ci/tm_bank
+
+include checks/checks.mk

@@ -9,3 +9,9 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 001,tm_bank,place,as kept with M5 straps at 10.8 um,-31.4,-60.4,-10.3,5093,,1988.7
 003,tm_slice,place,first placement of the L-shaped top on placed bank views,-1436.4,-3437944.7,-8.6,2036566,,14716.3
 004,tm_bank,place,kept floorplan on the current RTL (the CI path),-6.2,-6.2,-11.4,4915,,2000.9
+010,tm_bank,place,132 x 134 um bank with 20.2 um pair channels (kept),77.6,0.0,-8.5,9,,1979.5
+011,tm_bank,place,own scan_en tree and port buffers (kept),30.0,0.0,16.8,1,,2128.7
+012,tm_bank,cts,tree with skew bound 15 ps and hold repair at SS and FF (kept),48.4,0.0,10.0,,,2401.7
+013,tm_bank,route,first detailed route with the stack SRAMs abutted,38.2,0.0,8.6,22,1,2349.1
+013,tm_bank,route,0.48 um stack gap and 8.64 um strip with repair on extracted wires (kept),54.8,0.0,10.1,0,0,2457.6
+014,tm_bank,final,sign-off slack and electrical on the filled bank,55.2,0.0,7.0,0,0,2457.6

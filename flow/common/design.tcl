@@ -29,6 +29,61 @@ proc read_constraints {sdc} {
   set_dont_use $::env(DONT_USE)
 }
 
+# ---------------------------------------------------------------- scenes
+# From the clock tree on, each mode is timed at the slow and the fast corner
+# in one session. modes is a list of mode names and constraint files. The
+# macros have one view, which serves both corners.
+set scene_corners {ss LIB_SS ff LIB_FF}
+
+proc read_scenes {odb modes} {
+  foreach {corner libs} $::scene_corners {
+    foreach lib $::env($libs) {
+      read_liberty $lib
+    }
+  }
+  foreach lib $::env(MACRO_LIB) {
+    read_liberty $lib
+  }
+  read_db $odb
+  set ::scene_modes $modes
+  read_mode_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+  foreach {mode sdc} $modes {
+    foreach {corner libs} $::scene_corners {
+      define_scene ${corner}_$mode -mode $mode -liberty [concat $::env($libs) $::env(MACRO_LIB)]
+    }
+  }
+}
+
+# Read again once the tree is built, so that port delays follow it.
+proc read_mode_constraints {} {
+  foreach {mode sdc} $::scene_modes {
+    read_sdc -mode $mode $sdc
+  }
+}
+
+proc scene_names {} {
+  set names {}
+  foreach {mode sdc} $::scene_modes {
+    foreach {corner libs} $::scene_corners {
+      lappend names ${corner}_$mode
+    }
+  }
+  return $names
+}
+
+proc report_scenes {name} {
+  set file [open $::env(LEVEL_DIR)/reports/$name.scenes w]
+  puts $file [format "%-12s %10s %10s %10s %10s" scene "setup wns" "setup tns" "hold wns" "hold tns"]
+  foreach scene [scene_names] {
+    puts $file [format "%-12s %10.1f %10.1f %10.1f %10.1f" $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+  }
+  close $file
+}
+
 proc save_stage {name} {
   set dir $::env(LEVEL_DIR)
   write_db $dir/$name.odb
@@ -67,11 +122,13 @@ proc dbu {um} {
 }
 
 # ---------------------------------------------------------------- areas
+# Fillers are empty space and count neither as cells nor in the Vt shares.
 proc cell_areas {} {
   set cells 0.0
   set macros 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -106,10 +163,14 @@ proc core_area {} {
 }
 
 # Overflow summed over the congested gcell edges of a global route report.
-# The router lists at most 20,000 edges, so a full list is a lower bound.
+# The router lists at most 20,000 edges, so a full list is a lower bound. It
+# writes no report for a route without congestion.
 proc route_overflow {report} {
   set overflow 0
   set edges 0
+  if {![file exists $report]} {
+    return [list 0 0]
+  }
   set file [open $report]
   foreach line [split [read $file] \n] {
     if {[regexp {congestion:([0-9]+)} $line -> count]} {
@@ -132,6 +193,7 @@ proc report_stage {name {congestion ""}} {
   set counted 0
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set master [[$inst getMaster] getName]
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour] && ![string match TAPCELL* $master]} {
       incr counted

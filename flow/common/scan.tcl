@@ -226,3 +226,127 @@ proc stitch_scan_chains {lockup_master band} {
   puts "scan: $total flops on $count chains, $lockups lockup latches"
   return $lockups
 }
+
+# ---------------------------------------------------------------- scan enable
+# Buffers and inverters that timing-driven placement put on the enable are
+# taken out, and their loads go back on the port's net. A load behind an odd
+# count of inverters would change the logic, so it stops the stage.
+proc collapse_repeaters {net} {
+  set block [ord::get_db_block]
+  set front [list $net 0]
+  set loads {}
+  set repeaters {}
+  while {[llength $front]} {
+    set front [lassign $front current parity]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master -> kind]} {
+        lappend repeaters $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend front $output [expr {$kind eq "INV" ? !$parity : $parity}]
+        }
+      } elseif {$parity} {
+        error "[$inst getName]/[[$iterm getMTerm] getName] takes the inverted $net"
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach inst $repeaters {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        $iterm disconnect
+      }
+      odb::dbNet_destroy $output
+    }
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  return [llength $repeaters]
+}
+
+# The enable is held by case analysis in both modes, so repairs leave its
+# net alone. It gets a tree of its own: loads in serpentine order are cut
+# into groups of at most fanout that span at most span um along a band,
+# each driven by a buffer at its centre. The groups' buffers are grouped
+# again, in bands and spans twice as large at each level, until the port
+# drives few enough.
+proc buffer_scan_enable {port master fanout band span} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set net [port_net $port]
+  set removed [collapse_repeaters $net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set sinks [llength $loads]
+
+  set level 0
+  set buffers 0
+  while {[llength $loads] > $fanout} {
+    set scale [expr {1 << $level}]
+    set keyed {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set row [expr {int($y / [dbu [expr {$band * $scale}]])}]
+      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
+    }
+    set groups {}
+    set members {}
+    set start ""
+    foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lassign $entry row along iterm
+      if {[llength $members] == $fanout || ($start ne "" && ($row != [lindex $start 0]
+          || abs($along - [lindex $start 1]) > [dbu [expr {$span * $scale}]]))} {
+        lappend groups $members
+        set members {}
+        set start ""
+      }
+      if {$start eq ""} {
+        set start [list $row $along]
+      }
+      lappend members $iterm
+    }
+    lappend groups $members
+
+    set inputs {}
+    set group 0
+    foreach members $groups {
+      set name "scan_enable_${level}_$group"
+      set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+      set driven [odb::dbNet_create $block "${name}_y"]
+      [$buffer findITerm Y] connect $driven
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $driven
+      }
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      incr buffers
+      incr group
+    }
+    set loads $inputs
+    incr level
+  }
+  puts "scan: $port reaches $sinks pins through $buffers buffers in $level levels, $removed repeaters of placement taken out"
+  return $buffers
+}

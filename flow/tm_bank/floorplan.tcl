@@ -80,10 +80,21 @@ foreach cell [get_fanin -to [get_ports lk_data*] -flat -only_cells] {
 if {$link_macro eq ""} {
   error "no 256x64 macro drives lk_data"
 }
+# A gap is left between the two, because the link macro's lowest pin lies
+# too near the check macro's top edge for the router to reach it clean.
 set check_macro [lindex [lsearch -all -inline -not -exact $stack_macros $link_macro] 0]
 set stack_height [um [[$check_macro getMaster] getHeight]]
 place_macro -macro_name [$check_macro getName] -location [list $stack_x $macro_y] -exact
-place_macro -macro_name [$link_macro getName] -location [list $stack_x [expr {$macro_y + $stack_height}]] -exact
+place_macro -macro_name [$link_macro getName] \
+  -location [list $stack_x [expr {$macro_y + $stack_height + $stack_gap}]] -exact
+
+# Beyond the pin edge the gap is blocked up to M4, so that routes do not
+# take it as a channel across the stack.
+set gap_box [list [dbu [expr {$stack_x + $stack_gap_open}]] [dbu [expr {$macro_y + $stack_height}]] \
+                  [dbu [expr {$stack_x + $stack_width}]] [dbu [expr {$macro_y + $stack_height + $stack_gap}]]]
+foreach layer {M1 M2 M3 M4} {
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] {*}$gap_box
+}
 
 foreach macro [concat $data_macros $stack_macros] {
   $macro setPlacementStatus FIRM

@@ -12,17 +12,20 @@ set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------- floorplan
 # Sizes are in um. The pair channels take the core width that the macros
-# and the stack channel leave, about 14 um each.
+# and the stack channel leave, about 20 um each. At 14 um their mouths
+# overflowed global route by about 4,900 tracks.
 set site          asap7sc7p5t
 set utilization   0.52
-set core_width    119.664       ;# 2216 sites
+set core_width    131.976       ;# 2444 sites
 set margin_x      0.216         ;# keeps the rails off the die edge, so only M5 makes pins
 set margin_y      2.160
 set height_step   2.160         ;# where 0.27 um rows and 0.048 um M4 tracks meet
 set stack_channel 8.0
-set bottom_strip  12.960        ;# rows under the macros
+set stack_gap     0.480         ;# ten M4 tracks between the stacked macros
+set stack_gap_open 1.0        ;# part of the gap left open at the pin edge
+set bottom_strip  8.640         ;# rows under the macros, the rest goes to the band above
 set macro_halo    1.0
-set pair_channel  {13.5 14.5}   ;# least and most, held after placement
+set pair_channel  {19.5 21.0}   ;# least and most, held after placement
 set pin_channel   $stack_channel
 set placed_growth 6.0           ;# points of utilization that placement may add
 
@@ -35,7 +38,9 @@ set pin_sides    {* top}
 # ---------------------------------------------------------------- routing
 set signal_layers    M2-M5
 set clock_layers     M4-M5
-set route_adjustment 0.25
+# M4 and M5 have a wider pitch and few cell pins under them, so less of
+# their capacity is held back than of M2 and M3.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15}
 
 # ---------------------------------------------------------------- taps
 set tap_cell     TAPCELL_ASAP7_75t_R
@@ -49,10 +54,48 @@ set strap_spacing     0.072
 set strap_pitch       5.400
 
 # ---------------------------------------------------------------- placement
+set input_buffer  BUFx2_ASAP7_75t_R
+set output_buffer BUFx4_ASAP7_75t_R
 set place_density 0.60
-set place_seed    1
+set place_seed    3
 
 # ---------------------------------------------------------------- scan
-set lockup_latch     DLLx1_ASAP7_75t_R
-set scan_port_buffer BUFx2_ASAP7_75t_R
-set stitch_band      5.4        ;# band height of the serpentine that orders each chain
+set lockup_latch       DLLx1_ASAP7_75t_R
+set scan_port_buffer   BUFx2_ASAP7_75t_R
+set stitch_band        5.4      ;# band height of the serpentine that orders each chain
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
+set scan_enable_span   20.0     ;# um along a band for one enable buffer
+
+# ---------------------------------------------------------------- modes and corners
+set sdc_shift $::env(FLOW_ROOT)/constraints/tm_bank_shift.sdc
+set modes     [list func $sdc_func shift $sdc_shift]
+
+# ---------------------------------------------------------------- clock tree
+# The trunk is estimated on M5, where it is routed. With the skew bounded the
+# builder hangs the SRAM clock pins on the register tree and does not spend
+# skew on timing.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root    BUFx12_ASAP7_75t_L
+set clock_skew    15            ;# ps
+set clock_layer   M5
+
+# ---------------------------------------------------------------- repair
+# The hold margin covers the 4 to 6 ps by which flat timing across the
+# hierarchy reads worse than the bank alone.
+set setup_margin        20      ;# ps
+set routed_setup_margin 0       ;# ps, on extracted wires
+set hold_margin         10      ;# ps
+set hold_buffer_percent 50
+
+# ---------------------------------------------------------------- global and detailed route
+set route_iterations 100
+set route_time_limit 5400       ;# s, a route that has not closed by then is stopped
+
+# ---------------------------------------------------------------- finishing
+# Fillers come in each threshold flavour, so that every gap takes the
+# implant of the cells beside it.
+set filler_cells  [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set gds_layout    $::env(PLATFORM_DIR)/KLayout/asap7.lyt
+set gds_cells     [lmap vt {R L SL} { file join $::env(PLATFORM_DIR) gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_empty     {fakeram_.*}  ;# the kit's SRAMs have no layout

@@ -1,11 +1,15 @@
 # ============================================================================
-# floorplan.tcl : L-shaped die, banks, reserved tracks, pins and scan flops
+# floorplan.tcl : L-shaped die, bank rows, keep-outs, pins and scan flops
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
 
 read_netlist $::env(NETLIST) $design
 read_constraints $sdc_func
+
+proc box_of {box} {
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
 
 # ---------------------------------------------------------------- die
 # The die is the L itself. Rows are made inside it, so the notch needs no
@@ -18,28 +22,33 @@ initialize_floorplan -site $site -die_area $outline -core_area $core
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ---------------------------------------------------------------- banks
-# Banks take the places in name order, the lower row first.
+puts [format "floorplan: die %.3f x %.3f um, notch from (%.3f, %.3f) um" \
+        $die_width $die_height $notch_x $notch_y]
+puts [format "floorplan: banks %.3f x %.3f um, columns every %.3f um, channels %.3f um" \
+        $bank_width $bank_height $column_step $channel]
+puts [format "floorplan: band y %.3f to %.3f um (%.3f um), strip under the notch %.3f um" \
+        $band_bottom $band_top $band_height $strip_height]
+
 set banks [macros_of $bank_master]
-set places {}
-foreach x $lower_column {
-  lappend places [list $x $lower_row_y R0]
+if {[llength $banks] != [llength $lower_banks] + [llength $upper_banks]} {
+  error "[llength $banks] banks for [llength $lower_banks] + [llength $upper_banks] places"
 }
-foreach x $upper_column {
-  lappend places [list $x $upper_row_y MX]
-}
-if {[llength $banks] > [llength $places]} {
-  error "[llength $banks] banks for [llength $places] places"
-}
-foreach bank $banks place [lrange $places 0 [llength $banks]-1] {
-  lassign $place x y orient
-  place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orient -exact
-  $bank setPlacementStatus FIRM
+set block [ord::get_db_block]
+foreach names [list $lower_banks $upper_banks] columns [list $lower_column $upper_column] \
+        y [list $lower_row_y $upper_row_y] orient {R0 MX} {
+  foreach name $names x $columns {
+    set bank [$block findInst $name]
+    if {$bank eq "NULL" || [[$bank getMaster] getName] ne $bank_master} {
+      error "no bank $name"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    $bank setPlacementStatus FIRM
+  }
 }
 
 # ---------------------------------------------------------------- reserved tracks
 # A routing blockage covers every fourth track of the reserved layer over
 # the whole die, as the manufacturability rules ask.
-set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer $reserved_layer]
 set grid [$block findTrackGrid $layer]
 set tracks [$grid getGridX]
@@ -56,6 +65,66 @@ puts "floorplan: $reserved of [llength $tracks] $reserved_layer tracks reserved"
 # ---------------------------------------------------------------- rows and taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ---------------------------------------------------------------- keep-outs
+# Top cells stay in the band, the strip under the notch and the channel
+# mouths. The strips along the die's edges and the far ends of the channels
+# hold no logic, so a cell there would only stretch wires. The channel at
+# the foot of the clock and AXI4-Lite pins stays open along its length.
+set lower_east [expr {[lindex $lower_column end] + $bank_width}]
+set upper_north [expr {$upper_row_y + $bank_height}]
+set keep_outs [list \
+  [list $m $m [expr {$die_width - $m}] $lower_row_y] \
+  [list $m $upper_north [expr {$notch_x - $m}] [expr {$die_height - $m}]] \
+  [list $m $lower_row_y [lindex $lower_column 0] $band_bottom] \
+  [list $m $upper_row_y [lindex $upper_column 0] $upper_north] \
+  [list $lower_east $lower_row_y [expr {$die_width - $m}] $band_bottom] \
+  [list $upper_east $upper_row_y [expr {$notch_x - $m}] $upper_north]]
+
+for {set c 0} {$c < $lower_count - 1} {incr c} {
+  if {$c in $open_channels} continue
+  set x0 [expr {[lindex $lower_column $c] + $bank_width}]
+  set x1 [lindex $lower_column [expr {$c + 1}]]
+  lappend keep_outs [list $x0 $lower_row_y $x1 [expr {$band_bottom - $channel_mouth}]]
+}
+for {set c 0} {$c < $upper_count - 1} {incr c} {
+  set x0 [expr {[lindex $upper_column $c] + $bank_width}]
+  set x1 [lindex $upper_column [expr {$c + 1}]]
+  lappend keep_outs [list $x0 [expr {$band_top + $channel_mouth}] $x1 $upper_north]
+}
+
+# Rows, taps and end caps inside a keep-out go, since the detailed placer
+# refuses fixed cells under a blockage. Every keep-out ends on row edges.
+proc inside_keep_out {box keep_outs} {
+  lassign $box x0 y0 x1 y1
+  foreach keep_out $keep_outs {
+    lassign $keep_out kx0 ky0 kx1 ky1
+    if {$x0 >= $kx0 - 0.001 && $y0 >= $ky0 - 0.001 && $x1 <= $kx1 + 0.001 && $y1 <= $ky1 + 0.001} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  if {[inside_keep_out [box_of [$inst getBBox]] $keep_outs]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[inside_keep_out [box_of [$row getBBox]] $keep_outs]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+foreach box $keep_outs {
+  create_blockage -region $box
+}
+puts "floorplan: [llength $keep_outs] placement blockages, $removed_rows rows and $removed_cells taps removed"
 
 # ---------------------------------------------------------------- pins
 proc ports_like {patterns} {
@@ -126,10 +195,12 @@ proc compare_bits {a b} {
   expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}
 }
 
-place_notch_row [bus_order $egress_0] M4 $notch_x [expr {$notch_y + $core_margin}] [expr {$die_height - $core_margin}]
-place_notch_row [bus_order $egress_1] M5 $notch_y [expr {$notch_x + $core_margin}] [lindex $notch_south 2]
+place_notch_row [bus_order $egress_0] $egress_0_layer $notch_x \
+  [expr {$notch_y + $core_margin}] [expr {$die_height - $core_margin}]
+place_notch_row [bus_order $egress_1] $egress_1_layer $notch_y \
+  [expr {$notch_x + $core_margin}] [lindex $notch_south 2]
 
-set_io_pin_constraint -pin_names $ingress -region [format "left:%.3f-%.3f" $lower_row_y $upper_row_y]
+set_io_pin_constraint -pin_names $ingress -region [format "left:%.3f-%.3f" [lindex $west_ingress 1] [lindex $west_ingress 3]]
 set_io_pin_constraint -pin_names $other -region [format "bottom:%.3f-%.3f" [lindex $south_foot 0] [lindex $south_foot 2]]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 
@@ -143,9 +214,24 @@ $block setMaxRoutingLayer [[$tech findLayer $highest] getRoutingLevel]
 # ---------------------------------------------------------------- scan flops
 swap_scan_flops scan_en
 
+# Rows left open by the keep-outs, which do not overlap one another.
+set open_area 0.0
+foreach row [$block getRows] {
+  lassign [box_of [$row getBBox]] x0 y0 x1 y1
+  set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+  foreach box $keep_outs {
+    lassign $box bx0 by0 bx1 by1
+    set dx [expr {min($x1, $bx1) - max($x0, $bx0)}]
+    set dy [expr {min($y1, $by1) - max($y0, $by0)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area - $dx * $dy}]
+    }
+  }
+  set open_area [expr {$open_area + $area}]
+}
 lassign [cell_areas] cell_area macro_area
-puts [format "floorplan: top cells %.1f um2 in %.1f um2 beside the banks" \
-        $cell_area [expr {[core_area] - $macro_area}]]
+puts [format "floorplan: top cells %.1f um2 in %.1f um2 of open rows (%.1f %%)" \
+        $cell_area $open_area [expr {100.0 * $cell_area / $open_area}]]
 
 # ---------------------------------------------------------------- power grid
 source [file dirname [info script]]/pdn.tcl

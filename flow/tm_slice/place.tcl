@@ -12,11 +12,62 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # ---------------------------------------------------------------- padding
 pad_wide_cells
 
+# ---------------------------------------------------------------- relaunch region
+# The relaunch registers drive the stream buses into all eight banks. Where
+# they stand inside the banks' span does not change the length of those
+# nets, so the placer leaves them beside the skid buffers at the west end.
+# A region under the middle of the bank pin edges holds them there during
+# global placement, and is dropped before legalization so that repair
+# buffers and the clock tree can use the place around them.
+set block [ord::get_db_block]
+set relaunch [get_cells $relaunch_cells]
+set relaunch_area 0.0
+foreach cell $relaunch {
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set relaunch_area [expr {$relaunch_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set relaunch_width [expr {$relaunch_area / $relaunch_density / $relaunch_height}]
+set middle_x [expr {([lindex $lower_column 0] + [lindex $lower_column end] + $bank_width) / 2}]
+set middle_y [expr {($band_bottom + $band_top) / 2}]
+set region [odb::dbRegion_create $block relaunch]
+odb::dbBox_create $region \
+  [dbu [expr {$middle_x - $relaunch_width / 2}]] [dbu [expr {$middle_y - $relaunch_height / 2}]] \
+  [dbu [expr {$middle_x + $relaunch_width / 2}]] [dbu [expr {$middle_y + $relaunch_height / 2}]]
+set group [odb::dbGroup_create $region relaunch]
+foreach cell $relaunch {
+  $group addInst [sta::sta_to_db_inst $cell]
+}
+puts [format "place: %d relaunch registers in %.1f x %.1f um around (%.1f, %.1f) um" \
+        [llength $relaunch] $relaunch_width $relaunch_height $middle_x $middle_y]
+
+# ---------------------------------------------------------------- bus layers
+# The nets into the banks, which are the stream buses, the read returns and
+# the banks' control, run on M6 and M7 as the architecture's trunk does. Over
+# the rows these layers are free, so the band's lower layers are left to the
+# logic. The relaunch registers' inputs cross the band the same way.
+set banks [get_cells [concat $lower_banks $upper_banks]]
+set bank_pins [get_pins -of_objects $banks]
+set clock_pins [get_pins -of_objects $banks -filter "name == clk"]
+set clock_names [lsort -unique [lmap net [get_nets -of_objects $clock_pins] { get_full_name $net }]]
+set bus_names [lsort -unique [lmap net [get_nets -of_objects $bank_pins] { get_full_name $net }]]
+set relaunch_inputs [get_pins -of_objects $relaunch -filter "name == D"]
+lappend bus_names {*}[lmap net [get_nets -of_objects $relaunch_inputs] { get_full_name $net }]
+set bus_names [lsearch -all -inline -not -exact [lsort -unique $bus_names] $clock_names]
+set_net_routing -layers $trunk_layers [get_nets $bus_names]
+puts "place: [llength $bus_names] bus nets kept to $trunk_layers"
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+foreach inst [$group getInsts] {
+  $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
 # ---------------------------------------------------------------- scan chains
 stitch_scan_chains $lockup_latch $stitch_band
+buffer_scan_enable scan_en $scan_enable_buffer $scan_enable_fanout $stitch_band $scan_enable_span
 global_connect
 
 # ---------------------------------------------------------------- repair and legalization

@@ -10,41 +10,109 @@ set design   tm_slice
 set sdc_func $::env(FLOW_ROOT)/constraints/tm_slice_func.sdc
 set_thread_count $::env(THREADS)
 
+proc snap_down {value step} {
+  format %.3f [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc snap_up {value step} {
+  format %.3f [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# The bank's outline as its abstract gives it, read before any database.
+proc lef_macro_size {lef_files name} {
+  foreach lef $lef_files {
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    if {[regexp "MACRO $name\\s.*?SIZE\\s+(\[0-9.\]+)\\s+BY\\s+(\[0-9.\]+)\\s*;" $text -> width height]} {
+      return [list $width $height]
+    }
+  }
+  error "no macro $name in $lef_files"
+}
+
+# ---------------------------------------------------------------- banks
+# Five banks in the lower row, three in the upper row, mirrored about the
+# x axis so that both rows face the logic band between them. Columns step
+# on 0.144 um, where the banks' M3 and M5 pins meet the top's tracks, so the
+# channel is the widest one under 12 um on that step.
+set bank_master tm_bank
+lassign [lef_macro_size $::env(MACRO_LEF) $bank_master] bank_width bank_height
+set column_grid   0.144
+set channel_limit 12.0
+set column_step   [snap_down [expr {$bank_width + $channel_limit}] $column_grid]
+set channel       [format %.3f [expr {$column_step - $bank_width}]]
+set lower_count   5
+set upper_count   3
+set row_width     [expr {$lower_count * $bank_width + ($lower_count - 1) * $channel}]
+set macro_halo    1.0
+
+# Banks by place, each row from west to east. Synthesis builds each port's
+# read-return select from three partial results, of banks 0 to 2, 3 to 5
+# and 6 to 7. Each group takes neighbouring places, so that one partial
+# result per port, not the data of every bank, runs along the band to the
+# egress registers at the notch.
+set lower_banks {u_bank_3 u_bank_4 u_bank_0 u_bank_6 u_bank_7}
+set upper_banks {u_bank_5 u_bank_1 u_bank_2}
+
 # ---------------------------------------------------------------- outline
-# A 2:1 rectangle without its northeast corner, which the packet editor
-# takes. Corners go anticlockwise from the origin.
-set site        asap7sc7p5t
-set die_width   658.044
-set die_height  329.04
-set notch_x     395.064
-set notch_y     164.52
-set core_margin 1.08
+# A 2:1 rectangle without its northeast corner (40% of the width, 50% of the
+# height), which the packet editor takes. The width is the lower row with an
+# edge margin each side, rounded up to 2.16 um, so that the half height and
+# the notch corner fall on rows and on the columns' step.
+set site          asap7sc7p5t
+set core_margin   1.08
+set edge_margin   8.0
+set row_margin    2.16          ;# between a bank row and the north or south edge
+set die_width     [snap_up [expr {$row_width + 2 * $edge_margin}] 2.16]
+set die_height    [format %.3f [expr {$die_width / 2}]]
+set notch_x       [format %.3f [expr {0.6 * $die_width}]]
+set notch_y       [format %.3f [expr {$die_height / 2}]]
 set outline [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
                   $notch_x $die_height  0 $die_height]
 
-# ---------------------------------------------------------------- banks
-# Lower row five, upper row three and mirrored about the x axis, so that
-# every bank's pin edge faces the spine. Columns stand 132 um apart, on
-# the 0.144 um step at which the banks' M3 and M5 pins meet the top's tracks.
-set bank_master   tm_bank
-set lower_row_y   2.16
-set upper_row_y   161.0
-set lower_column  {8.064 140.112 272.16 404.064 536.112}
-set upper_column  {2.016 134.064 266.112}
-set spine_bottom  149.04
-set macro_halo    1.0
-set pin_channel   11.9    ;# spine between the rows
+set first_column [snap_down [expr {($die_width - $row_width) / 2}] $column_grid]
+set lower_column {}
+for {set c 0} {$c < $lower_count} {incr c} {
+  lappend lower_column [format %.3f [expr {$first_column + $c * $column_step}]]
+}
+set upper_column [lrange $lower_column 0 [expr {$upper_count - 1}]]
+set lower_row_y  $row_margin
+set upper_row_y  [format %.3f [expr {$die_height - $row_margin - $bank_height}]]
+
+set upper_east [expr {[lindex $upper_column end] + $bank_width}]
+if {$upper_east > $notch_x - $core_margin} {
+  error "the upper row ends at $upper_east um, past the notch at $notch_x um"
+}
+
+# ---------------------------------------------------------------- band
+# The top's logic sits in the band between the rows, in the strip between
+# the lower row and the notch, and in the mouths of the channels. Every
+# bank's pin edge faces the band or the strip.
+set band_bottom  [format %.3f [expr {$lower_row_y + $bank_height}]]
+set band_top     $upper_row_y
+set band_height  [format %.3f [expr {$band_top - $band_bottom}]]
+set strip_height [format %.3f [expr {$notch_y - $band_bottom}]]
+set spine_bottom $band_bottom   ;# the floorplan check's name for it
+set pin_channel  $band_height
+set channel_mouth 27.0          ;# um of a channel open to top cells, from the band
+set open_channels {1}           ;# lower-row channels open full length, counted from 0
 
 # ---------------------------------------------------------------- pins
-# Ingress on the west edge beside the lower row and the spine, port 0
-# egress on the notch's west edge, port 1 on the west half of its south
-# edge, and the rest at the foot of the channel between columns 1 and 2.
+# Ingress on the west edge beside the band and the lower row, port 0 egress
+# on the notch's west edge, port 1 on the west half of its south edge, and
+# the rest at the foot of the channel between lower-row columns 1 and 2.
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
-set west_ingress  [list 0 $lower_row_y 0 $upper_row_y]
+set egress_0_layer M6
+set egress_1_layer M5
+set foot_channel   [expr {[lindex $open_channels 0] + 1}]
+set foot_middle    [expr {[lindex $lower_column $foot_channel] - $channel / 2}]
+set foot_reach     12.0         ;# um each side of the channel's middle
+set west_ingress  [list 0 $lower_row_y 0 $band_top]
 set notch_west    [list $notch_x $notch_y $notch_x $die_height]
 set notch_south   [list $notch_x $notch_y [expr {($notch_x + $die_width) / 2}] $notch_y]
-set south_foot    {248.0 0 284.0 0}
+set south_foot    [list [expr {$foot_middle - $foot_reach}] 0 [expr {$foot_middle + $foot_reach}] 0]
 set pin_sides [list \
   in0_*   $west_ingress \
   in1_*   $west_ingress \
@@ -54,34 +122,122 @@ set pin_sides [list \
 
 # ---------------------------------------------------------------- routing
 # M8 and M9 carry supply only. Every fourth M7 track is reserved for the
-# chip's routes over the block.
+# chip's routes over the block. Clock nets above the leaves keep to M6-M7.
 set signal_layers    M2-M7
-set clock_layers     M6-M7
+set clock_layers     M2-M7
+set trunk_layers     M6-M7
 set route_adjustment 0.25
 set reserved_layer   M7
 set reserved_every   4
-set m6_cuts          {420 460 500 540 580 620}   ;# x in um under the notch, at most 70 % used
+set m6_cuts          {460 500 540 580 620 660}   ;# x in um under the notch, at most 70 % used
 
 # ---------------------------------------------------------------- taps
 set tap_cell     TAPCELL_ASAP7_75t_R
 set tap_distance 25             ;# um, inside the kit's reach of 30 um
 
 # ---------------------------------------------------------------- power
+# Each rail's bumps stand on a square grid of bump_pitch, the two rails
+# staggered by half a pitch in x and y. Every M9 strap runs under a column
+# of one rail's bumps, which are the grid's sources.
 set supply_pin_layers {M9}
 set rail_strap_pitch  10.8
 set mesh_pitch        21.6
+set bump_pitch        50.4
+set bump_size         16.0
 
 # ---------------------------------------------------------------- placement
-set place_density 0.55
-set place_seed    1
+set place_density    0.55
+set place_seed       1
+set relaunch_cells   {u_write_path/u_ingress_*/bus_data* u_write_path/u_ingress_*/bus_hdr*}
+set relaunch_height  30.0       ;# um of the band's 90
+set relaunch_density 0.50
 
 # ---------------------------------------------------------------- scan
-set lockup_latch     DLLx1_ASAP7_75t_R
-set scan_port_buffer BUFx2_ASAP7_75t_R
-set stitch_band      10.8
+set lockup_latch       DLLx1_ASAP7_75t_R
+set scan_port_buffer   BUFx2_ASAP7_75t_R
+set stitch_band        10.8
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
+set scan_enable_span   20.0     ;# um along a band for one enable buffer
 
 # ---------------------------------------------------------------- sizing
 # The top has no utilization target of its own. Its cells must fit the
-# spine, channels and strips around the banks at this density or less.
+# band, the strip and the channel mouths at this density or less.
 set utilization      ""
 set free_density_max 0.60
+
+# ---------------------------------------------------------------- modes and corners
+set sdc_shift $::env(FLOW_ROOT)/constraints/tm_slice_shift.sdc
+set modes     [list func $sdc_func shift $sdc_shift]
+
+# The banks have a view for each corner, written beside the slow one, and
+# each corner's scenes take their own. The shared reader then finds no
+# macro view of its own to add.
+proc read_top_scenes {odb modes} {
+  set slow_view $::env(MACRO_LIB)
+  set fast_view [string map {_ss.lib _ff.lib} $slow_view]
+  if {![file exists $fast_view]} {
+    error "no fast view $fast_view beside $slow_view"
+  }
+  set ::env(SCENE_LIB_SS) [concat $::env(LIB_SS) $slow_view]
+  set ::env(SCENE_LIB_FF) [concat $::env(LIB_FF) $fast_view]
+  set ::env(MACRO_LIB) ""
+  set ::scene_corners {ss SCENE_LIB_SS ff SCENE_LIB_FF}
+  read_scenes $odb $modes
+}
+
+# ---------------------------------------------------------------- clock tree
+# The trunk is estimated on M6, where it is routed. The skew bound keeps the
+# builder from spending skew on timing across the banks.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root    BUFx12_ASAP7_75t_L
+set clock_skew    30            ;# ps
+set clock_layer   M6
+
+# Nets of the clock tree that drive only its own buffers, inverters and
+# gates. Their loads are the tree's cells, so they stand above the leaves.
+proc clock_trunk_nets {} {
+  set front {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend front {*}[get_nets -quiet -of_objects $source]
+    }
+  }
+  set trunk {}
+  set seen [dict create]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    set name [get_full_name $net]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set leaf 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend front {*}[get_nets -quiet -of_objects $output]
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}
+
+# ---------------------------------------------------------------- repair
+set setup_margin  20            ;# ps
+set hold_margin   10            ;# ps
+
+# ---------------------------------------------------------------- routing run
+set route_time_limit 5400       ;# s, a route that has not closed by then is stopped
+
+# ---------------------------------------------------------------- finishing
+# Fillers come in each threshold flavour, so that every gap takes the
+# implant of the cells beside it.
+set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set gds_layout   $::env(PLATFORM_DIR)/KLayout/asap7.lyt
+set gds_cells    [lmap vt {R L SL} { file join $::env(PLATFORM_DIR) gds asap7sc7p5t_28_${vt}_220121a.gds }]

@@ -1,0 +1,39 @@
+# ============================================================================
+# route.tcl : top global and detailed routing
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_top_scenes $::env(LEVEL_DIR)/cts.odb $modes
+set ::clock_tree_built 1
+read_mode_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_wire_rc -clock -layer $clock_layer
+set_net_routing -layers $trunk_layers [clock_trunk_nets]
+
+pad_wide_cells
+
+# ---------------------------------------------------------------- global route
+# Without -allow_congestion an overflow that the router cannot remove stops
+# the stage here, before detailed routing.
+set reports $::env(LEVEL_DIR)/reports
+set congestion $reports/route.congestion.rpt
+global_route -verbose -congestion_report_file $congestion
+estimate_parasitics -global_routing
+report_stage route_groute $congestion
+report_scenes route_groute
+
+# ---------------------------------------------------------------- detailed route
+detailed_route -output_drc $reports/route.drc.rpt -droute_time_limit $route_time_limit
+check_wiring
+
+save_stage route
+
+# ---------------------------------------------------------------- timing
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_stage route
+report_scenes route
+
+check_stage_rules
+run_hook top_route
