@@ -310,3 +310,14 @@ ci-function:
 	signoff run signoff/tm_bank.toml --only lock,design,bench,mutants --out build/ci/tm_bank
 
 include checks/checks.mk
+
+# ============================================================================
+# Pictures for the documents
+# ============================================================================
+# Generated here and committed: the README's picture of the routed bank.
+
+doc/images/tm_bank_final.png: $(BANK)/final.odb
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BANK)/final.def LAYOUT_PNG=$@ LAYOUT_RESOLUTION=0.3 \
+	MACRO_LEF="$(SRAM_LEF)" openroad -exit flow/picture.tcl > $(BANK)/logs/readme_picture.log 2>&1
+include model/protocol/model.mk
