@@ -235,6 +235,37 @@ Packet builder:
   a read registered at that edge, and the bank forwards it (2.4).
 * A trimmed packet is appended as its first cell alone, to queue 16 or 17 by
   header bit 3, with ``app_trim`` high and ``app_len`` 1.
+* A data append is presented on ``app_valid`` only while the append order
+  flag ``app_clear`` of its stream is set. Trimmed headers do not wait for it.
+
+Append order:
+
+* Appends to one data queue must follow the completion order of their packets
+  (interface 4.3). A stream can fall behind the other anywhere between its
+  skid buffer and the append handshake: at the allocator, at the builder's
+  room check, behind a busy walker, at ``app_ready``, and while an append
+  waits for its builder links. A packet of five or more cells waits at least
+  one cycle more than a shorter one, so the shorter packet of the other
+  stream, completed a cycle later, would otherwise be appended first.
+* Every cell is decided exactly one cycle after it enters its skid slot, on
+  both streams, so the decisions of eop cells are in completion order, stream
+  0 first within a cycle.
+* Each stream lists its data appends (stored eop cells that are not trimmed
+  headers) in an order list of eight entries, from the registered decision
+  until the append is accepted. At most seven are outstanding: four in the
+  skid buffer and three in the builder. An entry holds the data queue and the
+  count of the other stream's listed entries that are older. A new entry
+  takes the other stream's length after this cycle's acceptance, one more on
+  stream 1 when stream 0 lists an entry in the same cycle. Each count falls by
+  one when the other stream's oldest entry is accepted.
+* An entry of the other stream with a count of zero is older than every entry
+  of this stream. The registered flag ``app_clear[s]`` is set when no such
+  entry has the queue of stream s's oldest entry. It is formed for the
+  oldest entry of the next cycle, and the accepts of the cycle only choose
+  between the prepared versions.
+* With the lists, two data appends to one queue are never presented in one
+  cycle. A data append waits only for older appends to its own queue and for
+  the appends ahead of it on its own stream.
 
 Trim and release walker:
 
@@ -299,7 +330,8 @@ slot dead, and the link writer drops it (3.5).
 or fewer, so that it can take the four links of one append, and it is low
 during a core reset. ``app_ready[1]`` is also low while stream 0 presents an
 append to the same queue, so two appends for one queue in one cycle go stream
-0 first.
+0 first. For data queues the append order of 3.1 already rules this out, so
+the rule acts on the trimmed-header queues.
 
 The counts take an append from registered copies one cycle after it is
 accepted, and an issue at its issue edge. A packet appended in cycle t is
@@ -516,8 +548,8 @@ ev_link_bad              out   1                A walker read an uncorrectable l
 
 Every output comes from a register, except ``inN_ready`` (the ready register
 ANDed with ``core_rst_n``) and ``app_valid`` and ``bl_valid`` (a short compare
-of registered counts). ``free_cells`` counts the cells that are neither stored
-nor taken by an admitted cell.
+of registered counts and flags). ``free_cells`` counts the cells that are
+neither stored nor taken by an admitted cell.
 
 4.2 tm_read_path
 ----------------

@@ -291,10 +291,12 @@ module tm_bank
   );
 
   // ---------------------------------------------------------------- command checks
-  no_write_with_port_read: assert property (@(posedge gated_clk) disable iff (!reset_n)
+  // Disabled while the reset register is unknown as well as low, so that a
+  // four-state start does not fire them before the first reset edge.
+  no_write_with_port_read: assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1)
     !(wr_en_q && rd_en_q));
 
-  no_walker_with_port_read: assert property (@(posedge gated_clk) disable iff (!reset_n)
+  no_walker_with_port_read: assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1)
     !(wk_en_q && rd_en_q));
 
 endmodule

@@ -77,10 +77,10 @@ module tm_bank_bitmap
   end
 
   // ---------------------------------------------------------------- command checks
-  write_to_free_cell: assert property (@(posedge clk) disable iff (!reset_n)
+  write_to_free_cell: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     allocate |-> !allocated[allocate_index]);
 
-  read_of_allocated_cell: assert property (@(posedge clk) disable iff (!reset_n)
+  read_of_allocated_cell: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     deallocate |-> allocated[deallocate_index]);
 
 endmodule

@@ -130,7 +130,7 @@ module tm_bank_link_store
   assign lk_data = forward_hit_q ? forward_entry_q : memory_read_data[LINK_BITS-1:0];
 
   // ---------------------------------------------------------------- checks
-  link_queue_fits: assert property (@(posedge clk) disable iff (!reset_n)
+  link_queue_fits: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !((|push) && remaining[DEPTH-1]) && !((&push) && remaining[DEPTH-2]));
 
 endmodule

@@ -37,10 +37,10 @@ module tm_bank_secded_decode
   assign fixed = odd & in_range;
   assign error = odd ? ~in_range : (syndrome != '0);
 
-  always_comb begin
-    for (int i = 0; i < DATA_BITS; i++) begin
-      corrected[i] = data[i] ^ (odd & (syndrome == HAMMING_BITS'(position(i))));
-    end
+  // correction at each data bit's position
+  for (genvar i = 0; i < DATA_BITS; i++) begin : g_correct
+    localparam logic [HAMMING_BITS-1:0] POSITION = HAMMING_BITS'(position(i));
+    assign corrected[i] = data[i] ^ (odd & (syndrome == POSITION));
   end
 
 endmodule

@@ -5,8 +5,9 @@
 package tm_bank_secded_pkg;
 
   // eight Hamming checks cover both lane widths (152 and 128 data bits)
-  localparam int HAMMING_BITS = 8;
-  localparam int CHECK_BITS   = HAMMING_BITS + 1;
+  localparam int HAMMING_BITS  = 8;
+  localparam int CHECK_BITS    = HAMMING_BITS + 1;
+  localparam int MAX_DATA_BITS = 152;
 
   // Hamming position (from 3, powers of two skipped) of data bit i
   function automatic int position(input int bit_index);
@@ -26,6 +27,16 @@ package tm_bank_secded_pkg;
   // check k covers data bit i
   function automatic bit covers(input int bit_index, input int check_index);
     return ((position(bit_index) >> check_index) & 1) == 1;
+  endfunction
+
+  // data bits covered by check k, for elaboration-time masks only
+  function automatic logic [MAX_DATA_BITS-1:0] check_mask(input int data_bits, input int check_index);
+    logic [MAX_DATA_BITS-1:0] mask;
+    mask = '0;
+    for (int i = 0; i < data_bits; i++) begin
+      mask[i] = covers(i, check_index);
+    end
+    return mask;
   endfunction
 
 endpackage

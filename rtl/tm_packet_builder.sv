@@ -22,6 +22,7 @@ module tm_packet_builder
   // append to the queue manager
   output logic                            app_valid,
   input  logic                            app_ready,
+  input  logic                            app_clear,
   output logic [QUEUE_BITS-1:0]           app_queue,
   output logic [LEN_BITS-1:0]             app_len,
   output logic                            app_trim,
@@ -225,7 +226,8 @@ module tm_packet_builder
     end
   end
 
-  assign app_valid         = append_count != '0 && append_ahead[0] == '0;
+  // a data append also waits for the older appends of the other stream
+  assign app_valid         = append_count != '0 && append_ahead[0] == '0 && (append_entry[0].trim || app_clear);
   assign append_shift      = app_valid && app_ready;
   assign append_count_hold = append_count + DEPTH_BITS'(push_append);
 

@@ -181,6 +181,177 @@ module tm_write_path
     .wk_sel           (wk_sel)
   );
 
+  // ---------------------------------------------------------------- append order
+  // Appends to one data queue must follow the completion order of their
+  // packets across both streams, but either stream can fall behind the other
+  // between its skid buffer and the append handshake. Each stream therefore
+  // lists its data appends in order from their eop decision to acceptance,
+  // each with the count of older ones of the other stream still listed. The
+  // decisions of both streams lie the same fixed time after acceptance.
+  localparam int ORDER_DEPTH = 8;
+  localparam int ORDER_BITS  = 4;
+
+  logic [1:0]                                  order_push;
+  logic [1:0][3:0]                             order_push_queue;
+  logic [1:0]                                  order_pop;
+  logic [1:0]                                  order_taken;
+  logic [1:0][ORDER_BITS-1:0]                  order_length;
+  logic [1:0][ORDER_DEPTH-1:0]                 order_valid;
+  logic [1:0][ORDER_DEPTH-1:0][3:0]            order_queue;
+  logic [1:0][ORDER_DEPTH-1:0][ORDER_BITS-1:0] order_older;
+  logic [1:0][ORDER_BITS-1:0]                  order_kept;
+  logic [1:0][ORDER_BITS-1:0]                  order_older_new;
+  logic [1:0][ORDER_DEPTH-1:0]                 order_valid_next;
+  logic [1:0][ORDER_DEPTH-1:0][3:0]            order_queue_next;
+  logic [1:0][ORDER_DEPTH-1:0][ORDER_BITS-1:0] order_older_next;
+  logic [1:0]                                  clear_stay;
+  logic [1:0]                                  clear_shift;
+  logic [1:0]                                  app_clear;
+
+  // registered decisions, so the list stays off the admission path
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      order_push <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        order_push[s] <= check_valid[s] && check_tag[s].store && !check_tag[s].header && check_tag[s].eop;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      order_push_queue[s] <= check_tag[s].data_queue;
+    end
+  end
+
+  // The accepts arrive late, so the lists take them one cycle later and
+  // the clear flags allow for the accepts not yet taken.
+  assign order_pop = app_valid & app_ready & ~app_trim;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      order_taken <= '0;
+    end else begin
+      order_taken <= order_pop;
+    end
+  end
+
+  // Entry 0 is the oldest. A new entry counts the other stream's entries
+  // that stay, and on stream 1 also stream 0's entry of the same cycle.
+  assign order_kept[0]      = order_length[0] - ORDER_BITS'(order_taken[0]);
+  assign order_kept[1]      = order_length[1] - ORDER_BITS'(order_taken[1]);
+  assign order_older_new[0] = order_kept[1];
+  assign order_older_new[1] = order_kept[0] + ORDER_BITS'(order_push[0]);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        if (order_taken[s] && i < ORDER_DEPTH - 1) begin
+          order_valid_next[s][i] = order_valid[s][i + 1];
+          order_queue_next[s][i] = order_queue[s][i + 1];
+          order_older_next[s][i] = order_older[s][i + 1];
+        end else if (order_taken[s]) begin
+          order_valid_next[s][i] = 1'b0;
+          order_queue_next[s][i] = order_queue[s][i];
+          order_older_next[s][i] = order_older[s][i];
+        end else begin
+          order_valid_next[s][i] = order_valid[s][i];
+          order_queue_next[s][i] = order_queue[s][i];
+          order_older_next[s][i] = order_older[s][i];
+        end
+        if (order_taken[1 - s] && order_older_next[s][i] != '0) begin
+          order_older_next[s][i] = order_older_next[s][i] - ORDER_BITS'(1);
+        end
+        if (order_push[s] && order_kept[s] == ORDER_BITS'(i)) begin
+          order_valid_next[s][i] = 1'b1;
+          order_queue_next[s][i] = order_push_queue[s];
+          order_older_next[s][i] = order_older_new[s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      order_length <= '0;
+      order_valid  <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        order_length[s] <= order_kept[s] + ORDER_BITS'(order_push[s]);
+      end
+      order_valid <= order_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_queue <= order_queue_next;
+    order_older <= order_older_next;
+  end
+
+  // Stream s's oldest entry of the next cycle lies k places in, k counting
+  // the accepts not yet taken and the one of this cycle. An entry of the
+  // other stream is older than it when at most k of its own older entries
+  // are listed. The other stream's first live entry is out when it is
+  // accepted now, and the late accepts only choose between prepared terms.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic                   stay_valid;
+      logic [3:0]             stay_queue;
+      logic [ORDER_BITS-1:0]  stay_bound;
+      logic                   shift_valid;
+      logic [3:0]             shift_queue;
+      logic [ORDER_BITS-1:0]  shift_bound;
+      logic [ORDER_DEPTH-1:0] live;
+      logic [ORDER_DEPTH-1:0] first;
+      logic [ORDER_DEPTH-1:0] ahead_stay;
+      logic [ORDER_DEPTH-1:0] ahead_shift;
+
+      stay_valid  = order_taken[s] ? order_valid[s][1] : order_valid[s][0];
+      stay_queue  = order_taken[s] ? order_queue[s][1] : order_queue[s][0];
+      stay_bound  = ORDER_BITS'(order_taken[s]);
+      shift_valid = order_taken[s] ? order_valid[s][2] : order_valid[s][1];
+      shift_queue = order_taken[s] ? order_queue[s][2] : order_queue[s][1];
+      shift_bound = ORDER_BITS'(order_taken[s]) + ORDER_BITS'(1);
+
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        live[i]        = order_valid[1 - s][i] && !(i == 0 && order_taken[1 - s]);
+        first[i]       = (i == 0 && !order_taken[1 - s]) || (i == 1 && order_taken[1 - s]);
+        ahead_stay[i]  = live[i]
+                      && order_older[1 - s][i] <= stay_bound
+                      && order_queue[1 - s][i] == stay_queue;
+        ahead_shift[i] = live[i]
+                      && order_older[1 - s][i] <= shift_bound
+                      && order_queue[1 - s][i] == shift_queue;
+      end
+
+      clear_stay[s]  = stay_valid
+                    && !(|(ahead_stay & ~first))
+                    && !((|(ahead_stay & first)) && !order_pop[1 - s]);
+      clear_shift[s] = shift_valid
+                    && !(|(ahead_shift & ~first))
+                    && !((|(ahead_shift & first)) && !order_pop[1 - s]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      app_clear <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        app_clear[s] <= order_pop[s] ? clear_shift[s] : clear_stay[s];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_order_check
+    order_list_fits: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+      !(order_push[s] && order_kept[s] == ORDER_BITS'(ORDER_DEPTH)));
+
+    order_pop_listed: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+      !(order_pop[s] && !(order_taken[s] ? order_valid[s][1] : order_valid[s][0])));
+  end
+
   // ---------------------------------------------------------------- builders and walkers
   logic [1:0]                            drop_cell;
   logic [1:0]                            trim_packet;
@@ -208,6 +379,7 @@ module tm_write_path
       .cell_ptr         (cell_ptr[s]),
       .app_valid        (app_valid[s]),
       .app_ready        (app_ready[s]),
+      .app_clear        (app_clear[s]),
       .app_queue        (app_queue[s]),
       .app_len          (app_len[s]),
       .app_trim         (app_trim[s]),
