@@ -321,3 +321,15 @@ doc/images/tm_bank_final.png: $(BANK)/final.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BANK)/final.def LAYOUT_PNG=$@ LAYOUT_RESOLUTION=0.3 \
 	MACRO_LEF="$(SRAM_LEF)" openroad -exit flow/picture.tcl > $(BANK)/logs/readme_picture.log 2>&1
 include model/protocol/model.mk
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+# Every level from RTL to GDS, then the sign-off command, bank first, and the
+# project's own checks. It runs outside CI.
+
+.PHONY: signoff
+signoff: final-bank views-bank final-top
+	signoff run signoff/tm_bank.toml --out build/signoff/tm_bank
+	signoff run signoff/tm_slice.toml --out build/signoff/tm_slice
+	$(MAKE) -k own-checks

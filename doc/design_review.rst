@@ -21,12 +21,13 @@ the architecture gets the same review before it is made.
 ===========
 
 Table 1 gives each finding with its failing case, the fix now in the plan and
-the test or run that covers it. No cover has run yet.
+the test or run that covers it. The status is "pass" where the cover has run
+and passed, and "open" where it has not run or has not passed yet (section 4).
 
 ======= ====================================== ======== ==================================== ================================ ======
 Finding Failing case                           Severity Fix in the plan                      Covered by                       Status
 ======= ====================================== ======== ==================================== ================================ ======
-R1      Port 0 serves queues A and B with      serious  The head registers of each queue are ``test=alternate``, which        to run
+R1      Port 0 serves queues A and B with      serious  The head registers of each queue are ``test=alternate``, which        pass
         one-cell packets at a quantum of 1 and          the loop registers, and each read    alternates two queues of one
         issues A0, B0, A1 and B1 at edges 0 to          carries its queue and chain.         port with one-cell packets and
         3. The link of A0 returns into the                                                   checks order and one cell per
@@ -35,7 +36,7 @@ R1      Port 0 serves queues A and B with      serious  The head registers of ea
         4, so queue A loses a chain. Reloading
         the chains on each switch halves the
         port's rate.
-R2      With two reported free indices per     serious  Each bank reports one index per      ``make model`` (no cell owned    to run
+R2      With two reported free indices per     serious  Each bank reports one index per      ``make model`` (no cell owned    pass
         bank, the top sees a bank's new                 bitmap quarter with pending clears   twice). ``test=nearly_full`` at
         indices only four to five cycles after          applied. The top counts each bank's  six and at eight banks, which
         a pick, so a third pick reuses an               allocations not yet reported and     fills all banks but one, then
@@ -43,68 +44,68 @@ R2      With two reported free indices per     serious  Each bank reports one in
         six banks, port reads on banks E and                                                 scoreboard checks every cell's
         F, C and D, E and F, then A and B                                                    data.
         leave no bank for the writes at t+4.
-R3      Tails T0 to T3 of a queue issue at     serious  Tail reads are marked at issue, a    ``make model``                   to run
+R3      Tails T0 to T3 of a queue issue at     serious  Tail reads are marked at issue, a    ``make model``                   pass
         edges 10 to 13, and packet P is                 read issued in the same cycle counts (``tm_pipeline.m``).
         appended in cycle 11 to 12. The stale           as in flight, and their links are    ``test=trickle``, which trickles
         link of T0 overwrites the head set to           discarded. The bank forwards from    packets into one queue while its
         P0 at edge 13, and the link from T2 to          its input register as well as from   port drains it.
         P2, still in the bank's input register          its link queue.
         at edge 13, is not forwarded.
-R4      The chain loop's shares were 0.45 +    serious  The raw link enters the head         Routed timing of the loop at     to run
+R4      The chain loop's shares were 0.45 +    serious  The raw link enters the head         Routed timing of the loop at     open
         0.80 ns = 1.25 ns with the link's               register, and its check runs in the  each level, flat timing of the
         SEC-DED correction (about 0.3 ns)               next cycle with cancel and replay.   chain loop, and the chain-loop
         inside. Nothing was left for up to 100          The link macro sits at the bank's    margin note.
         ps of skew, 5% OCV or the uncertainty           pin edge. Every boundary budget
         of the two levels.                              keeps 0.10 ns for skew.
-R5      A double-bit error in one link entry   serious  The packet ends with ``outN_err``,   ``test=ecc_link``, with a        to run
+R5      A double-bit error in one link entry   serious  The packet ends with ``outN_err``,   ``test=ecc_link``, with a        pass
         loses every later cell on that chain            the queue is disabled and the error  single-bit error (corrected,
         across packets. The packet never ends           is counted. A core reset recovers    counted, traffic intact) and a
         and the port stops, trimmed headers             the queue.                           double-bit error (queue
         included.                                                                            disabled, other queues
                                                                                              unharmed).
-R6      The write trunk starts at the west     serious  A relaunch stage at mid-spine,       Top placement, timing of the     to run
+R6      The write trunk starts at the west     serious  A relaunch stage at mid-spine,       Top placement, timing of the     open
         registers (x = 8 um), and the pin               within about 330 um of every bank,   write trunk.
         edges of bank columns 2 to 4 lie 260            and a skid buffer deep enough for
         to 640 um away, against about 300 um            the extra stage.
         that the top's share reaches.
-R7      With no access pending, a bank's clock serious  The bank's gate is also enabled by   ``test=core_reset``, which fills to run
+R7      With no access pending, a bank's clock serious  The bank's gate is also enabled by   ``test=core_reset``, which fills pass
         gate stays shut through a core reset.           the bank's registered reset.         the buffer, resets the core
         The bitmap keeps its old contents, and                                               alone, then fills all 2,048
         up to 256 cells are lost while the top                                               cells again. The four-state
         counts them free.                                                                    reset simulation from an unknown
                                                                                              start.
-R8      With 16 credits all used, a core reset serious  The counter is debited at the output ``test=core_reset`` with the     to run
+R8      With 16 credits all used, a core reset serious  The counter is debited at the output ``test=core_reset`` with the     pass
         reloads 16 while the editor still               register and always takes            credits exhausted, the editor
         holds 16 cells. Their returning                 ``outN_credit``. Only both resets    model checking its buffer.
         credits raise the count to 32 and               together, or a register write,       ``test=axi_reset`` and
         overflow the editor.                            reload it.                           ``test=registers`` for the
                                                                                              reload rules.
-R9      The bank was too narrow for the        serious  The data macros face in pairs across Bank placement and global route  to run
+R9      The bank was too narrow for the        serious  The data macros face in pairs across Bank placement and global route  pass
         macros' pin escape. Escaping 1,346              codec channels, so pins leave on M4  (runs/), with the overflow and
         macro pins vertically through 17.7 um           into the channel, in a bank of about the pin-access report.
         of channels needs 157% of the M3 and            120 x 147 um. The fallback is 132 x
         M5 tracks.                                      134 um with a band of top logic.
-R10     At x = 460 um under the notch, about   serious  Port 1's pins move to the west half  Top global route congestion at   to run
+R10     At x = 460 um under the notch, about   serious  Port 1's pins move to the west half  Top global route congestion at   open
         2,360 wires (the trunk, the read                of the notch's south edge, with its  the M6 cuts.
         returns of columns 3 and 4, and port            read return below them. Every M6 cut
         1's egress) need 93% of the 2,531 M6            stays at 70% or less.
         tracks before clock and supply vias.
-R11     The ingress registers and skid buffers serious  Ingress registers sit within         First synthesis of the top (cell to run
+R11     The ingress registers and skid buffers serious  Ingress registers sit within         First synthesis of the top (cell open
         need 1,000 to 1,400 um2 against 1,360           measured reach of the pins, the skid count). Top placement,
         um2 in an 8 um strip, and the top               buffers and relaunch on the spine,   utilization of its regions.
         counts about 30,000 cells with                  and the top's estimate is corrected
         repeaters against the estimate of               at the first synthesis.
         17,000.
-R12     At the first edge of a core reset the  minor    ``inN_ready`` is gated by the core   ``test=core_reset`` and          to run
+R12     At the first edge of a core reset the  minor    ``inN_ready`` is gated by the core   ``test=core_reset`` and          pass
         registered ``inN_ready`` is still 1,            reset register.                      ``test=axi_reset``, which check
         so a cell is taken and lost.                                                         that no handshake occurs while
                                                                                              the logic behind a port is in
                                                                                              reset, and an access in the
                                                                                              first cycle after each reset.
-R13     ``clk_axi`` is not declared in mode    minor    Every port is constrained on ``clk`` Early sign-off of both modes.    to run
+R13     ``clk_axi`` is not declared in mode    minor    Every port is constrained on ``clk`` Early sign-off of both modes.    pass
         ``shift``, so the AXI4-Lite ports are           in ``shift``.
         unconstrained there.
-R14     Placement padding was counted inside   minor    Utilization counts cells and macros, Rule report of every routed      to run
+R14     Placement padding was counted inside   minor    Utilization counts cells and macros, Rule report of every routed      pass
         the 52% utilization.                            and padding is empty space. Padded   database, with the padded
                                                         masters are picked by their count of masters and instances. Floorplan
                                                         USE SIGNAL pins (SDFH has four).     check in CI for utilization.
@@ -119,5 +120,45 @@ protocol models ``model/protocol/tm_pipeline.m`` and
 runs are named by level and stage, and each run that decides something is
 recorded in runs/.
 
-A cover's status changes from "to run" to the run that passed, and a
-counterexample or failing run is recorded with its fix.
+A counterexample or failing run is recorded with its fix.
+
+4. Results of the covers
+========================
+
+The testbench runs were made in the sign-off command's bench check on the RTL,
+where all eleven runs pass. The protocol models pass at the sizes that
+model/protocol/README.rst gives, and each rule switched off gives the
+counterexample of its finding (R1 in the two-queue run of ``tm_pipeline.m``,
+R2 with the quarter-busy rule off, R3 with the tail discard, same-cycle tail or
+input forwarding off). The layout covers stand as follows.
+
+* R4: the routed bank meets setup at SS by +55.2 ps with the link return as
+  its worst path (runs/014). Flat timing of the loop across both levels waits
+  for the routed top.
+* R6, R10 and R11: the first synthesis counts 63,885 cells at the top. The
+  placement of run 003 missed by over 1 ns and overflowed, which led to the
+  change of section 5. The top with its logic band is placed but does not yet
+  route (runs/020 to runs/023).
+* R9: the 120 x 147 um bank overflowed global route by 4,915 tracks. The
+  fallback of 132 x 134 um routes with none (runs/010, runs/013).
+* R13: the early sign-off passes in both modes at both levels.
+* R14: the rule report passes on the routed bank, with padding on every listed
+  instance (runs/030).
+
+5. Later change
+===============
+
+The top level was changed after its first placement, and Table 2 gives the
+change in the same form as Table 1.
+
+======= ====================================== ======== ==================================== ================================ ======
+Finding Failing case                           Severity Fix                                  Covered by                       Status
+======= ====================================== ======== ==================================== ================================ ======
+R15     The top's 63,885 cells (11,234 um2)    serious  The banks take the fallback size of  Top placement and global route   open
+        fill half of the 30,012 um2 beside the          132 x 134 um, and the top's own      (runs/020 to runs/023).
+        banks in 12 um strips. Placement                logic moves into a 90.7 um band
+        misses by 1,118 ps, and global route            between the two rows. The die grows
+        overflows by 2,036,566 tracks (run              to 725.8 x 362.9 um and stays a 2:1
+        003).                                           L with the same notch proportions.
+======= ====================================== ======== ==================================== ================================ ======
+

@@ -14,8 +14,11 @@ target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 ![Routed bank partition](doc/images/tm_bank_final.png)
 
 **Status: not signed off.** The bank partition is routed, filled and streamed
-to GDS; the top level is placed on its floorplan but not yet routed. Every
-open item stands in `signoff/pending` or `tb/pending` with its figure.
+to GDS, and its sign-off passes every layout, timing and deck check that was
+run. The top level is placed on its floorplan but does not yet route: the
+read returns of eight banks and the stream buses meet in the band's east end
+(runs/023). Every open item stands in `signoff/pending` with its figure. The
+figures below come from the commit that carries this README.
 
 ## Targets and results
 
@@ -27,7 +30,8 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +55.2 ps (estimate, SRAM view typical only) | sign-off of the routed bank, runs/014 |
 | Hold at FF (bank) | 10 ps uncertainty | +7.0 ps | sign-off of the routed bank, runs/014 |
-| Setup at placement (top) | within 5% of the period | see runs/020 | top placement, runs/020 |
+| Setup at placement (top) | no worse than -62 ps | -187.7 ps at placement, -548.5 ps at global route (estimated wires) | top placement, runs/021 (l) |
+| Global route overflow (top) | none before detailed routing | 498,151 tracks, in the band's east end | runs/021 (l), runs/023 |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions) | bench `test=workload` on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles by construction | doc/specification.rst |
