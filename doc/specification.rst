@@ -222,8 +222,20 @@ written, that the cells of a queue leave in order, and that the protocol never
 deadlocks. ``make model`` runs them outside CI. A model that runs longer than
 five minutes is cut down, and what it leaves out is stated here.
 
-Neither model has run yet. Their results, the choices their writer made, and
-the tests that come from any counterexample are to be added to this section.
+Both models pass: the pipeline model with 859,492 states at two banks of three
+cells and one queue of four chains, a second run with two queues of two chains,
+and the message model with 104,036 states at one bank of five cells and the
+link credit of 8. Each rule of the plan switched off gives a counterexample,
+which the testbench runs ``alternate`` (R1), ``nearly_full`` (R2) and
+``trickle`` (R3) cover. The models also set four rules that this specification
+keeps. A packet is handed to the queue manager only after its builder links
+are sent. An unsent append link that the lookup at issue finds is dropped, so
+that it cannot land on a cell freed and used again. The lookup leaves out the
+entry that leaves for the bank at the issue edge, which the bank forwards. The
+release walker starts the first chain at cell 4, so that the kept first cell is
+never freed. The models leave out the second port and collisions, the second
+stream, the schedulers, admission, ECC and resets. The sizes, decisions and
+traces are given with the models.
 
 6. Read pipeline and chain loop
 ===============================
