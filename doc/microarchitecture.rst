@@ -255,14 +255,18 @@ Append order:
   until the append is accepted. At most seven are outstanding: four in the
   skid buffer and three in the builder. An entry holds the data queue and the
   count of the other stream's listed entries that are older. A new entry
-  takes the other stream's length after this cycle's acceptance, one more on
-  stream 1 when stream 0 lists an entry in the same cycle. Each count falls by
-  one when the other stream's oldest entry is accepted.
-* An entry of the other stream with a count of zero is older than every entry
-  of this stream. The registered flag ``app_clear[s]`` is set when no such
-  entry has the queue of stream s's oldest entry. It is formed for the
-  oldest entry of the next cycle, and the accepts of the cycle only choose
-  between the prepared versions.
+  takes the number of the other stream's entries that stay listed after the
+  edge, one more on stream 1 when stream 0 lists an entry in the same cycle.
+  Each count falls by one when the other stream's oldest entry leaves.
+* Accepts arrive late, so a list drops its accepted entry one cycle after the
+  accept, and the other stream's counts fall at the same edge. Eight entries
+  cover the seven outstanding and one accepted entry still listed.
+* An entry of the other stream is older than stream s's oldest live entry
+  when its count is at most the number of stream s's entries that are
+  accepted and still listed. The registered flag ``app_clear[s]`` is set when
+  no older live entry has the queue of stream s's oldest live entry. It is
+  formed for the next cycle, and the accepts of the cycle only choose between
+  prepared versions.
 * With the lists, two data appends to one queue are never presented in one
   cycle. A data append waits only for older appends to its own queue and for
   the appends ahead of it on its own stream.
