@@ -15,3 +15,16 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 013,tm_bank,route,first detailed route with the stack SRAMs abutted,38.2,0.0,8.6,22,1,2349.1
 013,tm_bank,route,0.48 um stack gap and 8.64 um strip with repair on extracted wires (kept),54.8,0.0,10.1,0,0,2457.6
 014,tm_bank,final,sign-off slack and electrical on the filled bank,55.2,0.0,7.0,0,0,2457.6
+020,tm_slice,place,band floorplan between the bank rows (banks in name order),-536.3,-785565.5,-8.6,300381,,13620.0
+021,tm_slice,place,relaunch region 26 x 30 um at the band's middle,-491.8,-519858.1,-8.3,595535,,
+021,tm_slice,place,banks placed by read-return group,-594.8,-746403.5,-8.6,266830,,13468.1
+021,tm_slice,place,groups with a 98 x 8 um relaunch region,-472.1,-438934.7,-8.3,476910,,13677.0
+021,tm_slice,place,groups with the 26 x 30 um region and bank nets on M6-M7,-533.9,-452385.8,-8.4,485587,,13533.5
+021,tm_slice,place,groups with the strip region and bank nets on M6-M7,-817.5,-1509017.3,-8.5,765532,,14330.7
+021,tm_slice,place,region and bank nets on M6-M7 at density 0.35,-891.4,-1595027.3,-8.6,638710,,13816.0
+021,tm_slice,place,same with routability-driven placement,-1514.6,-4472433.4,-8.6,714265,,14713.4
+021,tm_slice,place,region and bank nets on M6-M7 on the later netlist,-566.5,-539036.4,-8.4,486395,,13495.3
+021,tm_slice,place,same on a 794.9 x 397.4 um die (band 125.3 um),-814.0,-444648.6,-8.3,207207,,13829.5
+021,tm_slice,place,same with the region at the top of the band,-1006.7,-1999987.9,-8.4,823900,,14483.0
+021,tm_slice,place,same with the region at x 300 um,-662.5,-1212903.1,-8.3,562781,,14156.1
+021,tm_slice,place,region with the bank nets left free (kept),-548.5,-393317.7,-8.5,498151,,13726.2

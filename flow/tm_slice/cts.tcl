@@ -29,6 +29,22 @@ read_mode_constraints
 estimate_parasitics -placement
 report_scenes cts_tree
 
+# ---------------------------------------------------------------- scan pass-through
+# The banks' chains and scan enables run between the south ports and the
+# banks' pin edges, up to 500 um, and the chains' ports have budgets in both
+# modes. Their nets take the fastest layers, and repair's buffers on them
+# follow.
+set pass_names {}
+foreach pin [concat [get_pins -of_objects [get_cells [concat $lower_banks $upper_banks]] -filter "name =~ scan_*"] \
+                    [get_ports {scan_in* scan_out*}]] {
+  foreach net [get_nets -quiet -of_objects $pin] {
+    lappend pass_names [get_full_name $net]
+  }
+}
+set pass_names [lsort -unique $pass_names]
+set_net_routing -layers $trunk_layers [get_nets $pass_names]
+puts "cts: [llength $pass_names] scan pass-through nets kept to $trunk_layers"
+
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -195,10 +195,12 @@ proc compare_bits {a b} {
   expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}
 }
 
+# Both rows start a few um from the notch's corner, whose gcells lie mostly
+# in the notch and have almost no tracks.
 place_notch_row [bus_order $egress_0] $egress_0_layer $notch_x \
-  [expr {$notch_y + $core_margin}] [expr {$die_height - $core_margin}]
+  [expr {$notch_y + $corner_clearance}] [expr {$die_height - $core_margin}]
 place_notch_row [bus_order $egress_1] $egress_1_layer $notch_y \
-  [expr {$notch_x + $core_margin}] [lindex $notch_south 2]
+  [expr {$notch_x + $corner_clearance}] [lindex $notch_south 2]
 
 set_io_pin_constraint -pin_names $ingress -region [format "left:%.3f-%.3f" [lindex $west_ingress 1] [lindex $west_ingress 3]]
 set_io_pin_constraint -pin_names $other -region [format "bottom:%.3f-%.3f" [lindex $south_foot 0] [lindex $south_foot 2]]

@@ -18,7 +18,8 @@ pad_wide_cells
 # nets, so the placer leaves them beside the skid buffers at the west end.
 # A region under the middle of the bank pin edges holds them there during
 # global placement, and is dropped before legalization so that repair
-# buffers and the clock tree can use the place around them.
+# buffers and the clock tree can use the place around them. The region is
+# filled a tenth below the target density, which the placer needs.
 set block [ord::get_db_block]
 set relaunch [get_cells $relaunch_cells]
 set relaunch_area 0.0
@@ -26,7 +27,7 @@ foreach cell $relaunch {
   set master [[sta::sta_to_db_inst $cell] getMaster]
   set relaunch_area [expr {$relaunch_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set relaunch_width [expr {$relaunch_area / $relaunch_density / $relaunch_height}]
+set relaunch_width [expr {$relaunch_area / (0.9 * $place_density) / $relaunch_height}]
 set middle_x [expr {([lindex $lower_column 0] + [lindex $lower_column end] + $bank_width) / 2}]
 set middle_y [expr {($band_bottom + $band_top) / 2}]
 set region [odb::dbRegion_create $block relaunch]
@@ -39,22 +40,6 @@ foreach cell $relaunch {
 }
 puts [format "place: %d relaunch registers in %.1f x %.1f um around (%.1f, %.1f) um" \
         [llength $relaunch] $relaunch_width $relaunch_height $middle_x $middle_y]
-
-# ---------------------------------------------------------------- bus layers
-# The nets into the banks, which are the stream buses, the read returns and
-# the banks' control, run on M6 and M7 as the architecture's trunk does. Over
-# the rows these layers are free, so the band's lower layers are left to the
-# logic. The relaunch registers' inputs cross the band the same way.
-set banks [get_cells [concat $lower_banks $upper_banks]]
-set bank_pins [get_pins -of_objects $banks]
-set clock_pins [get_pins -of_objects $banks -filter "name == clk"]
-set clock_names [lsort -unique [lmap net [get_nets -of_objects $clock_pins] { get_full_name $net }]]
-set bus_names [lsort -unique [lmap net [get_nets -of_objects $bank_pins] { get_full_name $net }]]
-set relaunch_inputs [get_pins -of_objects $relaunch -filter "name == D"]
-lappend bus_names {*}[lmap net [get_nets -of_objects $relaunch_inputs] { get_full_name $net }]
-set bus_names [lsearch -all -inline -not -exact [lsort -unique $bus_names] $clock_names]
-set_net_routing -layers $trunk_layers [get_nets $bus_names]
-puts "place: [llength $bus_names] bus nets kept to $trunk_layers"
 
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed

@@ -49,7 +49,7 @@ set macro_halo    1.0
 
 # Banks by place, each row from west to east. Synthesis builds each port's
 # read-return select from three partial results, of banks 0 to 2, 3 to 5
-# and 6 to 7. Each group takes neighbouring places, so that one partial
+# and 6 and 7. Each group takes neighbouring places, so that one partial
 # result per port, not the data of every bank, runs along the band to the
 # egress registers at the notch.
 set lower_banks {u_bank_3 u_bank_4 u_bank_0 u_bank_6 u_bank_7}
@@ -106,6 +106,7 @@ set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
 set egress_0_layer M6
 set egress_1_layer M5
+set corner_clearance 5.0        ;# um from the notch's corner to the first egress pin
 set foot_channel   [expr {[lindex $open_channels 0] + 1}]
 set foot_middle    [expr {[lindex $lower_column $foot_channel] - $channel / 2}]
 set foot_reach     12.0         ;# um each side of the channel's middle
@@ -150,7 +151,6 @@ set place_density    0.55
 set place_seed       1
 set relaunch_cells   {u_write_path/u_ingress_*/bus_data* u_write_path/u_ingress_*/bus_hdr*}
 set relaunch_height  30.0       ;# um of the band's 90
-set relaunch_density 0.50
 
 # ---------------------------------------------------------------- scan
 set lockup_latch       DLLx1_ASAP7_75t_R
