@@ -9,7 +9,8 @@ Each row of Table 1 is one floorplan and placement of the band floorplan of
 run 020, judged at placement and at the global route that ends the stage.
 Timing is at SS with estimated wires and ideal clocks. The overflow is the
 router's total, as in run 003. The first eight rows place the netlist of
-run 003 (63,885 cells), the last five a later one of 65,357 cells.
+run 003 (63,885 cells), the next five one of 65,357 cells, and the last the
+current one of 66,073 cells, against the bank's latest views.
 
 ===== ======================================================== ========= ========= ========= ==========
 Run   Change                                                   WNS place WNS route Overflow  Over 100 %
@@ -28,6 +29,7 @@ i     e' on a die of 794.9 x 397.4 um (band 125.3 um)          -204.0    -814.0 
 j     e' with the region at the top of the band                -368.5    -1006.7   823,900   20.0 %
 k     e' with the region at x 300 um                           -266.3    -662.5    562,781   17.6 %
 l     e' with the bank nets left free (kept)                   -187.7    -548.5    498,151   14.0 %
+m     l on the current netlist (the make flow's database)      -97.6     -564.3    519,914   14.1 %
 ===== ======================================================== ========= ========= ========= ==========
 
 The M6 cuts under the notch stay between 42 and 45% at x 460 um and fall
@@ -80,41 +82,45 @@ enters and leaves it, and every bank's read data arrives there.
 3. Worst paths for the RTL
 ==========================
 
-The paths that miss at placement in run e' are logic first, and run l has
-the same ones within a few ps. Table 2 gives
-them by register, with the share of the path in logic cells, repeaters and
+Table 2 gives the paths that miss at placement in run m, one line for each
+pair of registers, with the time spent in logic cells, in repeaters and in
 wire.
 
-============================================ ============================================== ======= ===== ======= ======= ======= ==========
-Start                                        End                                            Slack   Gates Logic   Buffers Wire    Net length
-============================================ ============================================== ======= ===== ======= ======= ======= ==========
-``u_allocator/wr_en[7]``                     ``u_allocator/wr_en[6]``                       -190.0  27    819     286     221     584 um
-``g_port[1].u_scheduler/served[5]``          ``g_port[1].u_scheduler/deficit[2][10]``       -114.4  18    875     106     254     230 um
-``u_allocator/wr_en``                        ``u_allocator/wr_stream``                      -75.0   28    849     211     154     431 um
-``u_allocator/wr_en``                        ``u_ingress_1/decided``                        -64.3   32    833     202     159     437 um
-``g_stream[0].u_walker/release_left[0]``     ``u_admission/held[23]``                       -62.9   28    1,084   0       69      51 um
-``u_link_writer/read_pointer[0]``            ``u_link_writer/lw_data[55]``                  -20.9   21    990     46      87      85 um
-============================================ ============================================== ======= ===== ======= ======= ======= ==========
+============================================ ========================================== ====== ===== ===== ======= ==== ======
+Start                                        End                                        Slack  Gates Logic Repeat. Wire Length
+============================================ ========================================== ====== ===== ===== ======= ==== ======
+``u_queue_manager/packets[105]``             ``g_port[0].u_scheduler/last_data[0]``     -97.6  19    922   53      209  204 um
+``u_allocator/wr_en[5]``                     ``u_allocator/wr0_index[0]``               -54.0  13    522   332     342  594 um
+``u_admission/issue_valid[0]``               ``u_admission/held[131]``                  -50.0  22    1071  0       54   36 um
+``u_allocator/wr_en[3]``                     ``u_allocator/wr_en[1]``                   -49.4  25    716   250     212  443 um
+``u_allocator/wr_en[3]``                     ``u_ingress_1/decided[2]``                 -34.3  29    787   192     199  443 um
+``u_queue_manager/read_chain[20]``           ``g_port[0].u_scheduler/deficit[3][9]``    -5.4   20    917   68      145  122 um
+============================================ ========================================== ====== ===== ===== ======= ==== ======
 
-Times are in ps and include the derates. The allocator's write enables
-feed both its own next choice, through 27 to 32 gates, and the banks' pins,
-up to 584 um of wire away, so the same register pays the far load and the
-deep logic. A second copy of ``wr_en`` for the banks, or a registered copy
-for the allocator's own logic, takes the far load off the loop. The port
-scheduler's ``served`` vector reaches every queue's deficit counter through
-18 gates, and its fanout spreads the wire over 230 um for a 13 um distance.
-The walker's release count reaches admission's held counts through 28 gates
-with almost no wire. The link writer's pointer to its data register is 21
-gates deep.
+Times are in ps with the derates, lengths are the nets' wire along the path.
+The queue manager's packet count reaches the port scheduler's choice
+through 19 gates over 113 um. The allocator's write enables feed both its
+own next choice, through 25 to 29 gates, and the banks' pins, so the same
+register pays up to 594 um of wire and the deep logic. A second copy of
+``wr_en`` for the banks, or a registered copy for the allocator's own
+logic, takes the far load off the loop. Admission's held counts are 22
+gates from the issue register with almost no wire. On the earlier netlist
+of run e' the same units led, with the scheduler's ``served`` vector into
+its deficit counters (18 gates, -114 ps) and the walker's release count into
+admission (28 gates, -63 ps) in place of the first and third rows.
 
-After the clock tree and repair every scene meets setup (run 022), so these
-paths cost repair area and not the period. They are still the ones that
-keep the placement short of -62 ps.
+Two more misses come from the floorplan, not the RTL: the scan chains of
+the bank at the far east column pass through 482 to 498 um between the
+south ports and its pin edge, under the ports' 625 ps budgets in mode
+``func`` (-84.5 ps out, -81.0 ps in).
+
+After the clock tree and repair (run 022) these paths cost repair area,
+and the placement misses the -62 ps target by their depth alone.
 
 4. Not checked
 ==============
 
-Runs a and c to l are single placements, and a repeat of run a read
+Runs a and c to m are single placements, and a repeat of run a read
 42 ps worse, so no row is a mean. The relaunch region and the bank order
 were not tried on a netlist whose read-return select merges the west banks
 before the egress.

@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails of the top's own rows rise to M5 straps in the band, the strip and
 # the channels. The M8 and M9 mesh spans the die and is the block's supply
 # pins. M9 pairs repeat at the bump pitch, so that each strap runs under a
-# column of its rail's bumps. Via arrays above M5 keep the cut spacing of
-# V7 and V8, which pdngen's default arrays break.
+# column of its rail's bumps. Via arrays above M5 get a cut pitch that
+# keeps the spacing of V6 to V8, which pdngen's default arrays break.
 set m9_width 1.600
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
