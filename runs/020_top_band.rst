@@ -55,14 +55,16 @@ of them (20.7%).
 3. Pins
 =======
 
-Table 2 gives the pins by edge.
+Table 2 gives the pins by edge. Both egress rows start 5 um from the
+notch's corner.
 
 =================== ================================== ============ =======
 Ports               Edge and span                      Layer        Pins
 =================== ================================== ============ =======
 ``in0_*, in1_*``    West, y 2.2 to 226.8 um            M4, M6       1,076
-``out0_*``          Notch west edge, x 435.456 um      M6           540
-``out1_*``          Notch south edge, x 435.5 to       M5           540
+``out0_*``          Notch west edge, y 186.4 to        M6           540
+                    361.8 um
+``out1_*``          Notch south edge, x 440.5 to       M5           540
                     580.6 um
 All others          South, x 278.7 to 302.7 um, the    M5, M7       183
                     foot of channel 1 to 2
@@ -71,12 +73,12 @@ All others          South, x 278.7 to 302.7 um, the    M5, M7       183
 4. Power grid and bumps
 =======================
 
-The grid is that of run 003 with one change: the M9 straps repeat at the
-bump pitch, so that every strap runs under a column of its rail's bumps.
-Rails on M1 and M2 rise to M5 straps every 10.8 um in the top's rows, M8
-runs every 21.6 um, and the banks' M5 straps join M8 directly. Via arrays
-above M5 get a cut pitch of 0.08 um (0.12 um from M8 to M9), which keeps the
-spacing of V6 to V8.
+The grid is that of run 003 with two changes. The M9 straps repeat at the
+bump pitch, so that every strap runs under a column of its rail's bumps,
+and via arrays above M5 get a cut pitch of 0.08 um (0.12 um from M8 to M9),
+which keeps the spacing of V6 to V8. Rails on M1 and M2 rise to M5 straps
+every 10.8 um in the top's rows, M8 runs every 21.6 um, and the banks' M5
+straps join M8 directly.
 
 The bump pitch follows from the top's share of the drop, 2% of the 3% per
 rail. The SRAMs take 248 mW by their estimates and the top's logic is put
@@ -114,9 +116,10 @@ Area over capacity       31.6 %       11.8 %
 M6 cut at x 460 um       64.8 %       42.2 %
 ======================== ============ ============
 
-The same placement run again read -132.6 ps, so differences of 40 ps
-between single runs are noise. What remains of the overflow, and the worst
-paths, are followed in run 021.
+A second run of the same floorplan, after the shared scan scripts had
+changed, read -132.6 ps. Identical inputs gave identical results in later
+runs. What remains of the overflow, and the worst paths, are followed in
+run 021.
 
 6. Not checked
 ==============

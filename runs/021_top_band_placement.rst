@@ -20,7 +20,7 @@ b     a with the relaunch registers held in a 26 x 30 um       -203.3    -491.8 
       region at the band's middle
 c     banks placed by read-return group, no region             -145.9    -594.8    266,830   9.5 %
 d     c with a 98 x 8 um relaunch region                       -236.0    -472.1    476,910   14.0 %
-e     c with the 26 x 30 um region, bank nets on M6-M7       -215.6    -533.9    485,587   14.3 %
+e     c with the 26 x 30 um region, bank nets on M6-M7         -215.6    -533.9    485,587   14.3 %
 f     d with bank nets on M6-M7                                -296.1    -817.5    765,532   19.9 %
 g     e at a target density of 0.35                            -473.7    -891.4    638,710   17.2 %
 h     g with routability-driven placement                      -783.2    -1514.6   714,265   20.6 %
@@ -32,7 +32,7 @@ l     e' with the bank nets left free (kept)                   -187.7    -548.5 
 m     l on the current netlist (the make flow's database)      -97.6     -564.3    519,914   14.1 %
 ===== ======================================================== ========= ========= ========= ==========
 
-The M6 cuts under the notch stay between 42 and 45% at x 460 um and fall
+The M6 cuts under the notch stay between 42 and 47% at x 460 um and fall
 eastwards in every run, within the 70% that the floorplan allows.
 
 2. Findings
@@ -50,8 +50,8 @@ from the skid buffers to the relaunch across the band.
 Synthesis builds each port's read-return select from three partial
 results, of banks 0 to 2, 3 to 5 and 6 and 7, and merges them at the egress
 register. In name order the group of banks 3 to 5 spans both ends of the
-die. Placing each group in neighbouring columns took 6% off the route's demand
-and 11% off the overflow (c against a).
+die. Placing each group in neighbouring columns took 6% off the route's
+demand and 11% off the overflow (c against a).
 
 Keeping the nets into the banks on M6 and M7, so that the trunk and the
 read returns could run over the rows, changed the overflow by 2% with the
@@ -59,8 +59,8 @@ compact region (l against e') and raised it by 60% with the strip region
 (f against d). The rule was dropped.
 
 A lower target density, or routability-driven placement, spreads the logic
-and lengthens the long nets, and both raised the demand by about 8% and
-the overflow by a third. A taller band (run i) halved the overflow but did
+and lengthens the long nets. They raised the demand by 8 and 17% and the
+overflow by a third and by a half. A taller band (run i) halved the overflow but did
 not clear it.
 
 The stage's router reports where it fails. On the clock tree's database of
@@ -83,11 +83,11 @@ enters and leaves it, and every bank's read data arrives there.
 ==========================
 
 Table 2 gives the paths that miss at placement in run m, one line for each
-pair of registers, with the time spent in logic cells, in repeaters and in
+pair of registers, with the time spent in logic cells, in buffers and in
 wire.
 
 ============================================ ========================================== ====== ===== ===== ======= ==== ======
-Start                                        End                                        Slack  Gates Logic Repeat. Wire Length
+Start                                        End                                        Slack  Gates Logic Buffers Wire Length
 ============================================ ========================================== ====== ===== ===== ======= ==== ======
 ``u_queue_manager/packets[105]``             ``g_port[0].u_scheduler/last_data[0]``     -97.6  19    922   53      209  204 um
 ``u_allocator/wr_en[5]``                     ``u_allocator/wr0_index[0]``               -54.0  13    522   332     342  594 um
@@ -120,7 +120,8 @@ and the placement misses the -62 ps target by their depth alone.
 4. Not checked
 ==============
 
-Runs a and c to m are single placements, and a repeat of run a read
-42 ps worse, so no row is a mean. The relaunch region and the bank order
+Runs a to m are single placements. A repeat of run a on changed shared
+scan scripts read 42 ps worse, while run m repeated on the same inputs gave
+the same figures, so rows that differ by tens of ps are not told apart. The relaunch region and the bank order
 were not tried on a netlist whose read-return select merges the west banks
 before the egress.

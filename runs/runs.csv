@@ -28,3 +28,6 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 021,tm_slice,place,same with the region at the top of the band,-1006.7,-1999987.9,-8.4,823900,,14483.0
 021,tm_slice,place,same with the region at x 300 um,-662.5,-1212903.1,-8.3,562781,,14156.1
 021,tm_slice,place,region with the bank nets left free (kept),-548.5,-393317.7,-8.5,498151,,13726.2
+021,tm_slice,place,kept floorplan on the current netlist and bank views,-564.3,-415238.0,-8.4,519914,,13849.6
+022,tm_slice,cts,tree with skew bound 30 ps and scan pass-through on M6-M7 (kept),8.2,0.0,10.0,,,14069.5
+023,tm_slice,route,global route stops with overflow; no detailed route,,,,493482,,14069.5

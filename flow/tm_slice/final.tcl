@@ -24,7 +24,8 @@ set bank_gds $::env(FLOW_ROOT)/build/tm_bank/final.gds
 if {![file exists $bank_gds]} {
   error "no layout of the bank at $bank_gds"
 }
-write_gds -tech $gds_layout -cells [concat $gds_cells $bank_gds] -blocks [list $bank_master] $dir/final.gds
+write_gds -tech $gds_layout -cells [concat $gds_cells $bank_gds] -allow_empty $gds_empty \
+  -blocks [list $bank_master] $dir/final.gds
 
 # ---------------------------------------------------------------- parasitics
 # The kit has one set of extraction rules, so every corner's file holds the

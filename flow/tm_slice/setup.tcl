@@ -241,3 +241,4 @@ set route_time_limit 5400       ;# s, a route that has not closed by then is sto
 set filler_cells [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set gds_layout   $::env(PLATFORM_DIR)/KLayout/asap7.lyt
 set gds_cells    [lmap vt {R L SL} { file join $::env(PLATFORM_DIR) gds asap7sc7p5t_28_${vt}_220121a.gds }]
+set gds_empty    {fakeram_.*}  ;# the kit's SRAMs inside the banks have no layout
