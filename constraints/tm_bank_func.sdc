@@ -40,8 +40,11 @@ set_load 10 [all_outputs]
 set top_clock [at_mean_arrival clk]
 set bank_inputs [all_inputs -no_clocks]
 
+# Every input is driven by a top register over at least 50 ps of
+# clock-to-output and wire at FF, which the top's hold repair holds, so the
+# bank's input registers need no hold buffers for the rest of the tree.
 set_input_delay {*}$top_clock -max 700 $bank_inputs
-set_input_delay {*}$top_clock -min 0   $bank_inputs
+set_input_delay {*}$top_clock -min 50  $bank_inputs
 
 set registered_outputs [get_ports {rd_valid rd_port_out rd_data* rd_hdr* rd_err rd_fixed
                                    free_valid* free_index* lw_done scan_out*}]

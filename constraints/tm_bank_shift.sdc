@@ -40,7 +40,10 @@ set_load 10 [all_outputs]
 set top_clock [at_mean_arrival clk]
 set bank_inputs [all_inputs -no_clocks]
 
+# As in the functional mode, a top register and its wire give every input
+# at least 50 ps, so the data inputs, whose D pins keep their hold checks
+# while scan_en selects SI, need no hold buffers in the bank.
 set_input_delay  {*}$top_clock -max 3000 $bank_inputs
-set_input_delay  {*}$top_clock -min 0    $bank_inputs
+set_input_delay  {*}$top_clock -min 50   $bank_inputs
 set_output_delay {*}$top_clock -max 3000 [all_outputs]
 set_output_delay {*}$top_clock -min 0    [all_outputs]

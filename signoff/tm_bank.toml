@@ -30,13 +30,13 @@ output_ns = [0.0, 0.81]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.70]
+input_ns  = [0.05, 0.70]
 output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
+input_ns  = [0.05, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
