@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- utilization
-# A partition was sized for its target with scan flops and macros counted,
-# and padding left out. Placement adds buffers on top of that. The top has
+# A partition was sized for its target with scan flops, macros and the
+# expected growth of its cells counted, and padding left out. Placement
+# may add more buffers than expected. The top has
 # no target of its own, and its cells must fit beside the banks.
 lassign [cell_areas] cells macro_area
 if {$utilization ne ""} {

@@ -9,7 +9,8 @@ read_constraints $sdc_func
 
 # ---------------------------------------------------------------- die
 # The core is as wide as two macro pairs and the stack need. Its height
-# gives the utilization target for cells, scan twins included, and macros.
+# gives the utilization target for the routed cells, scan twins and the
+# expected growth included, and macros.
 set twin_growth 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set twin [scan_twin [[$inst getMaster] getName]]
@@ -23,7 +24,7 @@ set cell_area [expr {$cell_area + $twin_growth}]
 
 # The height is rounded up to a whole step on which the 0.27 um rows and the
 # 0.048 um M4 tracks meet.
-set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
+set core_height [expr {($cell_area * $cell_growth + $macro_area) / $utilization / $core_width}]
 set core_height [expr {ceil($core_height / $height_step) * $height_step}]
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
@@ -150,7 +151,7 @@ lassign [split $signal_layers -] lowest highest
 swap_scan_flops scan_en
 
 lassign [cell_areas] cell_area macro_area
-set sized [expr {100.0 * ($cell_area + $macro_area) / [core_area]}]
+set sized [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / [core_area]}]
 odb::dbDoubleProperty_create [ord::get_db_block] sized_utilization $sized
 
 # ---------------------------------------------------------------- power grid

@@ -13,14 +13,16 @@ set_thread_count $::env(THREADS)
 # ---------------------------------------------------------------- floorplan
 # Sizes are in um. The pair channels take the core width that the macros
 # and the stack channel leave, about 20 um each. At 14 um their mouths
-# overflowed global route by about 4,900 tracks.
+# overflowed global route by about 4,900 tracks. The core is sized so that
+# the routed cells, not the synthesized ones, meet the utilization target.
 set site          asap7sc7p5t
 set utilization   0.52
-set core_width    131.976       ;# 2444 sites
+set core_width    136.350       ;# 2525 sites
+set cell_growth   1.16          ;# routed cell area over the floorplan's, port buffers and repair
 set margin_x      0.216         ;# keeps the rails off the die edge, so only M5 makes pins
 set margin_y      2.160
 set height_step   2.160         ;# where 0.27 um rows and 0.048 um M4 tracks meet
-set stack_channel 8.0
+set stack_channel 12.4
 set stack_gap     0.480         ;# ten M4 tracks between the stacked macros
 set stack_gap_open 1.0        ;# part of the gap left open at the pin edge
 set bottom_strip  8.640         ;# rows under the macros, the rest goes to the band above
