@@ -55,6 +55,7 @@
    "rtl/tm_packet_builder.sv",
    "rtl/tm_queue_manager.sv",
    "rtl/tm_read_engine.sv",
+   "rtl/tm_read_merge.sv",
    "rtl/tm_read_path.sv",
    "rtl/tm_release_walker.sv",
    "rtl/tm_scheduler.sv",

@@ -71,17 +71,22 @@ module tm_allocator
   // report only from edge A+3, so it rests for the allocations of A+1 to A+3.
   // The write register itself closes it for A+1, and rest, loaded from the
   // write register at A+1, for A+2 and A+3. No grant reaches rest directly.
+  // The allocator reads its own copies of the write commands (written*), and
+  // the copies on the ports drive only the far banks' pins.
   logic [NB-1:0][3:0][1:0]       rest;
   logic [NB-1:0][3:0]            quarter_used;
   logic [NB-1:0][3:0]            quarter_open;
   logic [NB-1:0][3:0]            quarter_pick;
   logic [NB-1:0]                 usable;
   logic [NB-1:0][INDEX_BITS-1:0] bank_index;
+  logic [NB-1:0]                 written;
+  logic [NB-1:0]                 written_stream;
+  logic [1:0][INDEX_BITS-1:0]    written_index;
 
   always_comb begin
     for (int b = 0; b < NB; b++) begin
       for (int q = 0; q < 4; q++) begin
-        quarter_open[b][q] = report_valid[b][q] && rest[b][q] == 2'd0 && !(wr_en[b] && quarter_used[b][q]);
+        quarter_open[b][q] = report_valid[b][q] && rest[b][q] == 2'd0 && !(written[b] && quarter_used[b][q]);
       end
       quarter_pick[b][0] = quarter_open[b][0];
       quarter_pick[b][1] = quarter_open[b][1] && !quarter_open[b][0];
@@ -232,6 +237,8 @@ module tm_allocator
     quarter_used     <= quarter_pick;
     wr0_index        <= index_zero;
     wr1_index        <= index_one;
+    written_index[0] <= index_zero;
+    written_index[1] <= index_one;
     wk0_index        <= walk_index[0];
     wk1_index        <= walk_index[1];
     stream_inject[0] <= inject_live ? inject_data : 2'b00;
@@ -242,6 +249,8 @@ module tm_allocator
     if (!core_rst_n) begin
       wr_en            <= '0;
       wr_stream        <= '0;
+      written          <= '0;
+      written_stream   <= '0;
       wk_en            <= '0;
       wk_sel           <= '0;
       walk_read        <= '0;
@@ -251,11 +260,13 @@ module tm_allocator
     end else begin
       wr_en            <= bank_any;
       wr_stream        <= bank_one;
+      written          <= bank_any;
+      written_stream   <= bank_one;
       for (int b = 0; b < NB; b++) begin
         wk_en[b]  <= (walk_go[0] && walk_bank[0] == BANK_BITS'(b)) || (walk_go[1] && walk_bank[1] == BANK_BITS'(b));
         wk_sel[b] <= walk_go[1] && walk_bank[1] == BANK_BITS'(b);
         for (int q = 0; q < 4; q++) begin
-          if (wr_en[b] && quarter_used[b][q]) begin
+          if (written[b] && quarter_used[b][q]) begin
             rest[b][q] <= 2'd2;
           end else if (rest[b][q] != 2'd0) begin
             rest[b][q] <= rest[b][q] - 2'd1;
@@ -272,8 +283,8 @@ module tm_allocator
   logic [NB-1:0] bank_of_zero;
   logic [NB-1:0] bank_of_one;
 
-  assign bank_of_zero = wr_en & ~wr_stream;
-  assign bank_of_one  = wr_en & wr_stream;
+  assign bank_of_zero = written & ~written_stream;
+  assign bank_of_one  = written & written_stream;
 
   always_comb begin
     cell_ptr = '0;
@@ -285,8 +296,8 @@ module tm_allocator
         cell_ptr[1][PTR_BITS-1:INDEX_BITS] = BANK_BITS'(b);
       end
     end
-    cell_ptr[0][INDEX_BITS-1:0] = wr0_index;
-    cell_ptr[1][INDEX_BITS-1:0] = wr1_index;
+    cell_ptr[0][INDEX_BITS-1:0] = written_index[0];
+    cell_ptr[1][INDEX_BITS-1:0] = written_index[1];
   end
 
   // ---------------------------------------------------------------- bank free counts and order
@@ -350,7 +361,7 @@ module tm_allocator
       end
     end else begin
       for (int b = 0; b < NB; b++) begin
-        bank_free[b] <= bank_free[b] - FREE_BITS'(wr_en[b]) + FREE_BITS'(free_return[b]);
+        bank_free[b] <= bank_free[b] - FREE_BITS'(written[b]) + FREE_BITS'(free_return[b]);
         for (int i = 0; i < NB; i++) begin
           order[i][b] <= rank[b] == RANK_BITS'(i);
         end

@@ -4,68 +4,84 @@
 
 module tm_egress
   import tm_pkg::*;
-#(
-  parameter int PORT = 0
-) (
-  input  logic                                 clk,
-  input  logic                                 core_rst_n,
+(
+  input  logic                  clk,
+  input  logic                  core_rst_n,
 
-  input  logic [NUM_BANKS-1:0]                 bank_rd_valid,
-  input  logic [NUM_BANKS-1:0]                 bank_rd_port,
-  input  logic [NUM_BANKS-1:0][DATA_BITS-1:0]  bank_rd_data,
-  input  logic [NUM_BANKS-1:0][HDR_BITS-1:0]   bank_rd_hdr,
-  input  logic [NUM_BANKS-1:0]                 bank_rd_err,
-  input  logic [NUM_BANKS-1:0]                 bank_rd_fixed,
+  // group results, one cycle after the banks
+  input  logic [DATA_BITS-1:0]  west_data,
+  input  logic [HDR_BITS-1:0]   west_hdr,
+  input  logic                  west_err,
+  input  logic                  west_fixed,
+  input  logic [DATA_BITS-1:0]  east_data,
+  input  logic [HDR_BITS-1:0]   east_hdr,
+  input  logic                  east_err,
+  input  logic                  east_fixed,
 
-  input  logic                                 cell_valid,
-  input  logic                                 error_cell,
-  input  logic                                 trim,
-  input  logic [3:0]                           queue,
-  output logic                                 cell_out,
+  // issue pipeline, in step with the banks
+  input  logic                  cell_valid,
+  input  logic                  error_cell,
+  input  logic                  trim,
+  input  logic [3:0]            queue,
+  output logic                  cell_out,
 
-  output logic                                 out_valid,
-  output logic [DATA_BITS-1:0]                 out_data,
-  output logic [HDR_BITS-1:0]                  out_hdr,
-  output logic                                 out_trim,
-  output logic                                 out_err,
+  output logic                  out_valid,
+  output logic [DATA_BITS-1:0]  out_data,
+  output logic [HDR_BITS-1:0]   out_hdr,
+  output logic                  out_trim,
+  output logic                  out_err,
 
-  output logic                                 ev_data_fixed,
-  output logic                                 ev_data_bad
+  output logic                  ev_data_fixed,
+  output logic                  ev_data_bad
 );
 
-  // ---------------------------------------------------------------- bank select
-  logic [NUM_BANKS-1:0]  mine;
-  logic [DATA_BITS-1:0]  data;
-  logic [HDR_BITS-1:0]   header;
-  logic                  data_bad;
-  logic                  data_fixed;
+  // ---------------------------------------------------------------- group stage
+  // The issue pipeline's view of the cell waits here while the bank groups
+  // register their results.
+  logic       cell_valid_q;
+  logic       error_cell_q;
+  logic       trim_q;
+  logic [3:0] queue_q;
 
-  // The issue pipeline says when a cell is due, and the banks' valid and
-  // port pick its data. An error cell has no bank, so its data is zero.
-  always_comb begin
-    data       = '0;
-    header     = '0;
-    data_bad   = 1'b0;
-    data_fixed = 1'b0;
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      mine[b]    = bank_rd_valid[b] & (bank_rd_port[b] == 1'(PORT)) & ~error_cell;
-      data       = data | ({DATA_BITS{mine[b]}} & bank_rd_data[b]);
-      header     = header | ({HDR_BITS{mine[b]}} & bank_rd_hdr[b]);
-      data_bad   = data_bad | (mine[b] & bank_rd_err[b]);
-      data_fixed = data_fixed | (mine[b] & bank_rd_fixed[b]);
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cell_valid_q <= 1'b0;
+      error_cell_q <= 1'b0;
+    end else begin
+      cell_valid_q <= cell_valid;
+      error_cell_q <= error_cell;
     end
   end
+
+  always_ff @(posedge clk) begin
+    trim_q  <= trim;
+    queue_q <= queue;
+  end
+
+  // ---------------------------------------------------------------- merge
+  // An error cell has no bank, so its data is zero.
+  logic [DATA_BITS-1:0] data;
+  logic [HDR_BITS-1:0]  header;
+  logic                 data_bad;
+  logic                 data_fixed;
+
+  assign data       = {DATA_BITS{~error_cell_q}} & (west_data | east_data);
+  assign header     = {HDR_BITS{~error_cell_q}} & (west_hdr | east_hdr);
+  assign data_bad   = ~error_cell_q & (west_err | east_err);
+  assign data_fixed = ~error_cell_q & (west_fixed | east_fixed);
 
   // error cell: eop and the queue number, zeros elsewhere
   logic [HDR_BITS-1:0] error_header;
 
   always_comb begin
     error_header                     = '0;
-    error_header[HDR_EOP_BIT]        = error_cell;
-    error_header[HDR_QUEUE_LSB +: 4] = {4{error_cell}} & queue;
+    error_header[HDR_EOP_BIT]        = error_cell_q;
+    error_header[HDR_QUEUE_LSB +: 4] = {4{error_cell_q}} & queue_q;
   end
 
-  assign cell_out = core_rst_n & (cell_valid | error_cell);
+  // The cell is counted out where the output register takes it, so a core
+  // reset that clears the group stage takes no credit.
+  assign cell_out = core_rst_n & (cell_valid_q | error_cell_q);
 
   // ---------------------------------------------------------------- output register
   always_ff @(posedge clk) begin
@@ -74,7 +90,7 @@ module tm_egress
       ev_data_fixed <= 1'b0;
       ev_data_bad   <= 1'b0;
     end else begin
-      out_valid     <= cell_valid | error_cell;
+      out_valid     <= cell_valid_q | error_cell_q;
       ev_data_fixed <= data_fixed;
       ev_data_bad   <= data_bad;
     end
@@ -83,8 +99,8 @@ module tm_egress
   always_ff @(posedge clk) begin
     out_data <= data;
     out_hdr  <= header | error_header;
-    out_trim <= ~error_cell & trim;
-    out_err  <= error_cell | data_bad;
+    out_trim <= ~error_cell_q & trim_q;
+    out_err  <= error_cell_q | data_bad;
   end
 
 endmodule

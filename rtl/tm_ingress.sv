@@ -25,9 +25,11 @@ module tm_ingress
   output cell_tag_t            head_tag,
   input  logic                 head_pop,
 
-  // stream bus to the banks
-  output logic [DATA_BITS-1:0] bus_data,
-  output logic [HDR_BITS-1:0]  bus_hdr
+  // stream buses to the banks west and east of the band's middle
+  output logic [DATA_BITS-1:0] west_data,
+  output logic [HDR_BITS-1:0]  west_hdr,
+  output logic [DATA_BITS-1:0] east_data,
+  output logic [HDR_BITS-1:0]  east_hdr
 );
 
   // Four slots cover the three cells in flight at full rate (input register,
@@ -72,7 +74,6 @@ module tm_ingress
   logic [FILL_BITS-1:0]      decided;
 
   assign check_valid = filled != decided;
-  assign check_hdr   = slot_hdr[check_slot];
   assign head_valid  = decided != '0;
   assign head_tag    = cell_tag_t'(slot_tag[head_slot]);
 
@@ -85,6 +86,23 @@ module tm_ingress
       if (check_valid && check_slot == SLOT_BITS'(i)) begin
         slot_tag[i] <= check_tag;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- check header register
+  // The header under admission is read from a register that follows the
+  // check slot, so the decision starts at a flop and not behind the slot
+  // select. A header written into the next check slot in this cycle is
+  // taken from the input register.
+  logic [SLOT_BITS-1:0] check_next;
+
+  assign check_next = check_slot + SLOT_BITS'(check_valid);
+
+  always_ff @(posedge clk) begin
+    if (input_valid && write_slot == check_next) begin
+      check_hdr <= input_hdr;
+    end else begin
+      check_hdr <= slot_hdr[check_next];
     end
   end
 
@@ -130,12 +148,19 @@ module tm_ingress
     end
   end
 
-  // ---------------------------------------------------------------- relaunch register
+  // ---------------------------------------------------------------- relaunch registers
   // Loaded every cycle with the head cell. The allocator's write enable,
-  // registered at the same edge, says whether a bank takes it.
+  // registered at the same edge, says whether a bank takes it. Each half
+  // of the banks has a copy of its own, placed among them, so that one
+  // trunk rather than two crosses the band's east end.
   always_ff @(posedge clk) begin
-    bus_data <= slot_data[head_slot];
-    bus_hdr  <= slot_hdr[head_slot];
+    west_data <= slot_data[head_slot];
+    west_hdr  <= slot_hdr[head_slot];
+  end
+
+  always_ff @(posedge clk) begin
+    east_data <= slot_data[head_slot];
+    east_hdr  <= slot_hdr[head_slot];
   end
 
 endmodule

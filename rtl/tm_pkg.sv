@@ -28,6 +28,11 @@ package tm_pkg;
   localparam int SCAN_TOP       = 4;
   localparam int SCAN_CHAINS    = SCAN_TOP + SCAN_PER_BANK * NUM_BANKS;
 
+  // ---------------------------------------------------------------- bank sides
+  // Banks 1, 3, 4 and 5 stand west of the band's middle. They take the west
+  // copy of the stream buses, and their read data is merged on that side.
+  localparam logic [7:0] WEST_BANKS = 8'b0011_1010;
+
   // queue numbers 16 and 17 are the trimmed-header queues of ports 0 and 1
   localparam int TRIM_QUEUE_0   = 16;
   localparam int TRIM_QUEUE_1   = 17;

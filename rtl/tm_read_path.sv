@@ -324,9 +324,17 @@ module tm_read_path
   // Egress
   // ==========================================================================
 
-  tm_egress #(
-    .PORT (0)
-  ) u_egress_0 (
+  // The read data of each side of the band is merged in a register of its
+  // own, so that one result per port, not every bank's data, runs along the
+  // band to the output registers.
+  logic [1:0][1:0][DATA_BITS-1:0]  part_data;
+  logic [1:0][1:0][HDR_BITS-1:0]   part_hdr;
+  logic [1:0][1:0]                 part_err;
+  logic [1:0][1:0]                 part_fixed;
+
+  tm_read_merge #(
+    .BANKS (WEST_BANKS)
+  ) u_merge_west (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .bank_rd_valid (bank_rd_valid),
@@ -335,6 +343,40 @@ module tm_read_path
     .bank_rd_hdr   (bank_rd_hdr),
     .bank_rd_err   (bank_rd_err),
     .bank_rd_fixed (bank_rd_fixed),
+    .part_data     (part_data[0]),
+    .part_hdr      (part_hdr[0]),
+    .part_err      (part_err[0]),
+    .part_fixed    (part_fixed[0])
+  );
+
+  tm_read_merge #(
+    .BANKS (~WEST_BANKS)
+  ) u_merge_east (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .bank_rd_valid (bank_rd_valid),
+    .bank_rd_port  (bank_rd_port),
+    .bank_rd_data  (bank_rd_data),
+    .bank_rd_hdr   (bank_rd_hdr),
+    .bank_rd_err   (bank_rd_err),
+    .bank_rd_fixed (bank_rd_fixed),
+    .part_data     (part_data[1]),
+    .part_hdr      (part_hdr[1]),
+    .part_err      (part_err[1]),
+    .part_fixed    (part_fixed[1])
+  );
+
+  tm_egress u_egress_0 (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .west_data     (part_data[0][0]),
+    .west_hdr      (part_hdr[0][0]),
+    .west_err      (part_err[0][0]),
+    .west_fixed    (part_fixed[0][0]),
+    .east_data     (part_data[1][0]),
+    .east_hdr      (part_hdr[1][0]),
+    .east_err      (part_err[1][0]),
+    .east_fixed    (part_fixed[1][0]),
     .cell_valid    (egress_valid[0]),
     .error_cell    (egress_error[0]),
     .trim          (egress_trim[0]),
@@ -349,17 +391,17 @@ module tm_read_path
     .ev_data_bad   (ev_data_bad[0])
   );
 
-  tm_egress #(
-    .PORT (1)
-  ) u_egress_1 (
+  tm_egress u_egress_1 (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
-    .bank_rd_valid (bank_rd_valid),
-    .bank_rd_port  (bank_rd_port),
-    .bank_rd_data  (bank_rd_data),
-    .bank_rd_hdr   (bank_rd_hdr),
-    .bank_rd_err   (bank_rd_err),
-    .bank_rd_fixed (bank_rd_fixed),
+    .west_data     (part_data[0][1]),
+    .west_hdr      (part_hdr[0][1]),
+    .west_err      (part_err[0][1]),
+    .west_fixed    (part_fixed[0][1]),
+    .east_data     (part_data[1][1]),
+    .east_hdr      (part_hdr[1][1]),
+    .east_err      (part_err[1][1]),
+    .east_fixed    (part_fixed[1][1]),
     .cell_valid    (egress_valid[1]),
     .error_cell    (egress_error[1]),
     .trim          (egress_trim[1]),

@@ -45,11 +45,11 @@ module tm_write_path
   output logic [1:0][LINK_DATA_BITS-1:0]         bl_link,
 
   // stream buses and bank commands
-  output logic [DATA_BITS-1:0]                   s0_data,
-  output logic [HDR_BITS-1:0]                    s0_hdr,
+  output logic [1:0][DATA_BITS-1:0]              s0_data,
+  output logic [1:0][HDR_BITS-1:0]               s0_hdr,
   output logic [1:0]                             s0_inject,
-  output logic [DATA_BITS-1:0]                   s1_data,
-  output logic [HDR_BITS-1:0]                    s1_hdr,
+  output logic [1:0][DATA_BITS-1:0]              s1_data,
+  output logic [1:0][HDR_BITS-1:0]               s1_hdr,
   output logic [1:0]                             s1_inject,
   output logic [INDEX_BITS-1:0]                  wr0_index,
   output logic [INDEX_BITS-1:0]                  wr1_index,
@@ -95,8 +95,10 @@ module tm_write_path
     .head_valid  (head_valid[0]),
     .head_tag    (head_tag[0]),
     .head_pop    (head_pop[0]),
-    .bus_data    (s0_data),
-    .bus_hdr     (s0_hdr)
+    .west_data   (s0_data[0]),
+    .west_hdr    (s0_hdr[0]),
+    .east_data   (s0_data[1]),
+    .east_hdr    (s0_hdr[1])
   );
 
   tm_ingress u_ingress_1 (
@@ -112,8 +114,10 @@ module tm_write_path
     .head_valid  (head_valid[1]),
     .head_tag    (head_tag[1]),
     .head_pop    (head_pop[1]),
-    .bus_data    (s1_data),
-    .bus_hdr     (s1_hdr)
+    .west_data   (s1_data[0]),
+    .west_hdr    (s1_hdr[0]),
+    .east_data   (s1_data[1]),
+    .east_hdr    (s1_hdr[1])
   );
 
   assign s0_inject = stream_inject[0];

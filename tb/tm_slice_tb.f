@@ -33,6 +33,7 @@ rtl/tm_bank_arbiter.sv
 rtl/tm_link_check.sv
 rtl/tm_link_writer.sv
 rtl/tm_read_engine.sv
+rtl/tm_read_merge.sv
 rtl/tm_egress.sv
 rtl/tm_read_path.sv
 rtl/tm_axi_regs.sv

@@ -12,43 +12,64 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # ---------------------------------------------------------------- padding
 pad_wide_cells
 
-# ---------------------------------------------------------------- relaunch region
-# The relaunch registers drive the stream buses into all eight banks. Where
-# they stand inside the banks' span does not change the length of those
-# nets, so the placer leaves them beside the skid buffers at the west end.
-# A region under the middle of the bank pin edges holds them there during
-# global placement, and is dropped before legalization so that repair
-# buffers and the clock tree can use the place around them. The region is
-# filled a tenth below the target density, which the placer needs.
+# ---------------------------------------------------------------- relaunch regions
+# Each side's relaunch registers drive the stream buses into its four banks.
+# Where they stand between the skid buffers and those banks does not change
+# the length of the nets, so the placer would leave them at the west end.
+# A region at the middle of the side's bank pin edges holds them there
+# during global placement, and is dropped before legalization so that
+# repair buffers and the clock tree can use the place around them. Each
+# region is filled a tenth below the target density, which the placer
+# needs, and kept inside the band or the strip under the notch.
+proc pin_edge_middle {names} {
+  set block [ord::get_db_block]
+  set x 0.0
+  set y 0.0
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set mirrored [expr {[[$block findInst $name] getOrient] eq "MX"}]
+    set y [expr {$y + [um [expr {$mirrored ? [$box yMin] : [$box yMax]}]]}]
+  }
+  list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]
+}
+
 set block [ord::get_db_block]
-set relaunch [get_cells $relaunch_cells]
-set relaunch_area 0.0
-foreach cell $relaunch {
-  set master [[sta::sta_to_db_inst $cell] getMaster]
-  set relaunch_area [expr {$relaunch_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+set groups {}
+foreach side {west east} {
+  set cells [get_cells [dict get $relaunch_cells $side]]
+  set area 0.0
+  foreach cell $cells {
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set width [expr {$area / (0.9 * $place_density) / $relaunch_height}]
+  lassign [pin_edge_middle [dict get $side_banks $side]] x y
+  set top [expr {$x > $notch_x ? $notch_y : $band_top}]
+  set y [expr {min(max($y, $band_bottom + $relaunch_height / 2), $top - $relaunch_height / 2)}]
+  set region [odb::dbRegion_create $block relaunch_$side]
+  odb::dbBox_create $region \
+    [dbu [expr {$x - $width / 2}]] [dbu [expr {$y - $relaunch_height / 2}]] \
+    [dbu [expr {$x + $width / 2}]] [dbu [expr {$y + $relaunch_height / 2}]]
+  set group [odb::dbGroup_create $region relaunch_$side]
+  foreach cell $cells {
+    $group addInst [sta::sta_to_db_inst $cell]
+  }
+  lappend groups $group $region
+  puts [format "place: %d %s relaunch registers in %.1f x %.1f um around (%.1f, %.1f) um" \
+          [llength $cells] $side $width $relaunch_height $x $y]
 }
-set relaunch_width [expr {$relaunch_area / (0.9 * $place_density) / $relaunch_height}]
-set middle_x [expr {([lindex $lower_column 0] + [lindex $lower_column end] + $bank_width) / 2}]
-set middle_y [expr {($band_bottom + $band_top) / 2}]
-set region [odb::dbRegion_create $block relaunch]
-odb::dbBox_create $region \
-  [dbu [expr {$middle_x - $relaunch_width / 2}]] [dbu [expr {$middle_y - $relaunch_height / 2}]] \
-  [dbu [expr {$middle_x + $relaunch_width / 2}]] [dbu [expr {$middle_y + $relaunch_height / 2}]]
-set group [odb::dbGroup_create $region relaunch]
-foreach cell $relaunch {
-  $group addInst [sta::sta_to_db_inst $cell]
-}
-puts [format "place: %d relaunch registers in %.1f x %.1f um around (%.1f, %.1f) um" \
-        [llength $relaunch] $relaunch_width $relaunch_height $middle_x $middle_y]
 
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
-foreach inst [$group getInsts] {
-  $group removeInst $inst
+foreach {group region} $groups {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
-odb::dbGroup_destroy $group
-odb::dbRegion_destroy $region
 
 # ---------------------------------------------------------------- scan chains
 stitch_scan_chains $lockup_latch $stitch_band

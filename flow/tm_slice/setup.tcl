@@ -47,11 +47,13 @@ set upper_count   3
 set row_width     [expr {$lower_count * $bank_width + ($lower_count - 1) * $channel}]
 set macro_halo    1.0
 
-# Banks by place, each row from west to east. Synthesis builds each port's
-# read-return select from three partial results, of banks 0 to 2, 3 to 5
-# and 6 and 7. Each group takes neighbouring places, so that one partial
-# result per port, not the data of every bank, runs along the band to the
-# egress registers at the notch.
+# Banks by place, each row from west to east. The stream buses and the
+# read-return select are split by side (WEST_BANKS in the RTL's package):
+# banks 1, 3, 4 and 5 take the two west columns of both rows, banks 0 and
+# 2 the third column and banks 6 and 7 the lower row under the notch. Each
+# side has its own relaunch copy and its own registered read-return merge,
+# so that one trunk each way, not every bank's data, crosses the band's
+# east end.
 set lower_banks {u_bank_3 u_bank_4 u_bank_0 u_bank_6 u_bank_7}
 set upper_banks {u_bank_5 u_bank_1 u_bank_2}
 
@@ -149,7 +151,10 @@ set bump_size         16.0
 # ---------------------------------------------------------------- placement
 set place_density    0.55
 set place_seed       1
-set relaunch_cells   {u_write_path/u_ingress_*/bus_data* u_write_path/u_ingress_*/bus_hdr*}
+set relaunch_cells   {west {u_write_path/u_ingress_*/west_data* u_write_path/u_ingress_*/west_hdr*}
+                      east {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}}
+set side_banks       {west {u_bank_1 u_bank_3 u_bank_4 u_bank_5}
+                      east {u_bank_0 u_bank_2 u_bank_6 u_bank_7}}
 set relaunch_height  30.0       ;# um of the band's 90
 
 # ---------------------------------------------------------------- scan
