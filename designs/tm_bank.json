@@ -82,7 +82,8 @@
    "+test=alternate",
    "+test=nearly_full",
    "+test=trickle",
-   "+test=registers"
+   "+test=registers",
+   "+test=collision"
   ]
  },
  "flow": {

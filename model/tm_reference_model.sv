@@ -43,14 +43,30 @@ package tm_model_pkg;
     PACKET_FLUSHED
   } state_t;
 
-  // The top 64 bits of every cell carry the packet number and the cell's
-  // place in it, so that a cell found on any port can be traced.
+  // The top 64 bits of every cell carry the packet's code and the cell's
+  // place in it, so that a cell found on any port can be traced. The code is
+  // the packet number times an odd constant, and the place and check are
+  // mixed with it, so that every tag bit takes both values over a run and a
+  // data bit stuck in the tag is seen like any other.
   localparam int TAG_ID_LSB    = 480;
   localparam int TAG_INDEX_LSB = 464;
   localparam int TAG_CHECK_LSB = 448;
 
+  function automatic logic [31:0] tag_code(int unsigned id);
+    return 32'(id) * 32'h9E3779B1;
+  endfunction
+
+  function automatic logic [15:0] tag_index(logic [31:0] code, int index);
+    return 16'(index) ^ code[31:16];
+  endfunction
+
+  function automatic logic [15:0] tag_check(logic [31:0] code, logic [15:0] index_field);
+    return code[15:0] ^ {index_field[7:0], index_field[15:8]} ^ 16'hA5C3;
+  endfunction
+
   class tm_packet;
     int unsigned  id;
+    logic [31:0]  code;
     int           queue;
     int           port;
     int           length;
@@ -69,6 +85,7 @@ package tm_model_pkg;
     function new(int unsigned id, int queue, int length, expect_t expectation);
       logic [11:0] flow;
       this.id = id;
+      this.code = tag_code(id);
       this.queue = queue;
       this.port = (queue >> 3) & 1;
       this.length = length;
@@ -89,9 +106,9 @@ package tm_model_pkg;
         for (int lane = 0; lane < 16; lane++) begin
           word[32*lane +: 32] = $urandom;
         end
-        word[TAG_ID_LSB +: 32]    = id;
-        word[TAG_INDEX_LSB +: 16] = 16'(index);
-        word[TAG_CHECK_LSB +: 16] = 16'(id) ^ 16'(index) ^ 16'hA5C3;
+        word[TAG_ID_LSB +: 32]    = code;
+        word[TAG_INDEX_LSB +: 16] = tag_index(code, index);
+        word[TAG_CHECK_LSB +: 16] = tag_check(code, tag_index(code, index));
         last_byte = (index == length - 1) ? 6'($urandom) : 6'd63;
         head = '0;
         head[HDR_QUEUE_LSB +: 4] = 4'(queue);
@@ -151,7 +168,7 @@ package tm_model_pkg;
   // ---------------------------------------------------------------- reference model
   class tm_reference_model;
 
-    tm_packet      packets[int unsigned];
+    tm_packet      packets[logic [31:0]];
     tm_packet_list pending[DATA_QUEUES];
     tm_packet      sending[2];
     int unsigned next_id;
@@ -204,21 +221,26 @@ package tm_model_pkg;
     function tm_packet create(int queue, int length, expect_t expectation);
       tm_packet packet;
       packet = new(next_id, queue, length, expectation);
-      packets[next_id] = packet;
+      packets[packet.code] = packet;
       next_id++;
       return packet;
     endfunction
 
     function tm_packet lookup(logic [511:0] data);
-      int unsigned id;
-      id = data[TAG_ID_LSB +: 32];
-      if (data[TAG_CHECK_LSB +: 16] != (16'(id) ^ data[TAG_INDEX_LSB +: 16] ^ 16'hA5C3)) begin
+      logic [31:0] code;
+      code = data[TAG_ID_LSB +: 32];
+      if (data[TAG_CHECK_LSB +: 16] != tag_check(code, data[TAG_INDEX_LSB +: 16])) begin
         return null;
       end
-      if (!packets.exists(id)) begin
+      if (!packets.exists(code)) begin
         return null;
       end
-      return packets[id];
+      return packets[code];
+    endfunction
+
+    // place of a cell in its packet, from a tag that lookup accepted
+    static function int place(logic [511:0] data);
+      return int'(data[TAG_INDEX_LSB +: 16] ^ data[TAG_ID_LSB + 16 +: 16]);
     endfunction
 
     // ------------------------------------------------------------ admission
@@ -266,7 +288,7 @@ package tm_model_pkg;
         report_error($sformatf("stream %0d accepted a cell that the bench did not make", stream));
         return;
       end
-      index = data[TAG_INDEX_LSB +: 16];
+      index = place(data);
       require(index == packet.accepted && packet.state inside {PACKET_NEW, PACKET_OPEN, PACKET_TRIMMED},
               $sformatf("stream %0d: packet %0d cell %0d accepted out of turn", stream, packet.id, index));
       if (index == 0) begin
@@ -326,7 +348,7 @@ package tm_model_pkg;
         report_error($sformatf("port %0d sent a cell that matches no packet (header %06h)", port, header));
         return;
       end
-      index = data[TAG_INDEX_LSB +: 16];
+      index = place(data);
       log = port_log[port];
       log.items.push_back(trim ? (DATA_QUEUES + port) : packet.queue);
 

@@ -237,6 +237,7 @@ module tm_slice_tb;
         if (axi.read_accepted != null) begin
           axi.read_accepted.cells_in = cells_in;
           axi.read_accepted.cells_out = cells_out;
+          axi.read_accepted.port_out = port_cells;
         end
         if (axi.write_accepted != null) begin
           if (axi.write_accepted.address == REG_CREDIT_INIT) begin
@@ -586,6 +587,78 @@ module tm_slice_tb;
     account(1'b0);
   endtask
 
+  // ---------------------------------------------------------------- collisions
+  // The store is filled for port 0 first and then for port 1, so that the
+  // banks of the two ports' cells do not depend on each other. Both ports
+  // then drain their backlog with credits to spare, and every egress slot
+  // of the window either sends a cell or is counted in COLLISIONS.
+  task automatic run_collision();
+    axi_request first;
+    axi_request last;
+    longint     window;
+    longint     lost [2];
+    longint     collisions;
+    real        out_gbps;
+    real        collision_gbps;
+
+    cycle_limit = 9000;
+    start_run();
+    write_register(REG_ALPHA_LO, 32'h66666666);
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    load_credits(0, 0);
+
+    generator.length_min = 1;
+    generator.length_max = 16;
+    generator.depth = 24;
+    for (int port = 0; port < 2; port++) begin
+      generator.queue_mask[0] = 16'h00FF << (8 * port);
+      generator.queue_mask[1] = 16'h00FF << (8 * port);
+      generator.on = 1'b1;
+      while (model.accepted_cells < 800 * (port + 1)) begin
+        tick();
+      end
+      generator.on = 1'b0;
+      wait_sources(100);
+    end
+    tick(32);
+
+    load_credits(64, 64);
+    while (port_cells[0] == 0 || port_cells[1] == 0) begin
+      tick();
+    end
+    tick(16);
+    first = new(1'b0, REG_COLLISIONS, '0);
+    access(first);
+    while (cycle < first.accept_cycle + 500) begin
+      tick();
+    end
+    last = new(1'b0, REG_COLLISIONS, '0);
+    access(last);
+
+    window = last.accept_cycle - first.accept_cycle;
+    collisions = longint'(last.read_data - first.read_data);
+    for (int port = 0; port < 2; port++) begin
+      lost[port] = window - (last.port_out[port] - first.port_out[port]);
+    end
+    out_gbps = real'(last.cells_out - first.cells_out) * 512.0 * 0.8 / real'(window);
+    collision_gbps = real'(collisions) * 512.0 * 0.8 / real'(window);
+    $display("collision: %0d cycles, %0d collisions, slots lost %0d on port 0 and %0d on port 1", window,
+             collisions, lost[0], lost[1]);
+    $display("FIGURE collision_gbps %0.2f", collision_gbps);
+    $display("FIGURE collision_out_gbps %0.2f", out_gbps);
+
+    // The counter and the egress registers see a slot a few cycles apart,
+    // so the ends of the window may differ by a few slots.
+    require(collisions > 0, "no collision counted while both ports read independent cells");
+    require(lost[0] + lost[1] >= collisions - 6 && lost[0] + lost[1] <= collisions + 6,
+            $sformatf("%0d slots lost on the ports, %0d collisions counted", lost[0] + lost[1], collisions));
+    require(lost[0] - lost[1] <= 4 && lost[1] - lost[0] <= 4,
+            $sformatf("ports lost %0d and %0d slots, but take turns", lost[0], lost[1]));
+
+    drain(3000);
+    account(1'b0);
+  endtask
+
   // ---------------------------------------------------------------- trim
   task automatic run_trim();
     int intact_before;
@@ -593,19 +666,66 @@ module tm_slice_tb;
     cycle_limit = 9000;
     start_run();
     write_register(REG_ALPHA_LO, 32'h00000000);
+    write_register(REG_ALPHA_HI, 32'h00000000);
     editor_0.drain_every = 4;
+    editor_1.drain_every = 4;
 
-    generator.queue_mask[0] = 16'h00FF;
-    generator.queue_mask[1] = 16'hFFFF;
+    // long packets at both ports, drained at a quarter of the rate, so that
+    // both walkers often release many cells
     generator.port_expectation[0] = EXPECT_ANY;
+    generator.port_expectation[1] = EXPECT_ANY;
     generator.length_min = 1;
-    generator.length_max = 16;
+    generator.length_max = 24;
     run_traffic(2000);
 
     wait_sources(200);
     editor_0.drain_every = 1;
+    editor_1.drain_every = 1;
     drain(4000);
     require(model.trimmed_seen >= 10, $sformatf("only %0d packets trimmed", model.trimmed_seen));
+    account(1'b0);
+
+    // every cell that the walkers released can be stored again
+    fill_to_bound();
+  endtask
+
+  // One-cell packets to every queue at alpha 8 with egress stopped. Once
+  // the store is at its admission bound, each cell offered is stored or
+  // dropped on its own, so neither stream may stall. A cell that admission
+  // reserved but no bank can take would hold its stream.
+  task automatic fill_to_bound();
+    logic [31:0] free;
+    int          depth [QUEUES];
+    int          sum;
+    longint      taken;
+
+    write_register(REG_ALPHA_LO, 32'h66666666);
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    load_credits(0, 0);
+    generator.defaults();
+    generator.length_max = 1;
+    generator.depth = 8;
+    generator.port_expectation[0] = EXPECT_ANY;
+    generator.port_expectation[1] = EXPECT_ANY;
+    generator.on = 1'b1;
+    tick(TOTAL / 2 + 200);
+
+    taken = cells_in;
+    tick(200);
+    $display("fill_to_bound: %0d cells taken in 200 cycles at the bound", cells_in - taken);
+    require(cells_in - taken >= 396, $sformatf("streams took %0d cells in 200 cycles at the admission bound",
+                                               cells_in - taken));
+    generator.on = 1'b0;
+    wait_sources(100);
+    tick(32);
+    read_register(REG_FREE_CELLS, free);
+    read_depths(depth, sum);
+    $display("fill_to_bound: %0d free, %0d held", free, sum);
+    require(sum + int'(free) == TOTAL, $sformatf("depths %0d and free %0d do not add up", sum, free));
+    require(int'(free) <= TOTAL / 32, $sformatf("%0d cells free at the admission bound", free));
+
+    load_credits(32, 32);
+    drain(4000);
     account(1'b0);
   endtask
 
@@ -934,6 +1054,49 @@ module tm_slice_tb;
     run_traffic(200);
     drain(2000);
     account(1'b0);
+
+    // port 1, with its other queues holding cells on every chain
+    link_error_beside_held_queues(1, 13, 1);
+    expect_register(REG_ECC_CORRECTED, model.expected_corrected);
+    link_error_beside_held_queues(1, 13, 2);
+    expect_register(REG_QUEUE_DISABLED, 32'h1 << 13);
+    generator.drop_mask = 16'h2000;
+    run_traffic(300);
+    drain(2000);
+    account(1'b0);
+  endtask
+
+  // An entry that the check corrects or rejects must change only its own
+  // queue's head. Every other data queue of the port holds three packets
+  // of eight cells, more than its quantum, so that each still has heads on
+  // all four chains when the queue in error is served.
+  task automatic link_error_beside_held_queues(int port, int queue, int kind);
+    int held;
+
+    load_credits((port == 0) ? 0 : 32, (port == 1) ? 0 : 32);
+    held = 0;
+    for (int other = 8 * port; other < 8 * port + 8; other++) begin
+      if (other != queue) begin
+        for (int packet = 0; packet < 3; packet++) begin
+          send(held % 2, other, 8, EXPECT_INTACT);
+          held++;
+        end
+      end
+    end
+    wait_sources(400);
+    tick(40);
+
+    // the next entry written is the new packet's cell 0 to cell 4
+    write_register(REG_ECC_INJECT, (kind == 1) ? 32'h4 : 32'h8);
+    model.arm_link(kind);
+    send(0, queue, 8, (kind == 1) ? EXPECT_INTACT : EXPECT_ANY);
+    wait_sources(100);
+    tick(40);
+    load_credits(32, 32);
+    wait_delivered(1000);
+    expect_register(REG_ECC_INJECT, 32'h0);
+    require(kind == 1 || model.error_cells_seen > 0,
+            $sformatf("no error cell on port %0d after an uncorrectable link entry", port));
   endtask
 
   // ---------------------------------------------------------------- alternate
@@ -969,14 +1132,20 @@ module tm_slice_tb;
     model.check_shares(0, 0, 500, queues, quanta, 1 + 1 + 2 * 1);
     drain(1000);
 
-    // three queues of port 1 with quanta 2, 4 and 6, all backlogged
+    // three queues of port 1 with quanta 2, 4 and 6, all backlogged. Each
+    // queue has packets of one length (2, 1 and 4 cells), so that a packet
+    // charged at other than its length moves the shares.
     load_credits(0, 0);
     write_register(REG_QUANTUM_2, 32'h10060402);
     write_register(REG_ALPHA_HI, 32'h66666666);
-    for (int index = 0; index < 160; index++) begin
-      send(index % 2, 8, 1 + $urandom_range(3), EXPECT_INTACT);
-      send((index + 1) % 2, 9, 1 + $urandom_range(3), EXPECT_INTACT);
-      send(index % 2, 10, 1 + $urandom_range(3), EXPECT_INTACT);
+    for (int index = 0; index < 260; index++) begin
+      if (index < 80) begin
+        send(index % 2, 8, 2, EXPECT_INTACT);
+      end
+      send((index + 1) % 2, 9, 1, EXPECT_INTACT);
+      if (index < 100) begin
+        send(index % 2, 10, 4, EXPECT_INTACT);
+      end
     end
     wait_sources(1500);
     tick(20);
@@ -1271,6 +1440,7 @@ module tm_slice_tb;
     case (test_name)
       "workload":    run_workload();
       "trim":        run_trim();
+      "collision":   run_collision();
       "full":        run_full();
       "core_reset":  run_core_reset();
       "axi_reset":   run_axi_reset();

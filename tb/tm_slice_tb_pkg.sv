@@ -153,6 +153,7 @@ package tm_slice_tb_pkg;
     int          hold;
     longint      cells_in;
     longint      cells_out;
+    longint      port_out [2];
 
     function new(bit write, logic [11:0] address, logic [31:0] data);
       this.write = write;
@@ -166,6 +167,7 @@ package tm_slice_tb_pkg;
       this.hold = 0;
       this.cells_in = 0;
       this.cells_out = 0;
+      this.port_out = '{0, 0};
     endfunction
   endclass
 

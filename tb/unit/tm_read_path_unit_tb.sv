@@ -10,6 +10,11 @@ module tm_read_path_unit_tb;
   localparam int CELLS      = NB * CELLS_PER_BANK;
   localparam int REUSE_WAIT = 6;
 
+  // A data packet whose first cell leaves this many cycles or more after a
+  // trimmed header's append was chosen after the scheduler saw the header.
+  // The count includes the group register of the read return.
+  localparam int TRIM_SEEN  = 9;
+
   // ==========================================================================
   // Device under test
   // ==========================================================================
@@ -618,7 +623,7 @@ module tm_read_path_unit_tb;
       if (trim) begin
         void'(ring_pop(TRIM_RING + p));
       end else if (header[HDR_SOP_BIT] && ring_size(TRIM_RING + p) > 0
-                   && int'(cycle) >= ring_at(TRIM_RING + p, 0) + 8) begin
+                   && int'(cycle) >= ring_at(TRIM_RING + p, 0) + TRIM_SEEN) begin
         trim_late++;
         fail($sformatf("port %0d starts a data packet while a trimmed header waits", p));
       end

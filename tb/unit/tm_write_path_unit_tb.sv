@@ -54,8 +54,8 @@ module tm_write_path_unit_tb;
   logic [1:0]                                bl_ready;
   logic [1:0][PTR_BITS-1:0]                  bl_from;
   logic [1:0][LINK_DATA_BITS-1:0]            bl_link;
-  logic [1:0][DATA_BITS-1:0]                 s_data;
-  logic [1:0][HDR_BITS-1:0]                  s_hdr;
+  logic [1:0][1:0][DATA_BITS-1:0]            s_data;
+  logic [1:0][1:0][HDR_BITS-1:0]             s_hdr;
   logic [1:0][1:0]                           s_inject;
   logic [1:0][INDEX_BITS-1:0]                wr_index;
   logic [NB-1:0]                             wr_en;
@@ -595,8 +595,8 @@ module tm_write_path_unit_tb;
       reg_wr[b]        = wr_en[b];
       reg_wr_stream[b] = wr_stream[b];
       reg_wr_index[b]  = int'(wr_index[wr_stream[b]]);
-      reg_data[b]      = s_data[wr_stream[b]];
-      reg_hdr[b]       = s_hdr[wr_stream[b]];
+      reg_data[b]      = s_data[wr_stream[b]][0];
+      reg_hdr[b]       = s_hdr[wr_stream[b]][0];
       reg_inject[b]    = s_inject[wr_stream[b]];
       reg_rd[b]        = issue_rd[b];
       reg_rd_index[b]  = issue_rd_index[b];
@@ -617,6 +617,19 @@ module tm_write_path_unit_tb;
     for (int s = 0; s < 2; s++) begin
       reg_lw_index[s] = issue_lw_index[s];
       reg_lw_data[s]  = issue_lw_data[s];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- side copies
+  // Each stream bus has two copies, one for each group of banks. Both must
+  // carry the same cell in every cycle in which a bank writes the stream,
+  // so the bank model takes copy 0 whichever group the bank is in.
+  function automatic void check_copies();
+    for (int s = 0; s < 2; s++) begin
+      if ((wr_en & (s == 1 ? wr_stream : ~wr_stream)) != '0
+          && (s_data[s][0] != s_data[s][1] || s_hdr[s][0] != s_hdr[s][1])) begin
+        fail($sformatf("stream %0d: the two copies of the stream bus differ in a write cycle", s));
+      end
     end
   endfunction
 
@@ -958,6 +971,7 @@ module tm_write_path_unit_tb;
         fail("a control output is unknown after reset");
       end
       bank_edge_two();
+      check_copies();
       bank_edge_one();
       check_exclusions();
       stand_in_links();
