@@ -25,7 +25,7 @@ module tm_ingress
   output cell_tag_t            head_tag,
   input  logic                 head_pop,
 
-  // stream buses to the banks west and east of the band's middle
+  // stream buses to the banks along the band and under the notch
   output logic [DATA_BITS-1:0] west_data,
   output logic [HDR_BITS-1:0]  west_hdr,
   output logic [DATA_BITS-1:0] east_data,
@@ -150,9 +150,9 @@ module tm_ingress
 
   // ---------------------------------------------------------------- relaunch registers
   // Loaded every cycle with the head cell. The allocator's write enable,
-  // registered at the same edge, says whether a bank takes it. Each half
-  // of the banks has a copy of its own, placed among them, so that one
-  // trunk rather than two crosses the band's east end.
+  // registered at the same edge, says whether a bank takes it. The banks
+  // along the band and those under the notch each have a copy of their own,
+  // placed among them.
   always_ff @(posedge clk) begin
     west_data <= slot_data[head_slot];
     west_hdr  <= slot_hdr[head_slot];

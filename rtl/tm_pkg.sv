@@ -28,10 +28,18 @@ package tm_pkg;
   localparam int SCAN_TOP       = 4;
   localparam int SCAN_CHAINS    = SCAN_TOP + SCAN_PER_BANK * NUM_BANKS;
 
-  // ---------------------------------------------------------------- bank sides
-  // Banks 1, 3, 4 and 5 stand west of the band's middle. They take the west
-  // copy of the stream buses, and their read data is merged on that side.
-  localparam logic [7:0] WEST_BANKS = 8'b0011_1010;
+  // ---------------------------------------------------------------- read-return merge
+  // Banks 0 to 5 stand along the band west of the notch and banks 6 and 7
+  // under it. Each side merges its banks' read data in steps, one step a
+  // column of the floorplan, from the column farthest from the notch's
+  // corner to the nearest, where the side's merge register stands.
+  localparam int MERGE_STEPS = 3;
+  localparam logic [MERGE_STEPS-1:0][7:0] WEST_MERGE = {8'b0000_0101,    // banks 0 and 2
+                                                         8'b0001_0010,    // banks 1 and 4
+                                                         8'b0010_1000};   // banks 3 and 5
+  localparam logic [MERGE_STEPS-1:0][7:0] EAST_MERGE = {8'b0100_0000,    // bank 6
+                                                         8'b1000_0000,    // bank 7
+                                                         8'b0000_0000};
 
   // queue numbers 16 and 17 are the trimmed-header queues of ports 0 and 1
   localparam int TRIM_QUEUE_0   = 16;

@@ -324,16 +324,16 @@ module tm_read_path
   // Egress
   // ==========================================================================
 
-  // The read data of each side of the band is merged in a register of its
-  // own, so that one result per port, not every bank's data, runs along the
-  // band to the output registers.
+  // The read data of the banks along the band and of those under the notch
+  // is merged in a register of each side, so that one result per port, not
+  // every bank's data, runs to the output registers.
   logic [1:0][1:0][DATA_BITS-1:0]  part_data;
   logic [1:0][1:0][HDR_BITS-1:0]   part_hdr;
   logic [1:0][1:0]                 part_err;
   logic [1:0][1:0]                 part_fixed;
 
   tm_read_merge #(
-    .BANKS (WEST_BANKS)
+    .STEP_BANKS (WEST_MERGE)
   ) u_merge_west (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
@@ -350,7 +350,7 @@ module tm_read_path
   );
 
   tm_read_merge #(
-    .BANKS (~WEST_BANKS)
+    .STEP_BANKS (EAST_MERGE)
   ) u_merge_east (
     .clk           (clk),
     .core_rst_n    (core_rst_n),

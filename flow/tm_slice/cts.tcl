@@ -6,7 +6,9 @@ source [file dirname [info script]]/setup.tcl
 
 read_top_scenes $::env(LEVEL_DIR)/place.odb $modes
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_wire_rc -clock -layer $clock_layer
 
 pad_wide_cells

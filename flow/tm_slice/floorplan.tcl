@@ -67,8 +67,8 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ---------------------------------------------------------------- keep-outs
-# Top cells stay in the band, the strip under the notch and the channel
-# mouths. The strips along the die's edges and the far ends of the channels
+# Top cells stay in the band, the strip under the notch, the column between
+# the upper row and the notch, and the channel mouths. The strips along the die's edges and the far ends of the channels
 # hold no logic, so a cell there would only stretch wires. The channel at
 # the foot of the clock and AXI4-Lite pins stays open along its length.
 set lower_east [expr {[lindex $lower_column end] + $bank_width}]
@@ -78,8 +78,7 @@ set keep_outs [list \
   [list $m $upper_north [expr {$notch_x - $m}] [expr {$die_height - $m}]] \
   [list $m $lower_row_y [lindex $lower_column 0] $band_bottom] \
   [list $m $upper_row_y [lindex $upper_column 0] $upper_north] \
-  [list $lower_east $lower_row_y [expr {$die_width - $m}] $band_bottom] \
-  [list $upper_east $upper_row_y [expr {$notch_x - $m}] $upper_north]]
+  [list $lower_east $lower_row_y [expr {$die_width - $m}] $band_bottom]]
 
 for {set c 0} {$c < $lower_count - 1} {incr c} {
   if {$c in $open_channels} continue
@@ -195,12 +194,10 @@ proc compare_bits {a b} {
   expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}
 }
 
-# Both rows start a few um from the notch's corner, whose gcells lie mostly
+# Port 1 starts a few um from the notch's corner, whose gcells lie mostly
 # in the notch and have almost no tracks.
-place_notch_row [bus_order $egress_0] $egress_0_layer $notch_x \
-  [expr {$notch_y + $corner_clearance}] [expr {$die_height - $core_margin}]
-place_notch_row [bus_order $egress_1] $egress_1_layer $notch_y \
-  [expr {$notch_x + $corner_clearance}] [lindex $notch_south 2]
+place_notch_row [bus_order $egress_1] $egress_layer $notch_x [lindex $notch_west_1 1] [lindex $notch_west_1 3]
+place_notch_row [bus_order $egress_0] $egress_layer $notch_x [lindex $notch_west_0 1] [lindex $notch_west_0 3]
 
 set_io_pin_constraint -pin_names $ingress -region [format "left:%.3f-%.3f" [lindex $west_ingress 1] [lindex $west_ingress 3]]
 set_io_pin_constraint -pin_names $other -region [format "bottom:%.3f-%.3f" [lindex $south_foot 0] [lindex $south_foot 2]]

@@ -7,20 +7,26 @@ source [file dirname [info script]]/setup.tcl
 read_stage $::env(LEVEL_DIR)/floorplan.odb
 read_constraints $sdc_func
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ---------------------------------------------------------------- padding
 pad_wide_cells
 
-# ---------------------------------------------------------------- relaunch regions
-# Each side's relaunch registers drive the stream buses into its four banks.
-# Where they stand between the skid buffers and those banks does not change
-# the length of the nets, so the placer would leave them at the west end.
-# A region at the middle of the side's bank pin edges holds them there
-# during global placement, and is dropped before legalization so that
-# repair buffers and the clock tree can use the place around them. Each
-# region is filled a tenth below the target density, which the placer
-# needs, and kept inside the band or the strip under the notch.
+# ---------------------------------------------------------------- side regions
+# Each side's relaunch registers drive the stream buses into its banks, and
+# its merge registers take those banks' read data. Where these registers
+# stand between the skid buffers or the egress registers and the banks does
+# not change the length of their nets, so the placer would leave them at
+# either end of the band. Regions hold them where the buses should fan out
+# and in during global placement: the relaunch copy at the middle of its
+# banks' pin edges, the merge at the column nearest the egress, where the
+# read-return steps end, and the egress registers in the column beside the
+# notch, at the middle of their pins. The regions are dropped before legalization,
+# so that repair buffers and the clock tree can use the place around them.
+# Each is filled a tenth below the target density, which the placer needs,
+# and kept inside the band or the strip under the notch.
 proc pin_edge_middle {names} {
   set block [ord::get_db_block]
   set x 0.0
@@ -36,28 +42,33 @@ proc pin_edge_middle {names} {
 
 set block [ord::get_db_block]
 set groups {}
-foreach side {west east} {
-  set cells [get_cells [dict get $relaunch_cells $side]]
+foreach {name patterns banks} $side_regions {
+  set cells [get_cells $patterns]
   set area 0.0
   foreach cell $cells {
     set master [[sta::sta_to_db_inst $cell] getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set width [expr {$area / (0.9 * $place_density) / $relaunch_height}]
-  lassign [pin_edge_middle [dict get $side_banks $side]] x y
-  set top [expr {$x > $notch_x ? $notch_y : $band_top}]
-  set y [expr {min(max($y, $band_bottom + $relaunch_height / 2), $top - $relaunch_height / 2)}]
-  set region [odb::dbRegion_create $block relaunch_$side]
+  set width [expr {$area / (0.9 * $place_density) / $side_height}]
+  if {$banks eq "corner"} {
+    set x [expr {$notch_x - $core_margin - $width / 2}]
+    set y $egress_split
+  } else {
+    lassign [pin_edge_middle $banks] x y
+    set top [expr {$x > $notch_x ? $notch_y : $band_top}]
+    set y [expr {min(max($y, $band_bottom + $side_height / 2), $top - $side_height / 2)}]
+  }
+  set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region \
-    [dbu [expr {$x - $width / 2}]] [dbu [expr {$y - $relaunch_height / 2}]] \
-    [dbu [expr {$x + $width / 2}]] [dbu [expr {$y + $relaunch_height / 2}]]
-  set group [odb::dbGroup_create $region relaunch_$side]
+    [dbu [expr {$x - $width / 2}]] [dbu [expr {$y - $side_height / 2}]] \
+    [dbu [expr {$x + $width / 2}]] [dbu [expr {$y + $side_height / 2}]]
+  set group [odb::dbGroup_create $region $name]
   foreach cell $cells {
     $group addInst [sta::sta_to_db_inst $cell]
   }
   lappend groups $group $region
-  puts [format "place: %d %s relaunch registers in %.1f x %.1f um around (%.1f, %.1f) um" \
-          [llength $cells] $side $width $relaunch_height $x $y]
+  puts [format "place: %d registers of %s in %.1f x %.1f um around (%.1f, %.1f) um" \
+          [llength $cells] $name $width $side_height $x $y]
 }
 
 # ---------------------------------------------------------------- global placement

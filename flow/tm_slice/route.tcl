@@ -8,7 +8,9 @@ read_top_scenes $::env(LEVEL_DIR)/cts.odb $modes
 set ::clock_tree_built 1
 read_mode_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_wire_rc -clock -layer $clock_layer
 set_net_routing -layers $trunk_layers [clock_trunk_nets]
 

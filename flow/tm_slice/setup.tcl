@@ -49,31 +49,36 @@ set macro_halo    1.0
 
 # Banks by place, each row from west to east. The stream buses and the
 # read-return select are split by side (WEST_BANKS in the RTL's package):
-# banks 1, 3, 4 and 5 take the two west columns of both rows, banks 0 and
-# 2 the third column and banks 6 and 7 the lower row under the notch. Each
-# side has its own relaunch copy and its own registered read-return merge,
-# so that one trunk each way, not every bank's data, crosses the band's
-# east end.
+# banks 0 to 5 take the three columns along the band, in both rows, and
+# banks 6 and 7 the lower row under the notch. Each side has its own
+# relaunch copy and its own registered read-return merge, so that one
+# trunk each way, not every bank's data, crosses the notch's corner.
 set lower_banks {u_bank_3 u_bank_4 u_bank_0 u_bank_6 u_bank_7}
 set upper_banks {u_bank_5 u_bank_1 u_bank_2}
 
 # ---------------------------------------------------------------- outline
 # A 2:1 rectangle without its northeast corner (40% of the width, 50% of the
-# height), which the packet editor takes. The width is the lower row with an
-# edge margin each side, rounded up to 2.16 um, so that the half height and
-# the notch corner fall on rows and on the columns' step.
+# height), which the packet editor takes. The height is set by the logic
+# band between the bank rows, which must hold the top's wiring: at 102.6 um
+# the band's global route overflowed by 276,000 tracks with the lower
+# layers full along its length. The width is twice that, rounded up to
+# 2.16 um, so that the half height and the notch corner fall on rows. The
+# rows start at the west edge, so the extra width opens a column between
+# the upper row and the notch, beside the egress pins.
 set site          asap7sc7p5t
 set core_margin   1.08
 set edge_margin   8.0
 set row_margin    2.16          ;# between a bank row and the north or south edge
-set die_width     [snap_up [expr {$row_width + 2 * $edge_margin}] 2.16]
+set band_min      128.0         ;# um between the bank rows
+set die_width     [snap_up [expr {max($row_width + 2 * $edge_margin, \
+                                      2 * (2 * $row_margin + 2 * $bank_height + $band_min))}] 2.16]
 set die_height    [format %.3f [expr {$die_width / 2}]]
 set notch_x       [format %.3f [expr {0.6 * $die_width}]]
 set notch_y       [format %.3f [expr {$die_height / 2}]]
 set outline [list 0 0  $die_width 0  $die_width $notch_y  $notch_x $notch_y \
                   $notch_x $die_height  0 $die_height]
 
-set first_column [snap_down [expr {($die_width - $row_width) / 2}] $column_grid]
+set first_column [snap_down $edge_margin $column_grid]
 set lower_column {}
 for {set c 0} {$c < $lower_count} {incr c} {
   lappend lower_column [format %.3f [expr {$first_column + $c * $column_step}]]
@@ -101,26 +106,29 @@ set channel_mouth 27.0          ;# um of a channel open to top cells, from the b
 set open_channels {1}           ;# lower-row channels open full length, counted from 0
 
 # ---------------------------------------------------------------- pins
-# Ingress on the west edge beside the band and the lower row, port 0 egress
-# on the notch's west edge, port 1 on the west half of its south edge, and
-# the rest at the foot of the channel between lower-row columns 1 and 2.
+# Ingress on the west edge beside the band and the lower row, both egress
+# ports on the notch's west edge, port 1 in its lower half beside the
+# corner and port 0 above it, and the rest at the foot of the channel
+# between lower-row columns 1 and 2. Both ports' output registers then sit
+# at the band's east end, and the strip under the notch carries only the
+# buses of the two banks below it.
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
-set egress_0_layer M6
-set egress_1_layer M5
+set egress_layer M6
 set corner_clearance 5.0        ;# um from the notch's corner to the first egress pin
 set foot_channel   [expr {[lindex $open_channels 0] + 1}]
 set foot_middle    [expr {[lindex $lower_column $foot_channel] - $channel / 2}]
 set foot_reach     12.0         ;# um each side of the channel's middle
+set egress_split   [expr {($notch_y + $corner_clearance + $die_height - $core_margin) / 2}]
 set west_ingress  [list 0 $lower_row_y 0 $band_top]
-set notch_west    [list $notch_x $notch_y $notch_x $die_height]
-set notch_south   [list $notch_x $notch_y [expr {($notch_x + $die_width) / 2}] $notch_y]
+set notch_west_1  [list $notch_x [expr {$notch_y + $corner_clearance}] $notch_x $egress_split]
+set notch_west_0  [list $notch_x $egress_split $notch_x [expr {$die_height - $core_margin}]]
 set south_foot    [list [expr {$foot_middle - $foot_reach}] 0 [expr {$foot_middle + $foot_reach}] 0]
 set pin_sides [list \
   in0_*   $west_ingress \
   in1_*   $west_ingress \
-  out0_*  $notch_west \
-  out1_*  $notch_south \
+  out0_*  $notch_west_0 \
+  out1_*  $notch_west_1 \
   *       $south_foot]
 
 # ---------------------------------------------------------------- routing
@@ -129,7 +137,9 @@ set pin_sides [list \
 set signal_layers    M2-M7
 set clock_layers     M2-M7
 set trunk_layers     M6-M7
-set route_adjustment 0.25
+# M4 to M7 have a wider pitch and few cell pins under them, so less of
+# their capacity is held back than of M2 and M3.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set reserved_layer   M7
 set reserved_every   4
 set m6_cuts          {460 500 540 580 620 660}   ;# x in um under the notch, at most 70 % used
@@ -151,11 +161,62 @@ set bump_size         16.0
 # ---------------------------------------------------------------- placement
 set place_density    0.55
 set place_seed       1
-set relaunch_cells   {west {u_write_path/u_ingress_*/west_data* u_write_path/u_ingress_*/west_hdr*}
-                      east {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}}
-set side_banks       {west {u_bank_1 u_bank_3 u_bank_4 u_bank_5}
-                      east {u_bank_0 u_bank_2 u_bank_6 u_bank_7}}
-set relaunch_height  30.0       ;# um of the band's 90
+set side_regions {
+  relaunch_west {u_write_path/u_ingress_*/west_data* u_write_path/u_ingress_*/west_hdr*}
+                {u_bank_0 u_bank_1 u_bank_2 u_bank_3 u_bank_4 u_bank_5}
+  relaunch_east {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}
+                {u_bank_6 u_bank_7}
+  merge_west    {u_read_path/u_merge_west/part_*} {u_bank_0 u_bank_2}
+  merge_east    {u_read_path/u_merge_east/part_*} {u_bank_6}
+  egress        {u_read_path/u_egress_*/out_*} corner
+}
+set side_height      30.0       ;# um of the band's 100
+
+# ---------------------------------------------------------------- bus trunks
+# The stream buses into the east relaunch copy and the merged read data
+# into the egress registers run from register to register with no bank
+# pin on the way. They are kept to M6-M7, so that the router can take
+# them over the bank rows and leave the band's lower layers to the nets
+# that drop into the banks' pin edges.
+set bus_trunk_layers M6-M7
+set bus_trunk_inputs  {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}
+set bus_trunk_outputs {u_read_path/u_merge_*/part_data* u_read_path/u_merge_*/part_hdr*}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc bus_trunk_nets {} {
+  set trunk {}
+  foreach cell [get_cells $::bus_trunk_inputs] {
+    set iterm [[sta::sta_to_db_inst $cell] findITerm D]
+    set net [$iterm getNet]
+    while {$net ne "NULL" && $net ni $trunk} {
+      lappend trunk $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  foreach cell [get_cells $::bus_trunk_outputs] {
+    set front [list [[[sta::sta_to_db_inst $cell] findITerm QN] getNet]]
+    while {[llength $front]} {
+      set front [lassign $front net]
+      if {$net eq "NULL" || $net in $trunk} continue
+      lappend trunk $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+          foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend front [$output getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  lmap net $trunk { sta::db_net_to_sta $net }
+}
 
 # ---------------------------------------------------------------- scan
 set lockup_latch       DLLx1_ASAP7_75t_R
