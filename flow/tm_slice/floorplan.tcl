@@ -200,6 +200,33 @@ place_notch_row [bus_order $egress_1] $egress_layer $notch_x [lindex $notch_west
 place_notch_row [bus_order $egress_0] $egress_layer $notch_x [lindex $notch_west_0 1] [lindex $notch_west_0 3]
 
 set_io_pin_constraint -pin_names $ingress -region [format "left:%.3f-%.3f" [lindex $west_ingress 1] [lindex $west_ingress 3]]
+
+# Each bank's scan chains enter and leave on the south edge under its own
+# column, so that a chain's ports lie within a bank's height of its pins
+# and not across the die at the foot of the open channel.
+foreach names [list $lower_banks $upper_banks] columns [list $lower_column $upper_column] {
+  foreach name $names x $columns {
+    regexp {u_bank_([0-9]+)} $name -> bank
+    set first [expr {$scan_top + $scan_per_bank * $bank}]
+    set chain_pins {}
+    for {set i $first} {$i < $first + $scan_per_bank} {incr i} {
+      foreach port [list "scan_in\[$i\]" "scan_out\[$i\]"] {
+        if {[$block findBTerm $port] ne "NULL"} {
+          lappend chain_pins $port
+        }
+      }
+    }
+    set rest {}
+    foreach pin $other {
+      if {$pin ni $chain_pins} {
+        lappend rest $pin
+      }
+    }
+    set other $rest
+    set_io_pin_constraint -pin_names $chain_pins \
+      -region [format "bottom:%.3f-%.3f" [expr {$x + $scan_pin_inset}] [expr {$x + $bank_width - $scan_pin_inset}]]
+  }
+}
 set_io_pin_constraint -pin_names $other -region [format "bottom:%.3f-%.3f" [lindex $south_foot 0] [lindex $south_foot 2]]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 

@@ -21,19 +21,22 @@ pad_wide_cells
 # the stage here, before detailed routing.
 set reports $::env(LEVEL_DIR)/reports
 set congestion $reports/route.congestion.rpt
-global_route -verbose -congestion_report_file $congestion
+global_route -verbose -congestion_iterations $route_iterations -congestion_report_file $congestion
 estimate_parasitics -global_routing
 report_stage route_groute $congestion
 report_scenes route_groute
 
 # ---------------------------------------------------------------- detailed route
 detailed_route -output_drc $reports/route.drc.rpt -droute_time_limit $route_time_limit
-check_wiring
+
+# ---------------------------------------------------------------- repair on extracted wires
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+run_hook routed
 
 save_stage route
 
 # ---------------------------------------------------------------- timing
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $rules -for_timing
 report_stage route
 report_scenes route
 

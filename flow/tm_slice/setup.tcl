@@ -108,9 +108,10 @@ set open_channels {1}           ;# lower-row channels open full length, counted 
 # ---------------------------------------------------------------- pins
 # Ingress on the west edge beside the band and the lower row, both egress
 # ports on the notch's west edge, port 1 in its lower half beside the
-# corner and port 0 above it, and the rest at the foot of the channel
-# between lower-row columns 1 and 2. Both ports' output registers then sit
-# at the band's east end, and the strip under the notch carries only the
+# corner and port 0 above it, each bank's scan chains on the south edge
+# under its column, and the rest at the foot of the channel between
+# lower-row columns 1 and 2. Both ports' output registers then sit in the
+# column beside the notch, and the strip under the notch carries only the
 # buses of the two banks below it.
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
@@ -124,12 +125,18 @@ set west_ingress  [list 0 $lower_row_y 0 $band_top]
 set notch_west_1  [list $notch_x [expr {$notch_y + $corner_clearance}] $notch_x $egress_split]
 set notch_west_0  [list $notch_x $egress_split $notch_x [expr {$die_height - $core_margin}]]
 set south_foot    [list [expr {$foot_middle - $foot_reach}] 0 [expr {$foot_middle + $foot_reach}] 0]
+set scan_top       4            ;# chains of the top's own flops, at the foot
+set scan_per_bank  4
+set scan_pin_inset 10.0         ;# um from a column's edges
+set south_edge    [list 0 0 $die_width 0]
 set pin_sides [list \
-  in0_*   $west_ingress \
-  in1_*   $west_ingress \
-  out0_*  $notch_west_0 \
-  out1_*  $notch_west_1 \
-  *       $south_foot]
+  in0_*       $west_ingress \
+  in1_*       $west_ingress \
+  out0_*      $notch_west_0 \
+  out1_*      $notch_west_1 \
+  scan_in*    $south_edge \
+  scan_out*   $south_edge \
+  *           $south_foot]
 
 # ---------------------------------------------------------------- routing
 # M8 and M9 carry supply only. Every fourth M7 track is reserved for the
@@ -300,6 +307,8 @@ set hold_margin   10            ;# ps
 
 # ---------------------------------------------------------------- routing run
 set route_time_limit 5400       ;# s, a route that has not closed by then is stopped
+set route_iterations 100
+set routed_setup_margin 0      ;# ps, on extracted wires
 
 # ---------------------------------------------------------------- finishing
 # Fillers come in each threshold flavour, so that every gap takes the
