@@ -269,6 +269,13 @@ equivalence-bank: RTL = $(BANK_RTL)
 equivalence-bank: $(BANK)/place.odb
 	$(call run_equivalence,$(BANK),tm_bank,place,)
 
+# The top's sign-off feeds its grid at the bumps that the floorplan lists.
+# The feed points are committed, so this is rerun by hand after a change of
+# the die or the grid.
+.PHONY: power-sources
+power-sources: $(TOP)/floorplan.odb
+	tclsh flow/bump_sources.tcl $(TOP)/reports/bumps.txt signoff/tm_slice_power.toml
+
 # The early sign-off of each level reads the DEF that it placed.
 early: early-bank early-top
 

@@ -2,7 +2,7 @@
 # tm_slice.toml : sign-off configuration of the slice top level
 # ============================================================================
 
-include  = "signoff/tm_slice.limits.toml"
+include  = ["signoff/tm_slice.limits.toml", "signoff/tm_slice_power.toml"]
 name     = "tm_slice"
 design   = "design.json"
 patience = 4
