@@ -63,11 +63,11 @@ R5      A double-bit error in one link entry   serious  The packet ends with ``o
         and the port stops, trimmed headers             the queue.                           double-bit error (queue
         included.                                                                            disabled, other queues
                                                                                              unharmed).
-R6      The write trunk starts at the west     serious  A relaunch stage at mid-spine,       Top placement, timing of the     open
-        registers (x = 8 um), and the pin               within about 330 um of every bank,   write trunk.
-        edges of bank columns 2 to 4 lie 260            and a skid buffer deep enough for
-        to 640 um away, against about 300 um            the extra stage.
-        that the top's share reaches.
+R6      The write trunk starts at the west     serious  A relaunch stage in the band, one    Top placement, timing of the     open
+        registers (x = 8 um), and the pin               copy for banks 0 to 5 and one for    write trunk.
+        edges of bank columns 2 to 4 lie 260            banks 6 and 7 (R17), each held among
+        to 640 um away, against about 300 um            its banks, and a skid buffer deep
+        that the top's share reaches.                   enough for the extra stage.
 R7      With no access pending, a bank's clock serious  The bank's gate is also enabled by   ``test=core_reset``, which fills pass
         gate stays shut through a core reset.           the bank's registered reset.         the buffer, resets the core
         The bitmap keeps its old contents, and                                               alone, then fills all 2,048
@@ -81,20 +81,20 @@ R8      With 16 credits all used, a core reset serious  The counter is debited a
         overflow the editor.                            reload it.                           ``test=registers`` for the
                                                                                              reload rules.
 R9      The bank was too narrow for the        serious  The data macros face in pairs across Bank placement and global route  pass
-        macros' pin escape. Escaping 1,346              codec channels, so pins leave on M4  (runs/), with the overflow and
-        macro pins vertically through 17.7 um           into the channel, in a bank of about the pin-access report.
-        of channels needs 157% of the M3 and            120 x 147 um. The fallback is 132 x
-        M5 tracks.                                      134 um with a band of top logic.
-R10     At x = 460 um under the notch, about   serious  Port 1's pins move to the west half  Top global route congestion at   open
-        2,360 wires (the trunk, the read                of the notch's south edge, with its  the M6 cuts.
-        returns of columns 3 and 4, and port            read return below them. Every M6 cut
-        1's egress) need 93% of the 2,531 M6            stays at 70% or less.
-        tracks before clock and supply vias.
+        macros' pin escape. Escaping 1,346              codec channels, so pins leave on M4  (runs/010, runs/013, runs/015),
+        macro pins vertically through 17.7 um           into the channel. The bank takes the with the overflow and the
+        of channels needs 157% of the M3 and            fallback, a wider bank with a band   pin-access report.
+        M5 tracks.                                      of top logic, now 136.8 x 133.9 um.
+R10     At x = 460 um under the notch, about   serious  Both egress ports leave on the       Top global route congestion at   open
+        2,360 wires (the trunk, the read                notch's west edge (R19), so the      the M6 cuts.
+        returns of columns 3 and 4, and port            strip under the notch carries only
+        1's egress) need 93% of the 2,531 M6            the buses of banks 6 and 7. Every M6
+        tracks before clock and supply vias.            cut stays at 70% or less.
 R11     The ingress registers and skid buffers serious  Ingress registers sit within         First synthesis of the top (cell open
         need 1,000 to 1,400 um2 against 1,360           measured reach of the pins, the skid count). Top placement,
-        um2 in an 8 um strip, and the top               buffers and relaunch on the spine,   utilization of its regions.
-        counts about 30,000 cells with                  and the top's estimate is corrected
-        repeaters against the estimate of               at the first synthesis.
+        um2 in an 8 um strip, and the top               buffers and relaunch copies in the   utilization of its regions.
+        counts about 30,000 cells with                  band, and the top's estimate is
+        repeaters against the estimate of               corrected at the first synthesis.
         17,000.
 R12     At the first edge of a core reset the  minor    ``inN_ready`` is gated by the core   ``test=core_reset`` and          pass
         registered ``inN_ready`` is still 1,            reset register.                      ``test=axi_reset``, which check
@@ -132,33 +132,73 @@ counterexample of its finding (R1 in the two-queue run of ``tm_pipeline.m``,
 R2 with the quarter-busy rule off, R3 with the tail discard, same-cycle tail or
 input forwarding off). The layout covers stand as follows.
 
-* R4: the routed bank meets setup at SS by +55.2 ps with the link return as
-  its worst path (runs/014). Flat timing of the loop across both levels waits
-  for the routed top.
-* R6, R10 and R11: the first synthesis counts 63,885 cells at the top. The
-  placement of run 003 missed by over 1 ns and overflowed, which led to the
-  change of section 5. The top with its logic band is placed but does not yet
-  route (runs/020 to runs/023).
+* R4: the resized bank meets setup at SS by +45.4 ps at its route stage, on
+  extracted wires (runs/015). Sign-off read +55.2 ps on the earlier bank, with
+  the link return as its worst path (runs/014). Flat timing of the loop
+  across both levels waits for the routed top.
+* R6, R10 and R11: the first synthesis counted 63,885 cells at the top, and
+  the current one 72,792. The placement of run 003 missed by over 1 ns and
+  overflowed, which led to the changes of section 5. The top with its buses
+  split by side is placed at -201.8 ps, and the global route of its
+  placement overflows by 24,824 tracks, with every M6 cut at 38.3% or less
+  (runs/024). Its clock tree and routing are not yet recorded.
 * R9: the 120 x 147 um bank overflowed global route by 4,915 tracks. The
-  fallback of 132 x 134 um routes with none (runs/010, runs/013).
+  wider bank routes with none, now at 136.8 x 133.9 um (runs/010, runs/013,
+  runs/015).
 * R13: the early sign-off passes in both modes at both levels.
-* R14: the rule report passes on the routed bank, with padding on every listed
-  instance (runs/030).
+* R14: the rule report passes on the routed 132.4 um bank, with padding on
+  every listed instance (runs/030). No run on the resized bank is recorded.
 
-5. Later change
-===============
+5. Later changes
+================
 
-The top level was changed after its first placement, and Table 2 gives the
-change in the same form as Table 1.
+The architecture was changed after the first placements of both levels.
+Table 2 gives each change in the same form as Table 1, with the failing case
+that led to it.
 
 ======= ====================================== ======== ==================================== ================================ ======
 Finding Failing case                           Severity Fix                                  Covered by                       Status
 ======= ====================================== ======== ==================================== ================================ ======
-R15     The top's 63,885 cells (11,234 um2)    serious  The banks take the fallback size of  Top placement and global route   open
-        fill half of the 30,012 um2 beside the          132 x 134 um, and the top's own      (runs/020 to runs/023).
-        banks in 12 um strips. Placement                logic moves into a 90.7 um band
-        misses by 1,118 ps, and global route            between the two rows. The die grows
-        overflows by 2,036,566 tracks (run              to 725.8 x 362.9 um and stays a 2:1
-        003).                                           L with the same notch proportions.
+R15     The top's 63,885 cells (11,234 um2)    serious  The banks take the fallback width,   Top placement and global route   open
+        fill half of the 30,012 um2 beside the          and the top's own logic moves into a (runs/020 to runs/024).
+        banks in 12 um strips. Placement                band between the two rows, now at
+        misses by 1,118 ps, and global route            least 128 um high (R18). The die
+        overflows by 2,036,566 tracks (run              grows to 801.4 x 400.7 um and stays
+        003).                                           a 2:1 L with the same notch
+                                                        proportions.
+R16     With a minimum input delay of 0, every serious  Every bank input has a minimum delay Bank clock tree and route        open
+        bank input register misses hold                 of 50 ps in both modes, which the    (runs/015, 42 hold buffers,
+        against the bank's own clock tree of            top's launching register gives over  52.09% routed). Flat hold timing
+        about 240 ps (-54.7 ps at                       its clock-to-output and wire at FF.  at FF across the hierarchy.
+        lw0_index[4], run 012). Hold repair             The top holds its side of the path.
+        puts 3,509 buffers in at the clock
+        tree stage, and the routed bank ends
+        above its 52% target (55.43%, run
+        013).
+R17     Global route of the top stops at       serious  Each stream has two relaunch copies, Top placement and global route   open
+        493,482 tracks of overflow (run 023).           one for banks 0 to 5 along the band  (runs/024). All testbench runs
+        In the band's east end 9,334 nets must          and one for banks 6 and 7 under the  at the new read latency.
+        cross a box that offers 7,951 tracks,           notch. Each side merges its banks'
+        because both stream trunks leave one            read data in column steps into a
+        relaunch register there for all eight           register per port, and the egress
+        banks and every bank's read data                register takes the OR of both sides
+        arrives there for both ports.                   a cycle later. The read return is
+                                                        one cycle longer, and a cell is
+                                                        counted out at the output register.
+R18     With the buses split, the 102.6 um     serious  The die is sized by a band of at     Top placement and global route   open
+        band that the outline left between the          least 128 um and becomes 801.4 x     (runs/024 h, 24,824 tracks).
+        rows overflows by 276,451 tracks (run           400.7 um, still a 2:1 L with the
+        024 g). At x 300 um its M2, M4 and M6           same notch proportions. The rows
+        carry about 6,400 nets against about            start at the west edge, which opens
+        4,900 tracks while M6 over the rows             a column between the upper row and
+        carries under 600, so the band's                the notch.
+        height limits the route along its
+        length.
+R19     Port 1's output registers stand in the minor    Both egress ports leave on the       Top placement and global route   open
+        strip under the notch and port 0's at           notch's west edge on M6, port 1 in   (runs/024 c and h). M6 cuts
+        the corner, so the west side's merged           its lower half from 5 um above the   under the notch.
+        data for port 1 crosses the corner              corner and port 0 in its upper half.
+        into the strip beside the buses of              Their output registers stand
+        banks 6 and 7 (run 024 b, 441,530               together in the column between the
+        tracks, -464.2 ps at global route).             upper row and the notch.
 ======= ====================================== ======== ==================================== ================================ ======
-

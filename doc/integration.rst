@@ -8,10 +8,10 @@ Asyut-TM slice: integration notes
 ============
 
 ``tm_slice`` is one traffic manager slice, placed 64 times in the switch. It
-is an L-shaped hard block of 658 x 329 um, of which the northeast notch
-(263 x 164.5 um) is left to the egress packet editor. It contains eight copies
-of the bank partition ``tm_bank`` and 48 SRAM macros, and is estimated at about
-177,000 placed cells. It is designed on ASAP7 for 800 MHz at SS, 0.63 V,
+is an L-shaped hard block of 801.36 x 400.68 um, of which the northeast
+notch (320.544 x 200.34 um) is left to the egress packet editor. It contains
+eight copies of the bank partition ``tm_bank`` and 48 SRAM macros, and is
+estimated at about 177,000 placed cells. It is designed on ASAP7 for 800 MHz at SS, 0.63 V,
 100 C.
 
 Its ports and registers are specified in *Asyut-TM slice: ports and
@@ -49,25 +49,27 @@ slice, so the port timing in the Liberty does not rest on the SRAM view.
 3. Outline and pins
 ===================
 
-The block's origin is its southwest corner. The notch covers x 395 to 658 um
-and y 164.5 to 329 um. Table 2 gives the signal pins by edge. Their layers and
-exact positions will be in the LEF.
+The block's origin is its southwest corner. The notch covers x 480.816 to
+801.36 um and y 200.34 to 400.68 um. Table 2 gives the signal pins by edge. The
+ingress pins are on M4 and M6, the egress pins on M6, and the south pins on M5
+and M7. Their exact positions will be in the LEF.
 
 ======================= ================================ ========================================= =======
 Edge                    Span                             Ports                                     Pins
 ======================= ================================ ========================================= =======
-West                    x 0, y 2 to 161 um               ``in0_*``, ``in1_*``                      1,076
-Notch, west edge        x 395 um, y 164.5 to 329 um      ``out0_*``, including ``out0_credit``     540
-Notch south, west half  y 164.5 um, x 395 to 526 um      ``out1_*``, including ``out1_credit``     540
-South                   Around x 266 um, the foot of     ``clk``, ``rst_n``, ``axi_phase``,        110
+West                    x 0, y 2.2 to 264.6 um           ``in0_*``, ``in1_*``                      1,076
+Notch, west edge        x 480.8 um, y 302.5 to 399.6 um  ``out0_*``, including ``out0_credit``     540
+Notch, west edge        x 480.8 um, y 205.3 to 302.5 um  ``out1_*``, including ``out1_credit``     540
+South                   x 287.4 to 311.4 um, the foot of ``clk``, ``rst_n``, ``axi_phase``,        110
                         the channel between bank         ``s_axi_aresetn``, ``s_axi_*``
                         columns 1 and 2
-South                   Beside the AXI4-Lite pins        ``scan_en``, ``scan_in[35:0]``,           73
+South                   The same span                    ``scan_en``, ``scan_in[35:0]``,           73
                                                          ``scan_out[35:0]``
 ======================= ================================ ========================================= =======
 
-No other edge carries pins. The north and east edges, the east half of the
-notch's south edge and the rest of the south edge are free of them.
+No other edge carries pins. The north and east edges, the notch's south edge,
+the lowest 5 um of the notch's west edge and the rest of the south edge are
+free of them.
 
 4. Clocks
 =========
@@ -158,21 +160,22 @@ signals over the block on any other layer or track.
 9. The notch
 ============
 
-The notch (x 395 to 658 um, y 164.5 to 329 um) is left for the egress packet
-editor. Port 0 leaves on the notch's west edge, with its output registers at
-the notch corner. Port 1 leaves on the west half of the notch's south edge,
-with its output registers in the strip below it. The editor's input registers
-are expected close to these edges, since its share of each egress path is
-450 ps. The editor returns one credit per freed cell slot on ``outN_credit``,
-and the slice sends at full rate while each credit returns within
-``CREDIT_INIT`` cycles.
+The notch (x 480.816 to 801.36 um, y 200.34 to 400.68 um) is left for the
+egress packet editor. Both ports leave on the notch's west edge on M6, port 1
+in its lower half from 5 um above the corner and port 0 in its upper half.
+Their output registers stand together in the column between the slice's upper
+bank row and the notch. The editor's input registers are expected close to
+that edge, since its share of each egress path is 450 ps. The editor returns
+one credit per freed cell slot on ``outN_credit``, and the slice sends at full
+rate while each credit returns within ``CREDIT_INIT`` cycles.
 
 10. Status
 ==========
 
-Nothing listed in these notes has been delivered yet. No synthesis,
-placement, routing or sign-off run has been made, so every view in Table 1 is
-still to be built, and every size, position and power figure here comes from
-the plan. The pin layers, chain lengths and measured power will be added when
-the views are built. The views are to be built by the Makefile from a clean
-checkout.
+The bank partition is routed and filled, and its GDS and timing views at three
+corners are built (runs/015). The top level is placed on the floorplan given
+here, but its clock tree and routing are not yet recorded (runs/024). Every
+view in Table 1 is therefore still to be built, and the power figures come
+from the plan. The pin layers above come from the placed floorplan. The chain
+lengths and measured power will be added when the views are built, by the
+Makefile from a clean checkout.

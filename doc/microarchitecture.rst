@@ -12,8 +12,10 @@ Asyut-TM slice: microarchitecture
 The slice has one top level, ``tm_slice``, and ``NUM_BANKS`` copies of the bank
 partition ``tm_bank`` (instances ``u_bank_0`` to ``u_bank_7``). The control path
 at the top moves 11-bit cell pointers ``{bank[2:0], index[7:0]}``. Data moves
-from the ingress registers to the banks on two broadcast stream buses, and from
-the banks to the egress registers on the banks' read buses.
+from the ingress registers to the banks on two stream buses, each launched from
+two relaunch copies: one for banks 0 to 5 along the band and one for banks 6
+and 7 under the notch. From the banks it moves on their read buses to a merge
+register for each side and port, and from there to the egress registers.
 
 Shared sizes, header bit positions and the link code are in ``rtl/tm_pkg.sv``.
 Every register without a reset is a data register. Control registers have a
@@ -30,7 +32,9 @@ means the register's new value is visible in the cycle that starts at E.
 
 ``tm_bank`` has no parameters. Table 1 lists its ports. Signals marked
 "per bank" are driven separately to each bank by the top. The others are
-broadcast to every bank.
+broadcast to every bank, except that banks 0 to 5 take ``s<s>_data`` and
+``s<s>_hdr`` from the west relaunch copy and banks 6 and 7 from the east
+copy.
 
 ================ ===== ====== ======== ==================================================
 Port             Dir   Width  Scope    Function
@@ -82,7 +86,9 @@ link queue never overflows (2.4).
 2.2 Timing
 ----------
 
-The top drives every bank input from a register at edge 0.
+The top drives every bank input from a register at edge 0, over at least
+50 ps of clock-to-output and wire at FF, which the bank's constraints take as
+the minimum input delay (*specification*, section 13.2).
 
 * Edge 1: the bank's input registers take the command, index, data and
   injection. Every input is registered before use.
@@ -152,12 +158,12 @@ the registers below, one edge apart.
 Edge   Register                                                     Place
 ====== ============================================================ ===========
 n      Input register, taking the cell accepted before edge n       West pins
-n+1    Skid buffer slot                                             Spine
-n+2    Admission tag, written into the same slot                    Spine
-n+3    Relaunch register (``s<s>_data``, ``s<s>_hdr``,               Spine
-       ``s<s>_inject``) and ``wr_en``, ``wr_stream``,
+n+1    Skid buffer slot                                             Band
+n+2    Admission tag, written into the same slot                    Band
+n+3    Relaunch registers, west and east copies (``s<s>_data``,     Band, strip
+       ``s<s>_hdr``), ``s<s>_inject``, ``wr_en``, ``wr_stream``,
        ``wr<s>_index``
-n+4    Packet builder: open packet, link queue, append queue        Spine
+n+4    Packet builder: open packet, link queue, append queue        Band
 ====== ============================================================ ===========
 
 Ingress:
@@ -168,11 +174,16 @@ Ingress:
   ``inN_ready`` is this register ANDed with ``core_rst_n``. It is therefore low
   in every cycle of a core reset, the first included, and can be high from the
   second cycle after it.
-* The relaunch register takes the oldest decided slot at every edge.
-  ``wr_en`` says whether a bank takes the cell.
+* Both relaunch copies take the oldest decided slot at every edge, the west
+  copy for banks 0 to 5 and the east copy for banks 6 and 7. ``wr_en`` says
+  whether a bank takes the cell.
 
 Admission:
 
+* The header under check comes from a register, not from the slot select.
+  At each edge it is loaded from the slot that will be under check in the
+  next cycle, or from the input register when that slot is written at the
+  same edge.
 * One decision per stream and cycle, for the oldest undecided slot, by the
   rules of interface 4.2, with alpha as a shift of the free count. The count
   of queue q holds cells from admission to port issue (``rd_issue_*``,
@@ -196,11 +207,16 @@ Allocator:
 
 * ``bank_free_valid`` and ``bank_free_index`` are registered first. A bank's
   quarter is open if it reports a free index and is not resting. A quarter
-  written at edge A is closed for the allocation of edge A+1 by the write
-  register itself, and for those of A+2 and A+3 by a rest counter loaded from
-  it. The registered report shows the quarter's new lowest index from edge
-  A+3 (2.2, 2.5), in time for the allocation of A+4. A bank with no open
-  quarter is masked.
+  written at edge A is closed for the allocation of edge A+1 by the
+  allocator's copy of the write enable, and for those of A+2 and A+3 by a
+  rest counter loaded from it. The registered report shows the quarter's new
+  lowest index from edge A+3 (2.2, 2.5), in time for the allocation of A+4. A
+  bank with no open quarter is masked.
+* The allocator keeps its own copies of the write commands (``written``,
+  ``written_stream``, ``written_index``), loaded at the same edges as
+  ``wr_en``, ``wr_stream`` and ``wr<s>_index``. The rest counters, the
+  per-bank counts and the cell pointers that it hands on read the copies, so
+  the registers on its ports drive only the banks' pins.
 * The banks are ordered by free cells, most first, from per-bank counts kept
   at the top (-1 per write, +1 per port issue and per walker read). The order
   follows the counts two cycles late. The first six open banks in that order
@@ -369,7 +385,8 @@ The chain loop:
   the bank: its per-bank ``rd_en`` is gated by a cancel register.
 
 The issue record travels with each read through three stages to edge 3, and
-its trim flag and error-cell flag one stage further to the egress register.
+its valid, trim, error-cell and queue fields two stages further, through the
+egress stage at edge 4 to the output register at edge 5 (3.6).
 The table below lists its fields.
 
 ============== ==================================================================
@@ -466,11 +483,30 @@ that entry.
 3.6 Egress and credits
 ----------------------
 
-Each port's read return registers ``outN_*`` at edge 4 of the loop, the edge
-after the banks' results. The issue record says whether a cell or an error
-cell is due, and sets ``outN_valid``. The bank with ``rd_valid`` high and
-``rd_port_out`` equal to the port supplies the data, the header and
-``rd_err``, and the record supplies the trim flag. An error cell has
+The read return has two stages after the banks' output registers. At edge 4
+the merge register of each side (``u_merge_west``, ``u_merge_east``) takes,
+for each port, the OR of the results of its banks whose ``rd_valid`` is high
+and whose ``rd_port_out`` names the port. At most one bank returns to a port
+in a cycle, so the OR is that bank's cell, header and error flags. The OR is
+formed in steps, one step for each column of the floorplan, from the column
+farthest from the notch's corner to the nearest, where the merge register
+stands. Each step's result is a net of its own that synthesis keeps, so that
+one result per port runs from column to column. The table below gives the
+steps (``WEST_MERGE`` and ``EAST_MERGE`` in ``tm_pkg``), with the column of
+each in brackets. The merge registers stand at the column of step 2.
+
+====== ======================= =======================
+Step   West merge              East merge
+====== ======================= =======================
+0      Banks 3 and 5 (0)       none
+1      Banks 4 and 1 (1)       Bank 7 (4)
+2      Banks 0 and 2 (2)       Bank 6 (3)
+====== ======================= =======================
+
+At the same edge the issue record's valid, error-cell, trim and queue fields
+enter the egress stage of their port. At edge 5 the output register takes the
+OR of the two sides' results, and the record sets ``outN_valid`` and supplies
+the trim flag. An error cell has no bank, so its data is masked. It has
 ``outN_err`` and eop high, the queue number in header bits 3:0, and zeros
 elsewhere. ``ev_data_fixed`` and ``ev_data_bad`` pulse with the cell.
 ``outN_valid`` is low in every cycle after an edge at which ``core_rst_n`` was
@@ -480,11 +516,13 @@ The credit counter of each port is loaded from ``cfg_credit_init`` while
 ``credit_load`` is high and is not cleared by ``core_rst_n``. It adds one for
 each cycle in which ``outN_credit`` was high, registered first, and subtracts
 one at each edge that loads a cell into the output register. A credit returned
-in the same cycle as ``credit_load`` is taken into the loaded value. The count
-of cells in flight rises at each issue, bank read or error cell, falls with the
-counter's debit, and is cleared by a core reset. A registered flag, formed
-after each cycle's issue, says whether the counter exceeds the cells in flight,
-and the engine issues only while it is set.
+in the same cycle as ``credit_load`` is taken into the loaded value. The egress
+stage signals the debit in the cycle before that edge, gated by
+``core_rst_n``, so a core reset that clears the stage takes no credit. The
+count of cells in flight rises at each issue, bank read or error cell, falls
+with the counter's debit, and is cleared by a core reset. A registered flag,
+formed after each cycle's issue, says whether the counter exceeds the cells in
+flight, and the engine issues only while it is set.
 
 3.7 Registers and clocks
 ------------------------
@@ -534,8 +572,9 @@ bl_valid                 out   2                Builder link per stream
 bl_ready                 in    2                Taken at this edge onto ``lw<s>`` (3.1)
 bl_from                  out   [1:0][10:0]      Cell whose link entry is written
 bl_link                  out   [1:0][21:0]      Entry data (tm_pkg::link_t), not encoded
-s0_data, s0_hdr,         out                    Stream buses (2.1)
-s0_inject, s1_*
+s0_data, s1_data         out   [1:0][511:0]     Stream buses, [0] to banks 0 to 5, [1] to banks 6 and 7
+s0_hdr, s1_hdr           out   [1:0][23:0]      Their headers, split the same way
+s0_inject, s1_inject     out                    Injection with the stream's cell (2.1)
 wr0_index, wr1_index     out   8
 wr_en, wr_stream         out   NB
 wk0_index, wk1_index     out   8
@@ -559,7 +598,7 @@ neither stored nor taken by an admitted cell.
 ----------------
 
 Queue manager, schedulers, read engines, arbiter, link check, link writer,
-egress and credits.
+read-return merges, egress and credits.
 
 ======================== ===== ================ =========================================================
 Port                     Dir   Width            Function

@@ -47,30 +47,42 @@ repeated here.
 ============
 
 Data moves from the west edge to the corner of the notch. Both ingress streams
-are registered beside the west pins, pass a skid buffer, and are launched again
-from a register at mid-spine (x about 330 um), from which they reach every bank
-in one cycle. The two stream buses (2 x 536 bits) are broadcast to all eight
-banks. The allocator names one bank and index for each cell, and only that
-bank writes it. On a read, the read engine sends a pointer to a bank, and the
-bank returns the corrected cell on its read bus to the egress registers by the
-notch.
+are registered beside the west pins and pass a skid buffer. Each stream is then
+launched again from two relaunch registers. The west copy drives the six banks
+along the band between the bank rows (banks 0 to 5), and the east copy the two
+banks under the notch (banks 6 and 7), each in one cycle. The allocator names
+one bank and index for each cell, and only that bank writes it.
+
+On a read, the read engine sends a pointer to a bank, and the bank returns the
+corrected cell on its read bus. The read data of each side is merged towards
+the notch's corner in steps, one step for each column of banks, into a merge
+register for each port. One cycle later the egress register of each port takes
+the OR of the two sides' merge registers. A cell is counted out of its port's
+credits where the egress register takes it (section 9).
 
 Table 1 follows a cell through the slice.
 
 ============================= =================================== ==============================
 Stage                         Placed                              Carries
 ============================= =================================== ==============================
-Ingress register              West strip, beside the pins         Cell and header
-Skid buffer and relaunch      Spine, x about 330 um               Cell, header, bank and index
-Stream buses                  M6 along the spine, into each       2 x 536 bits, broadcast
-                              bank's pin edge
+Ingress register              West end of the band, beside the    Cell and header
+                              pins
+Skid buffer                   Band                                Cell and header
+Relaunch registers            West copy in the band at the middle Cell and header, bank and
+                              of banks 0 to 5, east copy in the   index
+                              strip under the notch
+Stream buses                  From each copy into its banks' pin  2 x 536 bits per copy
+                              edges
 Bank write                    Bank input register, encoder and    512 data bits, 24 header bits,
                               SRAMs                               36 check bits
-Read issue                    Read engines on the spine           Pointer, port, queue, chain
+Read issue                    Read engines in the band            Pointer, port, queue, chain
 Bank read                     SRAMs, decoder, bank output         Corrected cell and header,
                               register                            error flags
-Egress register               Notch corner (port 0), strip under  Cell to the packet editor
-                              the notch (port 1)
+Read-return merge             One step per bank column, west      One cell per port and side
+                              register at column 2, east
+                              register at column 3
+Egress register               Column between the upper row and    Cell to the packet editor
+                              the notch, both ports
 ============================= =================================== ==============================
 
 The control path carries pointers only: admission, allocation, the packet
@@ -333,8 +345,9 @@ Egress has no ready. Each port has a credit counter for the packet editor's
 input buffer. It is loaded from ``CREDIT_INIT`` (32 cells per port by default),
 debited at the output register for each cell sent, and credited in every cycle
 in which ``outN_credit`` is high. The read engine issues a cell only while the
-counter exceeds the cells in flight between issue and output. A port runs at
-full rate while the editor returns each credit within ``CREDIT_INIT`` cycles.
+counter exceeds the cells in flight between issue and output, which a cell
+reaches five edges after its issue. A port runs at full rate while the editor
+returns each credit within ``CREDIT_INIT`` cycles.
 
 A reset of one domain alone does not reload the counter (section 12).
 
@@ -469,14 +482,28 @@ subtracts its own 40 ps of setup uncertainty, and every path keeps a further
 therefore gets 1.25 - D - 0.04 ns, and the top gets D - 0.10 ns. Table 10 gives
 the three paths.
 
-==================================== ==================== =========== ===========================
-Path                                 Bank SDC             Bank share  Top share
-==================================== ==================== =========== ===========================
-Top register to bank input register  Input delay 0.70 ns  0.51 ns     0.60 ns, about 300 um with
-                                                                      repeaters
-Bank output register to top register Output delay 0.75 ns 0.46 ns     0.65 ns
-SRAM to link pin (chain loop)        Output delay 0.81 ns 0.40 ns     0.71 ns
-==================================== ==================== =========== ===========================
+==================================== ========================= =========== ===========================
+Path                                 Bank SDC                  Bank share  Top share
+==================================== ========================= =========== ===========================
+Top register to bank input register  Input delay 0.70 ns max,  0.51 ns     0.60 ns, about 300 um with
+                                     0.05 ns min                           repeaters, and at least
+                                                                           0.05 ns at FF
+Bank output register to top register Output delay 0.75 ns max, 0.46 ns     0.65 ns
+                                     0 min
+SRAM to link pin (chain loop)        Output delay 0.81 ns max, 0.40 ns     0.71 ns
+                                     0 min
+==================================== ========================= =========== ===========================
+
+Every bank input is driven by a register of the top, whose clock-to-output and
+wire give at least 0.05 ns at FF. The bank therefore takes 0.05 ns as the
+minimum delay of every input, in both modes, and its input registers need no
+hold buffers against the bank's own clock tree. With a minimum of 0 the bank's
+hold repair put 3,509 buffers in at the clock tree stage, and the routed bank
+missed its utilization target (runs/015, *Asyut-TM slice: design review*,
+finding R16). The top must keep every path into a bank at least 0.05 ns after
+the mean clock arrival at the bank's registers at FF, which flat timing across
+the hierarchy checks. In mode ``shift`` the maximum delays are 3.0 ns each way
+and the minimum input delay is the same 0.05 ns.
 
 Clock skew is held to 100 ps across the top's registers and the banks'
 registers, measured flat across the hierarchy.
@@ -490,87 +517,128 @@ drops add: 1% inside the bank, measured from its M5 pins, and 2% at the top.
 14.1 Bank
 ---------
 
-The bank's area follows from its macros and cells at 52% utilization, in which
-cells and macros count and padding does not. Table 11 gives the sum.
+The data macros stand in two facing pairs, one macro of each pair mirrored, so
+that both pin edges face a channel that holds that pair's lane codecs. Pins
+leave on M4 straight into the channel. The check and link macros are stacked
+between the two pairs, with the link macro toward the pin edge, and face a
+third channel, the stack channel. The macros stand on an 8.64 um strip of rows,
+and the bank's logic fills the band between their top edge and the pin edge.
+
+The core is as wide as the five macro columns and three channels:
+
+  width = 5 x 16.72 + 2 x 20.175 + 12.4 = 136.350 um (2,525 sites)
+
+The pair channels keep the width of about 20 um at which their mouths route.
+Pair channels of 22.4 um overflowed global route at their upper mouths, so the
+stack channel takes the rest of the width (runs/015).
+
+The height gives the 52% utilization target to the routed cells and the
+macros. Cells count with their scan flops and macros count, and padding does
+not. The cells at the floorplan are multiplied by an expected growth of 1.16,
+for the port buffers, the scan enable tree and the repairs of placement and
+routing. Table 11 gives the sum for the current netlist.
 
 =========================================== ===================
 Item                                        Area (um2)
 =========================================== ===================
-Four data macros, 16.72 x 84 um             5,618
-Check and link macros, 16.72 x 42 um        1,404
-Standard cells, about 20,000 (estimate)     about 2,200
-Total                                       about 9,222
-At 52% utilization                          about 17,735
+Four data macros, 16.72 x 84 um             5,617.9
+Check and link macros, 16.72 x 42 um        1,404.5
+Standard cells at the floorplan             1,787.5
+Same with the expected growth, x 1.16       2,073.5
+Cells and macros                            9,095.9
+At 52% utilization                          17,492
+Core, 136.350 x 129.600 um                  17,671.0
 =========================================== ===================
 
-The data macros stand in two facing pairs, one macro of each pair mirrored, so
-that both pin edges face a 12 um channel that holds that pair's lane codecs.
-Pins leave on M4 straight into the channel. The check and link macros are
-stacked at one end, with the link macro toward the pin edge, and face a third
-channel. The width is five macro widths and three channels,
-5 x 16.72 + 3 x 12 = 119.6 um, so the bank is 120 um wide. The height is
-17,735 / 120 = 147.8 um, and the plan takes 147 um. That leaves a band of 63 um
-between the macros (84 um tall) and the pin edge for the logic.
+The height is rounded up to a whole step of 2.16 um, on which the 0.27 um rows
+and the 0.048 um M4 tracks meet. The core is therefore 129.6 um high, and the
+die with its margins is 136.782 x 133.920 um. The band above the macros is
+36.96 um high. Routed, the cells take 2,182.3 um2 and the bank is 52.09%
+utilized (runs/015).
 
-The bank is about 120 x 147 um (17,640 um2, 52.3% utilized with the estimated
-cells). Both sizes are derived again from the first synthesis. If the macros'
-pin access does not fit in 120 um, the fallback is a bank of about 132 x 134 um.
-The die then grows to about 718 x 359 um by the same sums, which leaves about
-80 um of height between the rows for a band of top logic. That band is then the
-top's placement region and not a channel.
+The plan's bank of 120 x 147 um could not escape its macro pins
+(*Asyut-TM slice: design review*, finding R9). The bank took the plan's
+fallback, a wider and lower bank with the top's logic in a band between the
+rows, and has since been widened for its routed cells.
 
-The pin edge is the 120 um edge that faces the spine, and it holds all 1,812
-signal pins of the bank. At the M5 pitch of 48 nm the edge has 2,500 tracks, of
-which the pins would take 72% on one layer, so they are spread over M3 and
-M5. The bank's pin-access report checks the result.
+The pin edge is the north edge, which faces the top's band (the upper row's by
+its mirroring). It holds all 1,812 signal pins of the bank. At the M5 pitch of
+48 nm the edge has about 2,840 tracks, of which the pins would take 64% on one
+layer, so they are spread over M3 and M5. The bank's pin-access report checks
+the result.
 
 14.2 Die
 --------
 
 The outline is an L, a 2:1 rectangle with its northeast corner (40% of the
-width, 50% of the height) left to the egress packet editor. Five banks in a
-row set the width, and the 2:1 ratio then sets the height:
+width, 50% of the height) left to the egress packet editor. Five banks stand in
+the lower row and three in the upper row, and the top's own logic fills a band
+between the rows. The band's height sets the die. At 102.6 um the band's lower
+layers were full along its whole length (runs/024), so the band is made at
+least 128 um high. The figures follow from the bank's abstract, 136.782 x
+133.920 um:
 
-  width  = 8 + 5 x 120 + 4 x 12 + 2 = 658 um (west strip, banks, channels, margin)
+  column step = 136.782 + 12, down to the 0.144 um step = 148.752 um, channel 11.970 um
 
-  height = 658 / 2 = 329 um = 2 + 147 + 12 + 147 + 21 um
+  height = 2 x 2.16 + 2 x 133.920 + 128 = 400.16 um (edge margins, rows, band)
 
-  notch  = x above 0.6 x 658 = 395 um, y above 0.5 x 329 = 164.5 um
+  width  = 2 x 400.16 = 800.32 um, up to a multiple of 2.16 = 801.360 um
 
-Three banks with two channels need 2 + 3 x 120 + 2 x 12 = 386 um, which fits
-west of the notch. Table 12 gives the placement, with columns counted from 0
-at the west.
+  height = 801.360 / 2 = 400.680 um, band 128.520 um
+
+  notch  = x above 0.6 x 801.360 = 480.816 um, y above 400.680 / 2 = 200.340 um
+
+Columns stand on a 0.144 um step, on which the bank's M3 and M5 pins meet the
+top's tracks. The rounding to 2.16 um puts the half height and the notch corner
+on rows. The lower row needs only 5 x 136.782 + 4 x 11.970 + 2 x 8 = 747.8 um
+of the width. Table 12 gives the placement, with columns counted from 0 at the
+west.
 
 ============== ==========================================================
 Item           Placement
 ============== ==========================================================
-Die            658 x 329 um, the notch x 395 to 658 um and y 164.5 to
-               329 um removed (about 173,200 um2)
-Lower row      Five banks at y 2 to 149 um, x = 8 + 132c for c = 0 to 4
-Upper row      Three banks at y 161 to 308 um, x = 2 + 132c for c = 0 to
-               2, mirrored about the x axis
-Spine          y 149 to 161 um west of the notch, continued east by the
-               15 um strip between the lower row and the notch
-Channels       12 um between the banks of a row. The spine counts as a
-               channel.
-West strip     8 um beside the lower row, for the ingress registers
+Die            801.360 x 400.680 um, the notch x 480.816 to 801.360 um and
+               y 200.340 to 400.680 um removed (about 256,900 um2)
+Lower row      Banks 3, 4, 0, 6 and 7 at y 2.160 to 136.080 um,
+               x = 7.920 + 148.752c for c = 0 to 4
+Upper row      Banks 5, 1 and 2 at y 264.600 to 398.520 um in columns 0
+               to 2, mirrored about the x axis
+Band           y 136.080 to 264.600 um (128.520 um) west of the notch,
+               continued east by the 64.260 um strip between the lower
+               row and the notch
+Open column    x 442.206 to 480.816 um, between the upper row and the
+               notch
+Channels       11.970 um between the banks of a row, open to top cells for
+               27 um from the band, and along its whole length between
+               lower-row columns 1 and 2
 ============== ==========================================================
 
-The banks take 8 x 17,640 = 141,120 um2, about 81% of the outline. Both rows
-face the spine with their pin edges, the upper row by its mirroring.
+The banks take 8 x 18,317.8 = 146,542.8 um2, 57% of the outline. Both rows face
+the band with their pin edges. The rows start at the west edge, so the width
+that the band adds opens the column between the upper row and the notch. The
+strips along the die's edges, beside the rows at the west edge and east of the
+lower row, and the far ends of the channels hold no logic. The synthesized top
+cells, with their scan flops, take 12,908 um2 of the 88,126 um2 of open rows
+(runs/024).
+
+The banks are placed by read-return side. Banks 0 to 5 fill the three columns
+along the band, and the two banks of each column form one step of the west
+merge (3 and 5, then 4 and 1, then 0 and 2). Banks 6 and 7 stand under the
+notch and form the east merge.
 
 The ingress pins are spread over the west edge beside the lower row and the
-spine. The ingress registers sit within reach of them, and the skid buffers,
-relaunch registers, read engines, arbiter, queue manager and port 0's read
-return sit on the spine around x = 330 um, about 300 um from the farthest bank
-pin edge. The write trunk runs along the spine on M6 and drops into each
-bank's pin edge. Port 0 leaves on the notch's west edge, with its output
-registers at the notch corner. Port 1 leaves on the west half of the notch's
-south edge, with its read return and output registers in the strip below. This
-keeps every M6 cut under the notch at 70% of its tracks or less, which leaves
-room for the clock and supply vias. The AXI4-Lite block and the clock and reset
-pins sit at the foot of the channel between columns 1 and 2 (x 260 to 272 um),
-on the south edge.
+band, and the ingress registers sit within reach of them. During global
+placement, regions hold the west relaunch copy at the middle of the pin edges
+of banks 0 to 5, the east copy in the strip above banks 6 and 7, and each
+side's merge registers at the column nearest the notch's corner (column 2 in
+the band, column 3 in the strip). Both egress ports leave on the notch's west
+edge on M6, port 1 in its lower half from 5 um above the corner and port 0 in
+its upper half. Their output registers stand together in the open column
+beside them. The strip under the notch therefore carries only the buses of
+banks 6 and 7, and every M6 cut under the notch stays at 70% of its tracks or
+less, which leaves room for the clock and supply vias. The AXI4-Lite block and
+the clock and reset pins sit at the foot of the channel between columns 1 and
+2 (pins at x 287.4 to 311.4 um), on the south edge.
 
 15. Power grid
 ==============
@@ -592,9 +660,9 @@ and are checked by the drop analysis at each level.
 ===================
 
 The clock pin sits at the foot of the channel between columns 1 and 2. The
-trunk runs up that channel on M7 to the spine and along the spine on M6, east
+trunk runs up that channel on M7 to the band and along the band on M6, east
 and west, into the strip under the notch. Each bank takes its clock at its pin
-edge from the spine. Above leaf level, clock nets use M6 and M7 at the top and
+edge from the band. Above leaf level, clock nets use M6 and M7 at the top and
 M4 and M5 in the bank.
 
 In the bank, the reset register is on the ungated clock, and every other

@@ -15,6 +15,9 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 013,tm_bank,route,first detailed route with the stack SRAMs abutted,38.2,0.0,8.6,22,1,2349.1
 013,tm_bank,route,0.48 um stack gap and 8.64 um strip with repair on extracted wires (kept),54.8,0.0,10.1,0,0,2457.6
 014,tm_bank,final,sign-off slack and electrical on the filled bank,55.2,0.0,7.0,0,0,2457.6
+015,tm_bank,cts,50 ps minimum input delay at every input (42 hold buffers against 3509),,,10.0,,,
+015,tm_bank,route,22.4 um pair channels and 8 um stack channel (stopped: 1 to 217 tracks over the tries),,,,217,,
+015,tm_bank,route,core sized for routed cells: 136.35 um wide with a 12.4 um stack channel (kept),45.4,0.0,13.3,0,0,2182.3
 020,tm_slice,place,band floorplan between the bank rows (banks in name order),-536.3,-785565.5,-8.6,300381,,13620.0
 021,tm_slice,place,relaunch region 26 x 30 um at the band's middle,-491.8,-519858.1,-8.3,595535,,
 021,tm_slice,place,banks placed by read-return group,-594.8,-746403.5,-8.6,266830,,13468.1
@@ -31,3 +34,11 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 021,tm_slice,place,kept floorplan on the current netlist and bank views,-564.3,-415238.0,-8.4,519914,,13849.6
 022,tm_slice,cts,tree with skew bound 30 ps and scan pass-through on M6-M7 (kept),8.2,0.0,10.0,,,14069.5
 023,tm_slice,route,global route stops with overflow; no detailed route,,,,493482,,14069.5
+024,tm_slice,place,stream and read return split by side (banks 1 3 4 5 west) on a 102.6 um band,-353.1,,,361555,,
+024,tm_slice,place,sides of banks 0 to 5 (west) and 6 and 7 (east),-464.2,,,441530,,
+024,tm_slice,place,both egress ports on the notch's west edge,-449.5,,,436049,,
+024,tm_slice,place,register-to-register bus trunks on M6-M7 (dropped),-349.5,,,429110,,
+024,tm_slice,place,read merge in column steps with merge regions and M4-M7 at 0.15,-627.7,,,172482,,
+024,tm_slice,place,every merge step kept as a net,-804.4,,,280232,,
+024,tm_slice,place,egress registers in a region at the corner,-783.8,,,276451,,
+024,tm_slice,place,801.4 x 400.7 um die with a 128.5 um band (kept),-394.9,-181370.2,-8.5,24824,,15635.7

@@ -13,11 +13,14 @@ target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
 ![Routed bank partition](doc/images/tm_bank_final.png)
 
-**Status: not signed off.** The bank partition is routed, filled and streamed
-to GDS, and its sign-off passes every layout, timing and deck check that was
-run. The top level is placed on its floorplan but does not yet route: the
-read returns of eight banks and the stream buses meet in the band's east end
-(runs/023). Every open item stands in `signoff/pending` with its figure. The
+**Status: not signed off.** The bank partition is sized for its routed cells
+(136.8 x 133.9 um) and is routed, filled and streamed to GDS, at 52.09%
+utilization with +45.4 ps of setup and +13.3 ps of hold at its route stage
+(runs/015). No sign-off run of the resized bank is recorded yet. The top level
+is placed on an 801.4 x 400.7 um floorplan, with its stream buses and read
+returns split by side of the logic band, and the global route of that placement
+still overflows by 24,824 tracks (runs/024). The top's clock tree, routing and
+sign-off figures are pending. Every open item stands in `signoff/pending`. The
 figures below come from the commit that carries this README.
 
 ## Targets and results
@@ -28,19 +31,20 @@ typical-only timing view are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +55.2 ps (estimate, SRAM view typical only) | sign-off of the routed bank, runs/014 |
-| Hold at FF (bank) | 10 ps uncertainty | +7.0 ps | sign-off of the routed bank, runs/014 |
-| Setup at placement (top) | no worse than -62 ps | -187.7 ps at placement, -548.5 ps at global route (estimated wires) | top placement, runs/021 (l) |
-| Global route overflow (top) | none before detailed routing | 498,151 tracks, in the band's east end | runs/021 (l), runs/023 |
+| Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +45.4 ps on extracted wires (estimate, SRAM view typical only), no sign-off run of the resized bank yet | route stage of the resized bank, runs/015 |
+| Hold at FF (bank) | 10 ps uncertainty | +13.3 ps on extracted wires, with 48 hold buffers at the clock tree stage (3,509 before the 50 ps minimum input delay) | route and clock tree stages, runs/015 |
+| Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
+| Setup at placement (top) | no worse than -62 ps | -201.8 ps at placement, -394.9 ps at the stage's global route (estimated wires) | top placement, runs/024 (h) |
+| Global route overflow (top) | none before detailed routing | 24,824 tracks at the placement's global route, routing pending | runs/024 (h) |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions) | bench `test=workload` on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles by construction | doc/specification.rst |
 | SLVT share | at most 25% of cells | 4.0% (whole slice, placed) | `make slvt`, runs/030 |
-| Partition utilization | 52% | 51.9% sized, 55.4% routed | runs/010, runs/013 |
-| Channels between partitions | at most 12 um | 11.88 um | `make utilization-top`, runs/030 |
-| Skew across partitions and top | 100 ps | not measured (top has no clock tree yet) | |
+| Partition utilization | 52% | 52.09% routed (50.29% at the floorplan) | runs/015 |
+| Channels between partitions | at most 12 um | 11.97 um | top floorplan, runs/024 |
+| Skew across partitions and top | 100 ps | pending (top clock tree) | |
 | Static IR drop | 1% bank, 2% top | not measured | |
-| Manufacturability rule report | clean on every routed database | bank: clean | `make rules-bank`, runs/030 |
+| Manufacturability rule report | clean on every routed database | bank: clean on the earlier 132.4 um bank, resized bank and top pending | `make rules-bank`, runs/030 |
 
 ## Using the repository
 
