@@ -48,11 +48,12 @@ set row_width     [expr {$lower_count * $bank_width + ($lower_count - 1) * $chan
 set macro_halo    1.0
 
 # Banks by place, each row from west to east. The stream buses and the
-# read-return select are split by side (WEST_BANKS in the RTL's package):
-# banks 0 to 5 take the three columns along the band, in both rows, and
-# banks 6 and 7 the lower row under the notch. Each side has its own
-# relaunch copy and its own registered read-return merge, so that one
-# trunk each way, not every bank's data, crosses the notch's corner.
+# read-return merge are split by side: banks 0 to 5 take the three columns
+# along the band, in both rows, and banks 6 and 7 the lower row under the
+# notch. Each side has its own relaunch copy and its own registered merge,
+# whose steps follow these columns (WEST_MERGE and EAST_MERGE in the RTL's
+# package), so that one trunk each way, not every bank's data, crosses the
+# notch's corner.
 set lower_banks {u_bank_3 u_bank_4 u_bank_0 u_bank_6 u_bank_7}
 set upper_banks {u_bank_5 u_bank_1 u_bank_2}
 
@@ -149,7 +150,7 @@ set trunk_layers     M6-M7
 set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set reserved_layer   M7
 set reserved_every   4
-set m6_cuts          {460 500 540 580 620 660}   ;# x in um under the notch, at most 70 % used
+set m6_cuts          {500 540 580 620 660 700}   ;# x in um under the notch, at most 70 % used
 
 # ---------------------------------------------------------------- taps
 set tap_cell     TAPCELL_ASAP7_75t_R
@@ -177,53 +178,7 @@ set side_regions {
   merge_east    {u_read_path/u_merge_east/part_*} {u_bank_6}
   egress        {u_read_path/u_egress_*/out_*} corner
 }
-set side_height      30.0       ;# um of the band's 100
-
-# ---------------------------------------------------------------- bus trunks
-# The stream buses into the east relaunch copy and the merged read data
-# into the egress registers run from register to register with no bank
-# pin on the way. They are kept to M6-M7, so that the router can take
-# them over the bank rows and leave the band's lower layers to the nets
-# that drop into the banks' pin edges.
-set bus_trunk_layers M6-M7
-set bus_trunk_inputs  {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}
-set bus_trunk_outputs {u_read_path/u_merge_*/part_data* u_read_path/u_merge_*/part_hdr*}
-
-proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
-}
-
-proc bus_trunk_nets {} {
-  set trunk {}
-  foreach cell [get_cells $::bus_trunk_inputs] {
-    set iterm [[sta::sta_to_db_inst $cell] findITerm D]
-    set net [$iterm getNet]
-    while {$net ne "NULL" && $net ni $trunk} {
-      lappend trunk $net
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![is_repeater [$driver getInst]]} break
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-  }
-  foreach cell [get_cells $::bus_trunk_outputs] {
-    set front [list [[[sta::sta_to_db_inst $cell] findITerm QN] getNet]]
-    while {[llength $front]} {
-      set front [lassign $front net]
-      if {$net eq "NULL" || $net in $trunk} continue
-      lappend trunk $net
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} {
-              lappend front [$output getNet]
-            }
-          }
-        }
-      }
-    }
-  }
-  lmap net $trunk { sta::db_net_to_sta $net }
-}
+set side_height      30.0       ;# um of the band's 128
 
 # ---------------------------------------------------------------- scan
 set lockup_latch       DLLx1_ASAP7_75t_R
