@@ -278,8 +278,9 @@ a core reset and wrap.
 Offset   Name               Access Fields
 ======== ================== ====== =======================================================
 0x030    ECC_INJECT         RW     [1:0] error in the next stored cell: 01 one bit, 10 two
-                                   bits, in lane 0. [3:2] the same for the next link entry
-                                   written. Each field clears when it is used.
+                                   bits. [5:4] lane of that error, 0 to 3. [3:2] the same
+                                   as [1:0] for the next link entry written. Each field
+                                   clears when it is used, [5:4] together with [1:0].
 0x040    FREE_CELLS         RO     [11:0] cells free
 0x044    DROP_CELLS         RO     Cells accepted and not stored (4.2)
 0x048    TRIM_PKTS          RO     Packets trimmed
@@ -290,6 +291,26 @@ Offset   Name               Access Fields
 0x080+4q QUEUE_DEPTH_q      RO     [11:0] cells held in queue q, q = 0 to 17 (16 and 17
                                    are the trimmed-header queues of ports 0 and 1)
 ======== ================== ====== =======================================================
+
+A data error from ``ECC_INJECT`` goes into the next cell that the slice stores
+after the write, from either stream. When both streams store a cell in the
+same cycle, stream 0's cell takes it. Lane k of a cell holds bits 128k+127 to
+128k of ``inN_data`` and ``outN_data``, so lane 0 holds bits 127:0 and lane 3
+bits 511:384. With k the value of [5:4], a one-bit error inverts the stored
+copy of bit 128k, and a two-bit error inverts bits 128k and 128k+1. The header
+is not changed. The error is seen and counted when the cell is read for its
+port. A cell that is freed unsent, such as a later cell of a trimmed packet, is
+never read, and its error is not counted.
+
+Table 6 gives what is seen at the egress port for each kind of data error.
+
+====== ================================================ ========================
+Error  Cell at the egress port                          Counted in
+====== ================================================ ========================
+01     Data and header as received, ``outN_err`` low    ``ECC_CORRECTED``
+10     ``outN_err`` high, the other three lanes and     ``ECC_UNCORRECTABLE``
+       the header as received (section 4.3)
+====== ================================================ ========================
 
 Which link entry an ``ECC_INJECT`` link error lands in is not visible at the
 ports: it is the next link entry that the slice writes, whichever cell that is.

@@ -80,6 +80,7 @@ package tm_model_pkg;
     longint       start_cycle;
     longint       done_cycle;
     int           error_cell;
+    int           error_lane;
     bit           skipped;
 
     function new(int unsigned id, int queue, int length, expect_t expectation);
@@ -97,6 +98,7 @@ package tm_model_pkg;
       this.start_cycle = -1;
       this.done_cycle = -1;
       this.error_cell = -1;
+      this.error_lane = -1;
       this.skipped = 1'b0;
       flow = 12'($urandom);
       for (int index = 0; index < length; index++) begin
@@ -184,6 +186,7 @@ package tm_model_pkg;
 
     // error injection
     int          armed_data;
+    int          armed_lane;
     bit          link_error_expected;
     int          expected_corrected;
     int          expected_uncorrectable;
@@ -211,6 +214,7 @@ package tm_model_pkg;
       trimmed_seen = 0;
       error_cells_seen = 0;
       armed_data = 0;
+      armed_lane = 0;
       link_error_expected = 1'b0;
       expected_corrected = 0;
       expected_uncorrectable = 0;
@@ -236,6 +240,31 @@ package tm_model_pkg;
         return null;
       end
       return packets[code];
+    endfunction
+
+    // The lane of an uncorrectable data error is not defined, and lane 3
+    // holds the tag. Such a cell is found instead as the next cell of a
+    // packet whose error cell it is, by its header and its clean lanes.
+    function tm_packet lookup_error_cell(logic [511:0] data, logic [23:0] header);
+      foreach (packets[code]) begin
+        tm_packet packet;
+        bit       same;
+        packet = packets[code];
+        if (packet.error_cell < 0 || packet.delivered != packet.error_cell
+            || !(packet.state inside {PACKET_QUEUED, PACKET_SENDING})) begin
+          continue;
+        end
+        same = header == packet.header[packet.error_cell];
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane != packet.error_lane) begin
+            same &= data[128*lane +: 128] == packet.data[packet.error_cell][128*lane +: 128];
+          end
+        end
+        if (same) begin
+          return packet;
+        end
+      end
+      return null;
     endfunction
 
     // place of a cell in its packet, from a tag that lookup accepted
@@ -264,10 +293,12 @@ package tm_model_pkg;
     endfunction
 
     // ------------------------------------------------------------ error injection
-    // A data error lands in the next cell accepted. A link error is counted
-    // when its entry is read, and a two-bit one must end a packet.
-    function void arm_data(int kind);
+    // A data error lands in the given lane of the next cell accepted. A link
+    // error is counted when its entry is read, and a two-bit one must end a
+    // packet.
+    function void arm_data(int kind, int lane);
       armed_data = kind;
+      armed_lane = lane;
     endfunction
 
     function void arm_link(int kind);
@@ -299,6 +330,7 @@ package tm_model_pkg;
       if (armed_data != 0) begin
         if (armed_data == 2) begin
           packet.error_cell = index;
+          packet.error_lane = armed_lane;
           expected_uncorrectable++;
         end else begin
           expected_corrected++;
@@ -344,11 +376,16 @@ package tm_model_pkg;
       end
 
       packet = lookup(data);
+      if (packet != null) begin
+        index = place(data);
+      end else if (error) begin
+        packet = lookup_error_cell(data, header);
+        index = (packet != null) ? packet.error_cell : -1;
+      end
       if (packet == null) begin
         report_error($sformatf("port %0d sent a cell that matches no packet (header %06h)", port, header));
         return;
       end
-      index = place(data);
       log = port_log[port];
       log.items.push_back(trim ? (DATA_QUEUES + port) : packet.queue);
 
@@ -408,8 +445,15 @@ package tm_model_pkg;
               $sformatf("packet %0d: cell %0d sent in place of cell %0d", packet.id, index, packet.delivered));
       if (packet.error_cell == index) begin
         require(error, $sformatf("packet %0d cell %0d: uncorrectable data error not flagged", packet.id, index));
-        require(header == packet.header[index] && data[511:128] == packet.data[index][511:128],
-                $sformatf("packet %0d cell %0d: header or clean lanes changed with the error", packet.id, index));
+        require(header == packet.header[index],
+                $sformatf("packet %0d cell %0d: header changed with the data error", packet.id, index));
+        for (int lane = 0; lane < 4; lane++) begin
+          if (lane != packet.error_lane) begin
+            require(data[128*lane +: 128] == packet.data[index][128*lane +: 128],
+                    $sformatf("packet %0d cell %0d: clean lane %0d changed beside the error in lane %0d", packet.id,
+                              index, lane, packet.error_lane));
+          end
+        end
       end else begin
         require(!error, $sformatf("packet %0d cell %0d flagged with an error", packet.id, index));
         require(data == packet.data[index],

@@ -31,9 +31,9 @@ module tm_allocator
   input  logic [NUM_BANKS-1:0][23:0]             bank_free_index,
 
   // error injection
-  input  logic [1:0]                             inject_data,
+  input  logic [3:0]                             inject_data,
   output logic                                   inject_data_used,
-  output logic [1:0][1:0]                        stream_inject,
+  output logic [1:0][3:0]                        stream_inject,
 
   // bank commands
   output logic [INDEX_BITS-1:0]                  wr0_index,
@@ -230,7 +230,7 @@ module tm_allocator
   // ---------------------------------------------------------------- injection
   logic inject_live;
 
-  assign inject_live = inject_data != 2'b00 && !inject_data_used;
+  assign inject_live = inject_data[1:0] != 2'b00 && !inject_data_used;
 
   // ---------------------------------------------------------------- command registers
   always_ff @(posedge clk) begin
@@ -241,8 +241,8 @@ module tm_allocator
     written_index[1] <= index_one;
     wk0_index        <= walk_index[0];
     wk1_index        <= walk_index[1];
-    stream_inject[0] <= inject_live ? inject_data : 2'b00;
-    stream_inject[1] <= (inject_live && !grant[0]) ? inject_data : 2'b00;
+    stream_inject[0] <= inject_live ? inject_data : 4'b0000;
+    stream_inject[1] <= (inject_live && !grant[0]) ? inject_data : 4'b0000;
   end
 
   always_ff @(posedge clk) begin

@@ -44,7 +44,7 @@ module tm_axi_regs
   output logic                                   credit_load,
 
   // error injection
-  output logic [1:0]                             inject_data,
+  output logic [3:0]                             inject_data,
   input  logic                                   inject_data_used,
   output logic [1:0]                             inject_link,
   input  logic                                   inject_link_used,
@@ -195,7 +195,7 @@ module tm_axi_regs
   // its first cycle only, found by comparing with its own copy.
   logic       inject_write_q;
   logic       credit_write_q;
-  logic [3:0] inject_value_q;
+  logic [5:0] inject_value_q;
   logic       axi_reset_q;
 
   always_ff @(posedge clk_axi) begin
@@ -210,7 +210,7 @@ module tm_axi_regs
 
   always_ff @(posedge clk_axi) begin
     if (write_accept) begin
-      inject_value_q <= s_axi_wdata[3:0];
+      inject_value_q <= s_axi_wdata[5:0];
     end
   end
 
@@ -234,16 +234,17 @@ module tm_axi_regs
   assign credit_load = (credit_write_q & ~credit_write_seen_q) | (~core_rst_n & axi_reset_q);
 
   // ---------------------------------------------------------------- error injection
-  logic [3:0] ecc_inject_q;
+  logic [5:0] ecc_inject_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      ecc_inject_q <= 4'b0000;
+      ecc_inject_q <= 6'b000000;
     end else if (inject_write) begin
       ecc_inject_q <= inject_value_q;
     end else begin
       if (inject_data_used) begin
         ecc_inject_q[1:0] <= 2'b00;
+        ecc_inject_q[5:4] <= 2'b00;
       end
       if (inject_link_used) begin
         ecc_inject_q[3:2] <= 2'b00;
@@ -251,7 +252,7 @@ module tm_axi_regs
     end
   end
 
-  assign inject_data = ecc_inject_q[1:0];
+  assign inject_data = {ecc_inject_q[5:4], ecc_inject_q[1:0]};
   assign inject_link = ecc_inject_q[3:2];
 
   // ---------------------------------------------------------------- event counts

@@ -12,10 +12,10 @@ module tm_bank
   output logic [SCAN_PER_BANK-1:0]   scan_out,
   input  logic [DATA_BITS-1:0]       s0_data,
   input  logic [HDR_BITS-1:0]        s0_hdr,
-  input  logic [1:0]                 s0_inject,
+  input  logic [3:0]                 s0_inject,
   input  logic [DATA_BITS-1:0]       s1_data,
   input  logic [HDR_BITS-1:0]        s1_hdr,
-  input  logic [1:0]                 s1_inject,
+  input  logic [3:0]                 s1_inject,
   input  logic [INDEX_BITS-1:0]      wr0_index,
   input  logic [INDEX_BITS-1:0]      wr1_index,
   input  logic                       wr_en,
@@ -78,10 +78,10 @@ module tm_bank
   logic                                  wk_sel_q;
   logic [DATA_BITS-1:0]                  s0_data_q;
   logic [HDR_BITS-1:0]                   s0_hdr_q;
-  logic [1:0]                            s0_inject_q;
+  logic [3:0]                            s0_inject_q;
   logic [DATA_BITS-1:0]                  s1_data_q;
   logic [HDR_BITS-1:0]                   s1_hdr_q;
-  logic [1:0]                            s1_inject_q;
+  logic [3:0]                            s1_inject_q;
   logic [INDEX_BITS-1:0]                 wr0_index_q;
   logic [INDEX_BITS-1:0]                 wr1_index_q;
   logic [INDEX_BITS-1:0]                 rd0_index_q;

@@ -9,18 +9,20 @@ module tm_bank_write
   input  logic                 stream,
   input  logic [DATA_BITS-1:0] s0_data,
   input  logic [HDR_BITS-1:0]  s0_hdr,
-  input  logic [1:0]           s0_inject,
+  input  logic [3:0]           s0_inject,
   input  logic [DATA_BITS-1:0] s1_data,
   input  logic [HDR_BITS-1:0]  s1_hdr,
-  input  logic [1:0]           s1_inject,
+  input  logic [3:0]           s1_inject,
   output logic [3:0][127:0]    lane_data,
   output logic [63:0]          check_word
 );
 
   logic [3:0][127:0]          data;
   logic [HDR_BITS-1:0]        header;
-  logic [1:0]                 inject;
+  logic [3:0]                 inject;
   logic [3:0][CHECK_BITS-1:0] check;
+  logic [1:0]                 inject_lane;
+  logic [127:0]               inject_mask;
 
   // stream select
   assign data   = stream ? s1_data : s0_data;
@@ -47,9 +49,11 @@ module tm_bank_write
   assign check_word = {4'b0000, check[3], check[2], check[1], check[0], header};
 
   // error injection after encoding
-  assign lane_data[0] = {data[0][127:2],
-                         data[0][1] ^ inject[1],
-                         data[0][0] ^ (inject[1] | inject[0])};
-  assign lane_data[3:1] = data[3:1];
+  assign inject_lane = inject[3:2];
+  assign inject_mask = {126'd0, inject[1], inject[1] | inject[0]};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_inject
+    assign lane_data[lane] = (inject_lane == 2'(lane)) ? (data[lane] ^ inject_mask) : data[lane];
+  end
 
 endmodule

@@ -90,7 +90,7 @@ module tm_slice
   logic [DATA_QUEUES-1:0][7:0]           cfg_quantum;
   logic [1:0][7:0]                       cfg_credit_init;
   logic                                  credit_load;
-  logic [1:0]                            inject_data;
+  logic [3:0]                            inject_data;
   logic                                  inject_data_used;
   logic [1:0]                            inject_link;
   logic                                  inject_link_used;
@@ -128,10 +128,10 @@ module tm_slice
   // ---------------------------------------------------------------- bank commands
   logic [1:0][DATA_BITS-1:0]             s0_data;
   logic [1:0][HDR_BITS-1:0]              s0_hdr;
-  logic [1:0]                            s0_inject;
+  logic [3:0]                            s0_inject;
   logic [1:0][DATA_BITS-1:0]             s1_data;
   logic [1:0][HDR_BITS-1:0]              s1_hdr;
-  logic [1:0]                            s1_inject;
+  logic [3:0]                            s1_inject;
   logic [INDEX_BITS-1:0]                 wr0_index;
   logic [INDEX_BITS-1:0]                 wr1_index;
   logic [NUM_BANKS-1:0]                  wr_en;

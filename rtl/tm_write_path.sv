@@ -22,7 +22,7 @@ module tm_write_path
   // configuration and injection
   input  logic [DATA_QUEUES-1:0][3:0]            cfg_alpha,
   input  logic [DATA_QUEUES-1:0]                 cfg_queue_enable,
-  input  logic [1:0]                             inject_data,
+  input  logic [3:0]                             inject_data,
   output logic                                   inject_data_used,
 
   // read path
@@ -47,10 +47,10 @@ module tm_write_path
   // stream buses and bank commands
   output logic [1:0][DATA_BITS-1:0]              s0_data,
   output logic [1:0][HDR_BITS-1:0]               s0_hdr,
-  output logic [1:0]                             s0_inject,
+  output logic [3:0]                             s0_inject,
   output logic [1:0][DATA_BITS-1:0]              s1_data,
   output logic [1:0][HDR_BITS-1:0]               s1_hdr,
-  output logic [1:0]                             s1_inject,
+  output logic [3:0]                             s1_inject,
   output logic [INDEX_BITS-1:0]                  wr0_index,
   output logic [INDEX_BITS-1:0]                  wr1_index,
   output logic [NUM_BANKS-1:0]                   wr_en,
@@ -80,7 +80,7 @@ module tm_write_path
   logic [1:0]                            head_valid;
   cell_tag_t [1:0]                       head_tag;
   logic [1:0]                            head_pop;
-  logic [1:0][1:0]                       stream_inject;
+  logic [1:0][3:0]                       stream_inject;
 
   tm_ingress u_ingress_0 (
     .clk         (clk),

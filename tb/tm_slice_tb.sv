@@ -973,34 +973,71 @@ module tm_slice_tb;
 
   // ---------------------------------------------------------------- data ECC
   task automatic run_ecc_data();
-    cycle_limit = 6000;
+    int offset;
+
+    cycle_limit = 12000;
     start_run();
     run_traffic(400);
     wait_sources(200);
     tick(16);
 
-    // one bit: corrected
-    write_register(REG_ECC_INJECT, 32'h1);
-    expect_register(REG_ECC_INJECT, 32'h1);
-    model.arm_data(1);
-    send(0, 3, 3, EXPECT_INTACT);
-    wait_delivered(400);
-    expect_register(REG_ECC_INJECT, 32'h0);
-    expect_register(REG_ECC_CORRECTED, 1);
-    expect_register(REG_ECC_UNCORRECTABLE, 0);
-
-    // two bits: flagged on that cell
-    write_register(REG_ECC_INJECT, 32'h2);
-    model.arm_data(2);
-    send(1, 12, 3, EXPECT_INTACT);
-    wait_delivered(400);
-    expect_register(REG_ECC_INJECT, 32'h0);
-    expect_register(REG_ECC_CORRECTED, 1);
-    expect_register(REG_ECC_UNCORRECTABLE, 1);
+    // Every lane takes each kind of error eight times, from both streams and
+    // on both ports. The cells held on the other port step through 0, 2, 6,
+    // ... 26, which moves the cell in error to another bank each time.
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int kind = 1; kind <= 2; kind++) begin
+          for (int stream = 0; stream < 2; stream++) begin
+            offset = (2 * round + stream + lane) % 8;
+            inject_data_error(stream, (lane + stream + round) % 2, lane, kind, (offset == 0) ? 0 : 4 * offset - 2);
+          end
+        end
+      end
+    end
 
     run_traffic(400);
     drain(2000);
     account(1'b0);
+  endtask
+
+  // The error goes into the first cell of a three-cell packet, after held
+  // cells wait for the other port, whose credits are withheld. A corrected
+  // cell must leave intact, an uncorrectable one flagged with its header
+  // and other lanes as received, and each is counted once.
+  task automatic inject_data_error(int stream, int port, int lane, int kind, int held);
+    tm_packet    packet;
+    logic [31:0] value;
+    int          waited;
+
+    // no cell may be on its way out when the credits change
+    wait_delivered(400);
+    load_credits((port == 0) ? 32 : 0, (port == 1) ? 32 : 0);
+    if (held > 0) begin
+      send(1 - stream, 8 * (1 - port) + 7, held, EXPECT_INTACT);
+      wait_sources(100);
+    end
+
+    value = 32'((lane << 4) | kind);
+    write_register(REG_ECC_INJECT, value);
+    expect_register(REG_ECC_INJECT, value);
+    model.arm_data(kind, lane);
+    packet = model.create(8 * port + 2 * lane + kind - 1, 3, EXPECT_INTACT);
+    if (stream == 0) begin
+      source_0.push(packet, 0, 0);
+    end else begin
+      source_1.push(packet, 0, 0);
+    end
+    waited = 0;
+    while (packet.state != PACKET_DELIVERED && waited < 400) begin
+      tick();
+      waited++;
+    end
+    require(packet.state == PACKET_DELIVERED,
+            $sformatf("packet %0d with a data error in lane %0d not delivered", packet.id, lane));
+    expect_register(REG_ECC_INJECT, 32'h0);
+    expect_register(REG_ECC_CORRECTED, model.expected_corrected);
+    expect_register(REG_ECC_UNCORRECTABLE, model.expected_uncorrectable);
+    load_credits(32, 32);
   endtask
 
   // ---------------------------------------------------------------- link ECC
@@ -1305,7 +1342,7 @@ module tm_slice_tb;
     writable = '{REG_QUEUE_ENABLE, REG_CREDIT_INIT, REG_ALPHA_LO, REG_ALPHA_HI, REG_QUANTUM_0, REG_QUANTUM_1,
                  REG_QUANTUM_2, REG_QUANTUM_3, REG_ECC_INJECT};
     masks = '{32'h0000FFFF, 32'h0000FFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF, 32'hFFFFFFFF,
-              32'hFFFFFFFF, 32'h0000000F};
+              32'hFFFFFFFF, 32'h0000003F};
     foreach (writable[k]) begin
       for (int round = 0; round < 2; round++) begin
         pattern = (round == 0) ? 32'hA5A5A5A5 : 32'h5A5A5A5A;

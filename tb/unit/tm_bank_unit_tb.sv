@@ -22,10 +22,10 @@ module tm_bank_unit_tb;
   logic [SCAN_PER_BANK-1:0] scan_out;
   logic [DATA_BITS-1:0]     s0_data;
   logic [HDR_BITS-1:0]      s0_hdr;
-  logic [1:0]               s0_inject;
+  logic [3:0]               s0_inject;
   logic [DATA_BITS-1:0]     s1_data;
   logic [HDR_BITS-1:0]      s1_hdr;
-  logic [1:0]               s1_inject;
+  logic [3:0]               s1_inject;
   logic [7:0]               wr0_index;
   logic [7:0]               wr1_index;
   logic                     wr_en;
@@ -62,7 +62,7 @@ module tm_bank_unit_tb;
     bit                       write;
     bit                       stream;
     bit [7:0]                 write_index;
-    bit [1:0]                 inject;
+    bit [3:0]                 inject;
     bit                       port_read;
     bit                       port;
     bit [7:0]                 port_index;
@@ -82,7 +82,7 @@ module tm_bank_unit_tb;
     bit [1:0][7:0]            write_index;
     bit [1:0][DATA_BITS-1:0]  data;
     bit [1:0][HDR_BITS-1:0]   hdr;
-    bit [1:0][1:0]            inject;
+    bit [1:0][3:0]            inject;
     bit                       port_read;
     bit                       port;
     bit [1:0][7:0]            port_index;
@@ -208,7 +208,7 @@ module tm_bank_unit_tb;
     $error("cycle %0d: %s", cycle, message);
   endtask
 
-  task automatic add_write(inout command_t c, input int index, input bit [1:0] inject);
+  task automatic add_write(inout command_t c, input int index, input bit [3:0] inject);
     c.write       = 1'b1;
     c.stream      = 1'($urandom);
     c.write_index = 8'(index);
@@ -247,8 +247,8 @@ module tm_bank_unit_tb;
     s1_data   = random_data();
     s0_hdr    = HDR_BITS'($urandom);
     s1_hdr    = HDR_BITS'($urandom);
-    s0_inject = 2'($urandom);
-    s1_inject = 2'($urandom);
+    s0_inject = 4'($urandom);
+    s1_inject = 4'($urandom);
     wr0_index = 8'($urandom);
     wr1_index = 8'($urandom);
     rd0_index = 8'($urandom);
@@ -359,6 +359,7 @@ module tm_bank_unit_tb;
     int       hits;
     result_t  read_result;
     cell_t    stored;
+    int       lane;
 
     now   = sample_pins();
     reset = ~reset_n_model;
@@ -402,19 +403,20 @@ module tm_bank_unit_tb;
 
     // data macros
     if (in_q.write) begin
-      write_index        = in_q.write_index[in_q.stream];
+      write_index          = in_q.write_index[in_q.stream];
       stored.data          = in_q.data[in_q.stream];
       stored.hdr           = in_q.hdr[in_q.stream];
       stored.raw_data      = stored.data;
       stored.raw_hdr       = stored.hdr;
       stored.flips         = '{0, 0, 0, 0};
-      if (in_q.inject[in_q.stream] != 2'b00) begin
-        stored.raw_data[0] = ~stored.raw_data[0];
-        stored.flips[0]    = 1;
+      lane                 = int'(in_q.inject[in_q.stream][3:2]);
+      if (in_q.inject[in_q.stream][1:0] != 2'b00) begin
+        stored.raw_data[128*lane]     = ~stored.raw_data[128*lane];
+        stored.flips[lane]            = 1;
       end
       if (in_q.inject[in_q.stream][1]) begin
-        stored.raw_data[1] = ~stored.raw_data[1];
-        stored.flips[0]    = 2;
+        stored.raw_data[128*lane + 1] = ~stored.raw_data[128*lane + 1];
+        stored.flips[lane]            = 2;
       end
       store[write_index] = stored;
     end
@@ -634,13 +636,13 @@ module tm_bank_unit_tb;
                               input int link_pct, input int inject_pct);
     command_t c;
     int       index;
-    bit [1:0] inject;
+    bit [3:0] inject;
     c = idle();
 
     if (($urandom_range(99) < write_pct) && (pick(1'b0) >= 0)) begin
-      inject = 2'b00;
+      inject = {2'($urandom), 2'b00};
       if ($urandom_range(99) < inject_pct) begin
-        inject = ($urandom_range(1) == 1) ? 2'b01 : 2'b10;
+        inject[1:0] = ($urandom_range(1) == 1) ? 2'b01 : 2'b10;
       end
       add_write(c, pick(1'b0), inject);
     end else if (($urandom_range(99) < read_pct) && (pick(1'b1) >= 0)) begin
@@ -695,7 +697,7 @@ module tm_bank_unit_tb;
       c = idle();
       index = pick(1'b0);
       if (index >= 0) begin
-        add_write(c, index, 2'b00);
+        add_write(c, index, 4'b0000);
       end
       step(c);
     end
@@ -713,11 +715,11 @@ module tm_bank_unit_tb;
   task automatic test_injection();
     command_t c;
     int       index;
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 16; k++) begin
       c     = idle();
       index = pick(1'b0);
-      add_write(c, index, (k % 2 == 0) ? 2'b01 : 2'b10);
-      c.stream = 1'(k / 2);
+      add_write(c, index, {2'(k / 2), (k % 2 == 0) ? 2'b01 : 2'b10});
+      c.stream = 1'(k / 8);
       step(c);
       idle_cycles(1);
       c = idle();
@@ -760,7 +762,7 @@ module tm_bank_unit_tb;
     repeat (count) begin
       c     = idle();
       index = pick(1'b0);
-      add_write(c, index, 2'b00);
+      add_write(c, index, 4'b0000);
       step(c);
       idle_cycles(3);
       flips = $urandom_range(1, 3);
@@ -794,7 +796,7 @@ module tm_bank_unit_tb;
       for (int k = 0; k < 64; k++) begin
         c = idle();
         cells.push_back(pick(1'b0));
-        add_write(c, cells[k], 2'b00);
+        add_write(c, cells[k], 4'b0000);
         step(c);
       end
       idle_cycles(3);
@@ -818,7 +820,7 @@ module tm_bank_unit_tb;
     for (int k = 0; k < 12; k++) begin
       c     = idle();
       index = pick(1'b0);
-      add_write(c, index, 2'b00);
+      add_write(c, index, 4'b0000);
       step(c);
       idle_cycles(1);
       c = idle();
@@ -856,7 +858,7 @@ module tm_bank_unit_tb;
     repeat (24) begin
       c = idle();
       index = pick(1'b0);
-      add_write(c, index, 2'b00);
+      add_write(c, index, 4'b0000);
       step(c);
       cold.push_back(index);
     end
@@ -949,7 +951,7 @@ module tm_bank_unit_tb;
     end
     index = pick(1'b0);
     c = idle();
-    add_write(c, index, 2'b00);
+    add_write(c, index, 4'b0000);
     step(c);
     idle_cycles(8);
     c = idle();
@@ -984,7 +986,7 @@ module tm_bank_unit_tb;
       c = idle();
       index = pick(1'b0);
       if (index >= 0) begin
-        add_write(c, index, 2'b00);
+        add_write(c, index, 4'b0000);
       end
       step(c);
     end
@@ -1014,7 +1016,7 @@ module tm_bank_unit_tb;
           if (owned[index]) begin
             fail($sformatf("report offers allocated index %0d", index));
           end
-          add_write(c, index, 2'b00);
+          add_write(c, index, 4'b0000);
           last_used[quarter] = cycle + 1;
         end
       end

@@ -35,7 +35,7 @@ module tm_write_path_unit_tb;
   logic [1:0][HDR_BITS-1:0]                  in_hdr;
   logic [DATA_QUEUES-1:0][3:0]               cfg_alpha;
   logic [DATA_QUEUES-1:0]                    cfg_queue_enable;
-  logic [1:0]                                inject_data;
+  logic [3:0]                                inject_data;
   logic                                      inject_data_used;
   logic [QUEUES-1:0]                         queue_disabled;
   logic [1:0]                                rd_cand_valid;
@@ -56,7 +56,7 @@ module tm_write_path_unit_tb;
   logic [1:0][LINK_DATA_BITS-1:0]            bl_link;
   logic [1:0][1:0][DATA_BITS-1:0]            s_data;
   logic [1:0][1:0][HDR_BITS-1:0]             s_hdr;
-  logic [1:0][1:0]                           s_inject;
+  logic [1:0][3:0]                           s_inject;
   logic [1:0][INDEX_BITS-1:0]                wr_index;
   logic [NB-1:0]                             wr_en;
   logic [NB-1:0]                             wr_stream;
@@ -247,7 +247,7 @@ module tm_write_path_unit_tb;
   logic [NB-1:0][255:0]                     bitmap;
   logic [DATA_BITS-1:0]                     mem_data [NB][256];
   logic [HDR_BITS-1:0]                      mem_hdr [NB][256];
-  logic [1:0]                               mem_inject [NB][256];
+  logic [3:0]                               mem_inject [NB][256];
   logic [LINK_BITS-1:0]                     link_mem [NB][256];
   logic [INDEX_BITS-1:0]                    link_queue_index [NB][8];
   logic [LINK_BITS-1:0]                     link_queue_data [NB][8];
@@ -262,7 +262,7 @@ module tm_write_path_unit_tb;
   int                                       reg_wr_index [NB];
   logic [DATA_BITS-1:0]                     reg_data [NB];
   logic [HDR_BITS-1:0]                      reg_hdr [NB];
-  logic [1:0]                               reg_inject [NB];
+  logic [3:0]                               reg_inject [NB];
   bit                                       reg_rd [NB];
   int                                       reg_rd_index [NB];
   bit                                       reg_wk [NB];
@@ -318,6 +318,7 @@ module tm_write_path_unit_tb;
   int                                       inject_used_pulses;
   int                                       inject_cells;
   int                                       first_inject_write;
+  logic [3:0]                               first_inject_value;
   longint                                   writes;
   longint                                   stalled_heads;
   longint                                   stalled_bank;
@@ -380,6 +381,7 @@ module tm_write_path_unit_tb;
     inject_used_pulses = 0;
     inject_cells       = 0;
     first_inject_write = 0;
+    first_inject_value = 4'b0000;
     cand_seen_valid    = '0;
     report_delay_valid = '1;
     report_delay_index = '0;
@@ -395,7 +397,7 @@ module tm_write_path_unit_tb;
 
   // ---------------------------------------------------------------- scoreboard events
   function automatic void record_write(int bank, int index, int stream, logic [DATA_BITS-1:0] data,
-                                       logic [HDR_BITS-1:0] hdr, logic [1:0] inject);
+                                       logic [HDR_BITS-1:0] hdr, logic [3:0] inject);
     int      p;
     int      id;
     int      k;
@@ -431,10 +433,11 @@ module tm_write_path_unit_tb;
     link_to[p]     = -1;
     corrupt[p]     = 0;
     writes         = writes + 1;
-    if (inject != 2'b00) begin
+    if (inject[1:0] != 2'b00) begin
       inject_cells = inject_cells + 1;
       if (inject_cells == 1) begin
         first_inject_write = int'(writes);
+        first_inject_value = inject;
       end
     end
   endfunction
@@ -944,7 +947,7 @@ module tm_write_path_unit_tb;
     bad_events   = bad_events + longint'(ev_link_bad);
     if (inject_data_used) begin
       inject_used_pulses = inject_used_pulses + 1;
-      inject_data <= 2'b00;
+      inject_data <= 4'b0000;
     end
   endfunction
 
@@ -1469,11 +1472,14 @@ module tm_write_path_unit_tb;
     repeat (500) @(posedge clk);
     @(negedge clk);
     writes_before = int'(writes);
-    inject_data = 2'b10;
+    inject_data = 4'b1110;
     repeat (500) @(posedge clk);
     drain();
     if (inject_used_pulses != 1 || inject_cells != 1) begin
       fail($sformatf("injection used %0d times, %0d cells carried it", inject_used_pulses, inject_cells));
+    end
+    if (first_inject_value != 4'b1110) begin
+      fail($sformatf("the cell carried injection %04b, not the lane and kind written", first_inject_value));
     end
     if (first_inject_write > writes_before + 4) begin
       fail($sformatf("injection went out with write %0d, not with the next cell", first_inject_write - writes_before));
@@ -1576,7 +1582,7 @@ module tm_write_path_unit_tb;
     offered[1]        = 0;
     accepted[0]       = 0;
     accepted[1]       = 0;
-    inject_data       = 2'b00;
+    inject_data       = 4'b0000;
     rd_issue_bank     = '0;
     rd_issue_queue    = '0;
     rd_cand_bank      = '0;
