@@ -291,12 +291,22 @@ module tm_bank
   );
 
   // ---------------------------------------------------------------- command checks
-  // Disabled while the reset register is unknown as well as low, so that a
-  // four-state start does not fire them before the first reset edge.
-  no_write_with_port_read: assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1)
+  // Disabled until the reset has been seen, and while the reset register is
+  // unknown or low, so that neither a four-state nor a random start fires
+  // them before the first reset edge. The flag feeds only these checks, so
+  // synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_write_with_port_read: assert property (@(posedge gated_clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(wr_en_q && rd_en_q));
 
-  no_walker_with_port_read: assert property (@(posedge gated_clk) disable iff (reset_n !== 1'b1)
+  no_walker_with_port_read: assert property (@(posedge gated_clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(wk_en_q && rd_en_q));
 
 endmodule

@@ -77,10 +77,21 @@ module tm_bank_bitmap
   end
 
   // ---------------------------------------------------------------- command checks
-  write_to_free_cell: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Disabled until the reset has been seen, so that a random start does not
+  // fire them before the first reset edge. The flag feeds only the checks, so
+  // synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  write_to_free_cell: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     allocate |-> !allocated[allocate_index]);
 
-  read_of_allocated_cell: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  read_of_allocated_cell: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     deallocate |-> allocated[deallocate_index]);
 
 endmodule

@@ -130,7 +130,18 @@ module tm_bank_link_store
   assign lk_data = forward_hit_q ? forward_entry_q : memory_read_data[LINK_BITS-1:0];
 
   // ---------------------------------------------------------------- checks
-  link_queue_fits: assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Disabled until the reset has been seen, so that a random start does not
+  // fire it before the first reset edge. The flag feeds only the check, so
+  // synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  link_queue_fits: assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !((|push) && remaining[DEPTH-1]) && !((&push) && remaining[DEPTH-2]));
 
 endmodule

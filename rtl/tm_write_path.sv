@@ -348,11 +348,23 @@ module tm_write_path
     end
   end
 
+  // ---------------------------------------------------------------- order list checks
+  // Disabled until the reset has been seen, so that a random start does not
+  // fire them before the first reset edge. The flag feeds only the checks, so
+  // synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < 2; s++) begin : g_order_check
-    order_list_fits: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    order_list_fits: assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
       !(order_push[s] && order_kept[s] == ORDER_BITS'(ORDER_DEPTH)));
 
-    order_pop_listed: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
+    order_pop_listed: assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
       !(order_pop[s] && !(order_taken[s] ? order_valid[s][1] : order_valid[s][0])));
   end
 
