@@ -238,7 +238,8 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 $(TOP)/final.stamp: $(TOP)/route.odb $(BANK)/final.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/route.odb $(BANK)/final.gds $(TOP_BANK_VIEWS) \
-	  $(TOP_SDC) $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/final.tcl tools/hooks/top_final.tcl)
+	  $(TOP_SDC) $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/final.tcl tools/hooks/top_stream.tcl \
+	  tools/hooks/top_final.tcl)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call run_layout,$(TOP),tm_slice,final)

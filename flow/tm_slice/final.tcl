@@ -24,8 +24,7 @@ set bank_gds $::env(FLOW_ROOT)/build/tm_bank/final.gds
 if {![file exists $bank_gds]} {
   error "no layout of the bank at $bank_gds"
 }
-write_gds -tech $gds_layout -cells [concat $gds_cells $bank_gds] -allow_empty $gds_empty \
-  -blocks [list $bank_master] $dir/final.gds
+run_hook top_stream
 
 # ---------------------------------------------------------------- parasitics
 # The kit has one set of extraction rules, so every corner's file holds the
