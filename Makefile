@@ -224,14 +224,16 @@ $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/place.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
-	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/cts.tcl tools/hooks/top_cts.tcl)
+	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/cts.tcl tools/hooks/net_layers.tcl \
+	  tools/hooks/top_cts.tcl)
 
 $(TOP)/cts.odb: $(TOP)/cts.stamp
 	$(call run_layout,$(TOP),tm_slice,cts)
 
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/cts.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
-	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/route.tcl tools/hooks/routed.tcl tools/hooks/top_route.tcl)
+	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/route.tcl tools/hooks/net_layers.tcl \
+	  tools/hooks/routed.tcl tools/hooks/top_route.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_layout,$(TOP),tm_slice,route)

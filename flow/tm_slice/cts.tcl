@@ -20,8 +20,10 @@ pad_wide_cells
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_skew
 report_cts -out_file $::env(LEVEL_DIR)/reports/cts.tree.rpt
 
-set trunk [clock_trunk_nets]
-set_net_routing -layers $trunk_layers $trunk
+set layer_range $trunk_layers
+set layer_nets [clock_trunk_nets]
+run_hook net_layers
+set trunk $layer_nets
 puts "cts: [llength $trunk] clock nets above the leaves kept to $trunk_layers"
 
 # Port delays count from the mean arrival at the registers, so the
@@ -44,7 +46,8 @@ foreach pin [concat [get_pins -of_objects [get_cells [concat $lower_banks $upper
   }
 }
 set pass_names [lsort -unique $pass_names]
-set_net_routing -layers $trunk_layers [get_nets $pass_names]
+set layer_nets [get_nets $pass_names]
+run_hook net_layers
 puts "cts: [llength $pass_names] scan pass-through nets kept to $trunk_layers"
 
 # ---------------------------------------------------------------- repair

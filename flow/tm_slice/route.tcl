@@ -12,7 +12,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_wire_rc -clock -layer $clock_layer
-set_net_routing -layers $trunk_layers [clock_trunk_nets]
+set layer_range $trunk_layers
+set layer_nets [clock_trunk_nets]
+run_hook net_layers
 
 pad_wide_cells
 
