@@ -19,56 +19,57 @@ pad_wide_cells
 # its merge registers take those banks' read data. Where these registers
 # stand between the skid buffers or the egress registers and the banks does
 # not change the length of their nets, so the placer would leave them at
-# either end of the band. Regions hold them where the buses should fan out
-# and in during global placement: the relaunch copy at the middle of its
-# banks' pin edges, the merge at the column nearest the egress, where the
-# read-return steps end, and the egress registers in the column beside the
-# notch, at the middle of their pins. The regions are dropped before legalization,
+# either end of the band. During global placement each is held in a thin
+# region that spans its banks' columns at a share of the band's or the
+# strip's height, so that every bit's register lies among its own pins and
+# the buses fan out along the pin edges rather than from one spot. The
+# merge regions span the column nearest the egress, where the read-return
+# steps end, and the egress registers sit in the column beside the notch,
+# at the middle of their pins. The regions are dropped before legalization,
 # so that repair buffers and the clock tree can use the place around them.
-# Each is filled a tenth below the target density, which the placer needs,
-# and kept inside the band or the strip under the notch.
-proc pin_edge_middle {names} {
-  set block [ord::get_db_block]
-  set x 0.0
-  set y 0.0
-  foreach name $names {
-    set box [[$block findInst $name] getBBox]
-    set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-    set mirrored [expr {[[$block findInst $name] getOrient] eq "MX"}]
-    set y [expr {$y + [um [expr {$mirrored ? [$box yMin] : [$box yMax]}]]}]
-  }
-  list [expr {$x / [llength $names]}] [expr {$y / [llength $names]}]
-}
-
 set block [ord::get_db_block]
 set groups {}
-foreach {name patterns banks} $side_regions {
+foreach {name patterns anchor} $side_regions {
   set cells [get_cells $patterns]
   set area 0.0
   foreach cell $cells {
     set master [[sta::sta_to_db_inst $cell] getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set width [expr {$area / (0.9 * $place_density) / $side_height}]
-  if {$banks eq "corner"} {
+  set height $side_height
+  set width [expr {$area / (0.9 * $place_density) / $height}]
+  lassign $anchor kind
+  if {$kind eq "corner"} {
     set x [expr {$notch_x - $core_margin - $width / 2}]
     set y $egress_split
-  } else {
-    lassign [pin_edge_middle $banks] x y
+  } elseif {$kind eq "span"} {
+    lassign $anchor kind share banks
+    set x0 $die_width
+    set x1 0.0
+    foreach bank $banks {
+      set box [[$block findInst $bank] getBBox]
+      set x0 [expr {min($x0, [um [$box xMin]] + $span_inset)}]
+      set x1 [expr {max($x1, [um [$box xMax]] - $span_inset)}]
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    set width [expr {$x1 - $x0}]
+    set height [expr {max($span_height_min, $area / (0.9 * $place_density) / $width)}]
     set top [expr {$x > $notch_x ? $notch_y : $band_top}]
-    set y [expr {min(max($y, $band_bottom + $side_height / 2), $top - $side_height / 2)}]
+    set y [expr {$band_bottom + $share * ($top - $band_bottom)}]
+  } else {
+    error "region $name: anchor '$anchor' is neither corner nor span"
   }
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region \
-    [dbu [expr {$x - $width / 2}]] [dbu [expr {$y - $side_height / 2}]] \
-    [dbu [expr {$x + $width / 2}]] [dbu [expr {$y + $side_height / 2}]]
+    [dbu [expr {$x - $width / 2}]] [dbu [expr {$y - $height / 2}]] \
+    [dbu [expr {$x + $width / 2}]] [dbu [expr {$y + $height / 2}]]
   set group [odb::dbGroup_create $region $name]
   foreach cell $cells {
     $group addInst [sta::sta_to_db_inst $cell]
   }
   lappend groups $group $region
   puts [format "place: %d registers of %s in %.1f x %.1f um around (%.1f, %.1f) um" \
-          [llength $cells] $name $width $side_height $x $y]
+          [llength $cells] $name $width $height $x $y]
 }
 
 # ---------------------------------------------------------------- global placement

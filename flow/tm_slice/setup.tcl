@@ -171,13 +171,15 @@ set place_density    0.55
 set place_seed       1
 set side_regions {
   relaunch_west {u_write_path/u_ingress_*/west_data* u_write_path/u_ingress_*/west_hdr*}
-                {u_bank_0 u_bank_1 u_bank_2 u_bank_3 u_bank_4 u_bank_5}
+                {span 0.4 {u_bank_3 u_bank_4 u_bank_0}}
   relaunch_east {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}
-                {u_bank_6 u_bank_7}
-  merge_west    {u_read_path/u_merge_west/part_*} {u_bank_0 u_bank_2}
-  merge_east    {u_read_path/u_merge_east/part_*} {u_bank_6}
+                {span 0.3 {u_bank_6 u_bank_7}}
+  merge_west    {u_read_path/u_merge_west/part_*} {span 0.6 {u_bank_0}}
+  merge_east    {u_read_path/u_merge_east/part_*} {span 0.7 {u_bank_6}}
   egress        {u_read_path/u_egress_*/out_*} corner
 }
+set span_inset       10.0       ;# um inside the banks' outer edges
+set span_height_min  6.0        ;# um
 set side_height      30.0       ;# um of the band's 128
 
 # ---------------------------------------------------------------- scan
