@@ -325,7 +325,12 @@ include tb/unit/unit.mk
 # ============================================================================
 # Pictures for the documents
 # ============================================================================
-# Generated here and committed: the README's picture of the routed bank.
+# Generated here and committed: the README's pictures of the routed top and bank.
+
+doc/images/tm_slice_final.png: $(TOP)/final.odb
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP)/final.def LAYOUT_PNG=$@ LAYOUT_RESOLUTION=0.8 \
+	MACRO_LEF="$(BANK)/views/tm_bank.lef" openroad -exit flow/picture.tcl > $(TOP)/logs/readme_picture.log 2>&1
 
 doc/images/tm_bank_final.png: $(BANK)/final.odb
 	mkdir -p $(@D)
