@@ -46,10 +46,11 @@ scan_in          in    4               Scan inputs (stitched after synthesis)
 scan_out         out   4               Scan outputs (tied low in the RTL)
 s0_data          in    512             Stream 0 cell data
 s0_hdr           in    24              Stream 0 cell header
-s0_inject        in    2               Stream 0 error injection: 01 one bit, 10 two bits
+s0_inject        in    4               Stream 0 error injection: [1:0] 01 one bit, 10 two
+                                       bits, [3:2] lane
 s1_data          in    512             Stream 1 cell data
 s1_hdr           in    24
-s1_inject        in    2
+s1_inject        in    4
 wr0_index        in    8               Index written by stream 0
 wr1_index        in    8               Index written by stream 1
 wr_en            in    1      per bank Write the cell of stream ``wr_stream``
@@ -110,8 +111,9 @@ Each cell is stored as four 128-bit lanes in four ``fakeram_256x128`` macros
 and a 64-bit check word in one ``fakeram_256x64``: the 24-bit header in bits
 23:0 and the nine check bits of lane k in bits 24+9k+8 : 24+9k. Lane 0's code
 covers its 128 data bits and the header (SEC-DED 161,152). Lanes 1 to 3 use
-SEC-DED 137,128. Bits 63:60 are zero. Injection flips data bit 0 of lane 0
-(one bit) or data bits 0 and 1 of lane 0 (two bits) after encoding.
+SEC-DED 137,128. Bits 63:60 are zero. Injection flips data bit 0 (one bit)
+or data bits 0 and 1 (two bits) of the lane that ``s<s>_inject[3:2]`` names,
+after encoding.
 
 2.4 Link path
 -------------
@@ -553,7 +555,7 @@ clk, core_rst_n          in    1
 in0_*, in1_*             -     as interface     Ingress ports
 cfg_alpha                in    [15:0][3:0]      Alpha codes
 cfg_queue_enable         in    16
-inject_data              in    2                Pending ECC_INJECT[1:0]
+inject_data              in    4                Pending ECC_INJECT[5:4] in bits 3:2 and ECC_INJECT[1:0] in bits 1:0
 inject_data_used         out   1                The pending data injection went out with a cell
 queue_disabled           in    18               From the read path
 rd_cand_valid            in    2                Port p has a candidate this cycle (3.3)
@@ -574,7 +576,7 @@ bl_from                  out   [1:0][10:0]      Cell whose link entry is written
 bl_link                  out   [1:0][21:0]      Entry data (tm_pkg::link_t), not encoded
 s0_data, s1_data         out   [1:0][511:0]     Stream buses, [0] to banks 0 to 5, [1] to banks 6 and 7
 s0_hdr, s1_hdr           out   [1:0][23:0]      Their headers, split the same way
-s0_inject, s1_inject     out                    Injection with the stream's cell (2.1)
+s0_inject, s1_inject     out   4                Injection with the stream's cell (2.1)
 wr0_index, wr1_index     out   8
 wr_en, wr_stream         out   NB
 wk0_index, wk1_index     out   8

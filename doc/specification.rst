@@ -562,7 +562,7 @@ fallback, a wider and lower bank with the top's logic in a band between the
 rows, and has since been widened for its routed cells.
 
 The pin edge is the north edge, which faces the top's band (the upper row's by
-its mirroring). It holds all 1,812 signal pins of the bank. At the M5 pitch of
+its mirroring). It holds all 1,816 signal pins of the bank. At the M5 pitch of
 48 nm the edge has about 2,840 tracks, of which the pins would take 64% on one
 layer, so they are spread over M3 and M5. The bank's pin-access report checks
 the result.

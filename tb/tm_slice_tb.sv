@@ -1044,7 +1044,7 @@ module tm_slice_tb;
   task automatic run_ecc_link();
     int waited;
 
-    cycle_limit = 8000;
+    cycle_limit = 12000;
     start_run();
     run_traffic(300);
     drain(2000);
@@ -1101,6 +1101,43 @@ module tm_slice_tb;
     run_traffic(300);
     drain(2000);
     account(1'b0);
+
+    // every data queue, its error on chain q mod 4
+    for (int queue = 0; queue < DATA_QUEUES; queue++) begin
+      link_error_on_chain(queue, queue % 4);
+    end
+    drain(2000);
+    account(1'b0);
+  endtask
+
+  // A core reset leaves every chain empty and the queue's first cell on
+  // chain 0, so a packet of chain cells puts the next packet's cell 0, and
+  // the entry in error, on that chain.
+  task automatic link_error_on_chain(int queue, int chain);
+    int waited;
+
+    rst_request = 1'b0;
+    tick(16);
+    rst_request = 1'b1;
+    tick(8);
+    if (chain > 0) begin
+      send(0, queue, chain, EXPECT_INTACT);
+      wait_delivered(200);
+    end
+
+    write_register(REG_ECC_INJECT, 32'h8);
+    model.arm_link(2);
+    send(1, queue, 8, EXPECT_ANY);
+    waited = 0;
+    while (model.error_cells_seen == 0 && waited < 400) begin
+      tick();
+      waited++;
+    end
+    require(model.error_cells_seen == 1,
+            $sformatf("no error cell after an uncorrectable link entry on chain %0d of queue %0d", chain, queue));
+    tick(16);
+    expect_register(REG_QUEUE_DISABLED, 32'h1 << queue);
+    expect_register(REG_ECC_UNCORRECTABLE, model.expected_uncorrectable);
   endtask
 
   // An entry that the check corrects or rejects must change only its own
