@@ -31,6 +31,10 @@ report_scenes route_groute
 # ---------------------------------------------------------------- detailed route
 detailed_route -output_drc $reports/route.drc.rpt -droute_time_limit $route_time_limit
 
+# The router's result is saved before the repair, which reroutes what it
+# changes and can stop on violations that the router left.
+save_stage route
+
 # ---------------------------------------------------------------- repair on extracted wires
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 run_hook routed

@@ -263,7 +263,10 @@ set setup_margin  20            ;# ps
 set hold_margin   10            ;# ps
 
 # ---------------------------------------------------------------- routing run
-set route_time_limit 5400       ;# s, a route that has not closed by then is stopped
+# Past about its seventh round the router's count of violations stopped
+# falling and swung between 500 and 1,000 (runs/025), so it is stopped at
+# half an hour.
+set route_time_limit 1800       ;# s, a route that has not closed by then is stopped
 set route_iterations 100
 set routed_setup_margin 0      ;# ps, on extracted wires
 
