@@ -37,12 +37,6 @@ PNR_ALLOW_SCENES := STA-9719 STA-1122 STA-1556
 # when it checks antennas (ANT-9700).
 PNR_ALLOW_ROUTE := DRT-9890 ANT-9700
 
-# The top's detailed route can end at its time limit with violations left
-# (DRT-9910). Its database is then saved with them, so that the sign-off's
-# routing and drc checks and a later repair see them; the stage does not
-# pass them as clean.
-PNR_ALLOW_TOP_ROUTE := DRT-9910
-
 # $(1) build folder, $(2) level, $(3) stage script, $(4) further settings
 define run_layout
 	mkdir -p $(1)/logs
