@@ -717,41 +717,43 @@ figures of the last column.
 19. Targets
 ===========
 
-Table 14 lists the targets of the requirements and where each is measured. No
-figure has been measured yet.
+Table 14 lists the targets of the requirements, where each is measured and
+the figure of the last run that measured it.
 
-=============================== =========================== ============================== ==============
-Target                          Limit                       Measured by                    Measured
-=============================== =========================== ============================== ==============
-Core clock                      800 MHz at SS, 0.63 V,      Sign-off timing, both levels,  to be measured
-                                100 C                       both modes
-Uncertainty                     40 ps setup, 10 ps hold,    Sign-off timing and SDC check  to be measured
-                                hold also at FF
-Cell stream ports               625 ps input delay          Sign-off port budgets          to be measured
-Egress stream ports             450 ps output delay         Sign-off port budgets          to be measured
-AXI4-Lite ports                 1,100 ps of 2.5 ns, each    Sign-off port budgets          to be measured
-                                way
-Skew                            100 ps across partitions    Flat timing of the slice       to be measured
-                                and top
-SLVT cells                      At most 25% of cells        Count in each level's final    to be measured
-                                                            netlist
-Partition utilization           52%                         Floorplan check in CI, bank    to be measured
-                                                            placement
-Channels between partitions     At most 12 um               Floorplan check in CI          to be measured
-Static IR drop                  3% per rail, 1% bank and    Sign-off drop analysis at      to be measured
-                                2% top                      each level
-Chain turnaround                At most 4 cycles, read to   ``test=alternate``, flat       to be measured
-                                read                        timing of the chain loop
-Throughput                      819.2 Gb/s each way, less   ``test=workload``              to be measured
-                                bank collisions
-Size                            About 177,000 cells, 48     Sign-off size check, first     to be measured
-                                SRAM macros                 synthesis
-Manufacturability rules         Zero shapes on reserved     Rule report of every routed    to be measured
-                                tracks, zero off-layer      database
-                                clock trunk segments,
-                                padding on every listed
-                                instance
-=============================== =========================== ============================== ==============
+=========================== =========================== ============================ ==================================
+Target                      Limit                       Measured by                  Measured
+=========================== =========================== ============================ ==================================
+Core clock                  800 MHz at SS, 0.63 V, 100  Sign-off timing, both        Bank +61.6 ps at SS (run 026,
+                            C                           levels, both modes           estimate); top pending its route
+Uncertainty                 40 ps setup, 10 ps hold,    Sign-off timing and SDC      Bank hold +10.5 ps at FF (run
+                            hold also at FF             check                        026); top pending
+Cell stream ports           625 ps input delay          Sign-off port budgets        Top pending
+Egress stream ports         450 ps output delay         Sign-off port budgets        Top pending
+AXI4-Lite ports             1,100 ps of 2.5 ns, each    Sign-off port budgets        Top pending
+                            way
+Skew                        100 ps across partitions    Flat timing of the slice     Pending the routed top
+                            and top
+SLVT cells                  At most 25% of cells        Count in each level's final  Bank 3.7% routed (run 026), top
+                                                        netlist                      4.1% at the clock tree (run 025)
+Partition utilization       52%                         Floorplan check in CI, bank  52.35% routed (run 026)
+                                                        placement
+Channels between partitions At most 12 um               Floorplan check in CI        11.97 um (run 024)
+Static IR drop              3% per rail, 1% bank and 2% Sign-off drop analysis at    Bank 0.33% (run 026); top pending
+                            top                         each level
+Chain turnaround            At most 4 cycles, read to   ``test=alternate``, flat     4 cycles in ``test=alternate``;
+                            read                        timing of the chain loop     flat timing pending
+Throughput                  819.2 Gb/s each way, less   ``test=workload``            819.2 Gb/s in and out; 43.07 Gb/s
+                            bank collisions                                          of collision slots in
+                                                                                     ``test=collision``
+Size                        About 177,000 cells, 48     Sign-off size check, first   Bank 9,701 and top 72,317
+                            SRAM macros                 synthesis                    synthesized cells; the top is over
+                                                                                     its bar
+Manufacturability rules     Zero shapes on reserved     Rule report of every routed  Bank clean (run 026's database);
+                            tracks, zero off-layer      database                     top pending
+                            clock trunk segments,
+                            padding on every listed
+                            instance
+=========================== =========================== ============================ ==================================
 
 The SRAM power of 6 mW and 3.5 mW per macro is an estimate given to sign-off,
 not a target. Figures that rest on the SRAMs' typical-only view, such as the
