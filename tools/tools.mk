@@ -37,6 +37,12 @@ PNR_ALLOW_SCENES := STA-9719 STA-1122 STA-1556
 # when it checks antennas (ANT-9700).
 PNR_ALLOW_ROUTE := DRT-9890 ANT-9700
 
+# Where the top's detailed route ends with shorts left, extraction reports
+# each net that touches another (RCX-0572) and prices it as drawn. The
+# database goes on to the repair and the final stage so that sign-off's
+# routing and drc checks judge the shorts.
+PNR_ALLOW_SHORTS := RCX-0572
+
 # $(1) build folder, $(2) level, $(3) stage script, $(4) further settings
 define run_layout
 	mkdir -p $(1)/logs
