@@ -221,7 +221,7 @@ TOP_SDC        := constraints/tm_slice_func.sdc constraints/tm_slice_shift.sdc
 TOP_BANK_VIEWS := $(BANK_VIEWS) $(BANK)/views/tm_bank_ff.lib
 
 $(TOP)/cts.odb $(TOP)/route.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES)
-$(TOP)/route.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES) $(PNR_ALLOW_ROUTE)
+$(TOP)/route.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES) $(PNR_ALLOW_ROUTE) $(PNR_ALLOW_SHORTS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/place.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
