@@ -42,3 +42,12 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 024,tm_slice,place,every merge step kept as a net,-804.4,,,280232,,
 024,tm_slice,place,egress registers in a region at the corner,-783.8,,,276451,,
 024,tm_slice,place,801.4 x 400.7 um die with a 128.5 um band (kept),-394.9,-181370.2,-8.5,24824,,15635.7
+025,tm_slice,cts,compact regions (commit d8c7c7e),49.6,0.0,10.0,,,16091.1
+025,tm_slice,route,compact regions: detailed route stopped at 905 violations after 10 rounds,,,,34682,905,
+025,tm_slice,cts,compact regions (commit 0c65f00),32.8,0.0,10.0,,,16092.8
+025,tm_slice,route,compact regions: stopped in round 3 at 4538 violations,,,,38732,4538,
+025,tm_slice,place,spread relaunch and merge regions (commit f294ff5),-280.4,,-8.4,6454,,
+025,tm_slice,cts,spread regions,47.7,0.0,10.0,,,
+025,tm_slice,route,spread regions: 90-minute limit; no database (pad-layer notice),,,,11030,3721,
+025,tm_slice,route,spread regions: 30-minute limit mid-round; DEF kept; extraction stops on shorts,-527.8,-253504.3,-569.0,11030,3184,15905.3
+026,tm_bank,signoff,whole sign-off of the bank: SIGNOFF PASS,61.6,0.0,10.5,0,0,2150.2
