@@ -106,7 +106,20 @@ against 684 at the end of the round before: the router should be stopped
 between rounds, or continued from these wires by a scripted repair stage
 (a further detailed_route on the saved database goes on from them).
 
+The rule report ran on the database rebuilt from the routed DEF
+(``make rules-top TOP_DB=build/tm_slice/route.odb RULES_ROUTED=1``):
+
+::
+
+   padding          ok          92 masters, 26135 instances, 0 without a free site each side, 0 unplaced
+   reserved         ok          3131 of 12521 M7 tracks, ...: 0 signal, 0 supply, 0 pin and 0 block shapes on them
+   clock_layers     FAIL        99 nets above leaf level on M6-M7: 13 segments off their layers, ...
+                                {clknet_1_0_0_clk on M5} ...
+
+The off-layer segments belong to the clock's root net, which leaves the
+clock pin on M5 at the south edge, so the clock pin should stand on M7.
+
 Not run on the top: the repair on extracted wires, the sign-off command,
-the rule report, flat timing and skew. Setup and hold of the routed top
+flat timing and skew. Setup and hold of the routed top
 are not known beyond the clock tree stage's +47.7 ps and +10.0 ps on
 estimated wires.
