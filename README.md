@@ -49,7 +49,7 @@ typical-only timing view are estimates.
 | Skew across partitions and top | 100 ps | not measured (no extracted top) | |
 | Static IR drop | 1% bank, 2% top | bank 0.33%; top not measured | runs/026 |
 | Mutants caught | at least 26 of 30 | bank 26, top 25 | CI, runs/026 |
-| Manufacturability rule report | clean on every routed database | bank: clean; top: not run | `make rules-bank` |
+| Manufacturability rule report | clean on every routed database | bank: clean; routed top: reserved tracks and padding clean, 13 segments of the clock root on M5 at its pin | `make rules-bank`, `make rules-top`, runs/025 |
 
 ## Using the repository
 
