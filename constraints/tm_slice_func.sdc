@@ -17,6 +17,12 @@ create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
 set_clock_uncertainty -setup 40 [get_clocks clk_axi]
 set_clock_uncertainty -hold  10 [get_clocks clk_axi]
 
+# The AXI4-Lite registers are clocked by clk_axi alone. Without a stop at the
+# gate's output clk would reach them too, and the port budgets' reference
+# register, taken nearest the mean arrival, could be one of them, which
+# leaves every port's delay without its latency.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_axi_clock_gate/u_icg/GCLK]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -64,7 +64,7 @@ puts "floorplan: $reserved of [llength $tracks] $reserved_layer tracks reserved"
 
 # ---------------------------------------------------------------- rows and taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
-  -halo_width_x $macro_halo -halo_width_y $macro_halo
+  -halo_width_x $macro_halo -halo_width_y $pin_edge_halo
 
 # ---------------------------------------------------------------- keep-outs
 # Top cells stay in the band, the strip under the notch, the column between
@@ -152,32 +152,42 @@ foreach name [ports_like *] {
 
 # The constraints of place_pins name the outline's box edges, so the two
 # rows on the notch edges are placed here, evenly over the layer's tracks.
-proc place_notch_row {names layer edge from to} {
+proc place_notch_row {names layers edge gap from to} {
   set block [ord::get_db_block]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  set vertical_edge [expr {[[[ord::get_db_tech] findLayer $layer] getDirection] eq "HORIZONTAL"}]
-  set tracks {}
-  foreach track [expr {$vertical_edge ? [$grid getGridY] : [$grid getGridX]}] {
-    if {$track >= [dbu $from] && $track <= [dbu $to]} {
-      lappend tracks $track
-    }
-  }
   set count [llength $names]
-  set step [expr {double([llength $tracks]) / $count}]
-  if {$step < 2} {
-    error "$count pins on [llength $tracks] $layer tracks"
-  }
-  set depth 0.084
-  for {set i 0} {$i < $count} {incr i} {
-    set along [um [lindex $tracks [expr {int(($i + 0.5) * $step)}]]]
-    if {$vertical_edge} {
-      set location [list [expr {$edge - $depth / 2}] $along]
-      set size [list $depth [um [[[ord::get_db_tech] findLayer $layer] getWidth]]]
-    } else {
-      set location [list $along [expr {$edge - $depth / 2}]]
-      set size [list [um [[[ord::get_db_tech] findLayer $layer] getWidth]] $depth]
+  set share [llength $layers]
+  foreach layer $layers offset [lsearch -all $layers *] {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    set vertical_edge [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
+    set tracks {}
+    foreach track [expr {$vertical_edge ? [$grid getGridY] : [$grid getGridX]}] {
+      if {$track >= [dbu $from] && $track <= [dbu $to]} {
+        lappend tracks $track
+      }
     }
-    place_pin -pin_name [lindex $names $i] -layer $layer -location $location -pin_size $size
+    set layer_names {}
+    for {set i $offset} {$i < $count} {incr i $share} {
+      lappend layer_names [lindex $names $i]
+    }
+    set step [expr {double([llength $tracks]) / [llength $layer_names]}]
+    if {$step < 2} {
+      error "[llength $layer_names] pins on [llength $tracks] $layer tracks"
+    }
+    set depth 0.084
+    set width [um [$tech_layer getWidth]]
+    set inner [expr {$edge - $gap - $depth / 2}]
+    for {set i 0} {$i < [llength $layer_names]} {incr i} {
+      set along [um [lindex $tracks [expr {int(($i + 0.5) * $step)}]]]
+      if {$vertical_edge} {
+        set location [list $inner $along]
+        set size [list $depth $width]
+      } else {
+        set location [list $along $inner]
+        set size [list $width $depth]
+      }
+      place_pin -pin_name [lindex $layer_names $i] -layer $layer -location $location -pin_size $size
+    }
   }
 }
 
@@ -196,8 +206,8 @@ proc compare_bits {a b} {
 
 # Port 1 starts a few um from the notch's corner, whose gcells lie mostly
 # in the notch and have almost no tracks.
-place_notch_row [bus_order $egress_1] $egress_layer $notch_x [lindex $notch_west_1 1] [lindex $notch_west_1 3]
-place_notch_row [bus_order $egress_0] $egress_layer $notch_x [lindex $notch_west_0 1] [lindex $notch_west_0 3]
+place_notch_row [bus_order $egress_1] $egress_layers $notch_x $notch_pin_gap [lindex $notch_west_1 1] [lindex $notch_west_1 3]
+place_notch_row [bus_order $egress_0] $egress_layers $notch_x $notch_pin_gap [lindex $notch_west_0 1] [lindex $notch_west_0 3]
 
 set_io_pin_constraint -pin_names $ingress -region [format "left:%.3f-%.3f" [lindex $west_ingress 1] [lindex $west_ingress 3]]
 
@@ -227,6 +237,22 @@ foreach names [list $lower_banks $upper_banks] columns [list $lower_column $uppe
       -region [format "bottom:%.3f-%.3f" [expr {$x + $scan_pin_inset}] [expr {$x + $bank_width - $scan_pin_inset}]]
   }
 }
+
+# The clock pin stands on the free M7 track nearest the foot's middle, so
+# that the root net leaves it on the tree's own layers.
+set clock_layer_db [[ord::get_db_tech] findLayer $clock_pin_layer]
+set clock_tracks [[$block findTrackGrid $clock_layer_db] getGridX]
+set clock_x ""
+for {set i 0} {$i < [llength $clock_tracks]} {incr i} {
+  if {$clock_pin_layer eq $reserved_layer && $i % $reserved_every == 0} continue
+  set x [um [lindex $clock_tracks $i]]
+  if {$clock_x eq "" || abs($x - $foot_middle) < abs($clock_x - $foot_middle)} {
+    set clock_x $x
+  }
+}
+place_pin -pin_name clk -layer $clock_pin_layer -location [list $clock_x 0.042] \
+  -pin_size [list [um [$clock_layer_db getWidth]] 0.084]
+set other [lsearch -all -inline -exact -not $other clk]
 set_io_pin_constraint -pin_names $other -region [format "bottom:%.3f-%.3f" [lindex $south_foot 0] [lindex $south_foot 2]]
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
 

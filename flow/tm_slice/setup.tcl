@@ -46,6 +46,10 @@ set lower_count   5
 set upper_count   3
 set row_width     [expr {$lower_count * $bank_width + ($lower_count - 1) * $channel}]
 set macro_halo    1.0
+# Each bank's 1,816 signal pins fill every M3 and M5 track of its pin edge,
+# and the router needs the band's first rows for the vias that turn them.
+# At 1 um the route's last violations lay along that edge (runs/025).
+set pin_edge_halo 3.24
 
 # Banks by place, each row from west to east. The stream buses and the
 # read-return merge are split by side: banks 0 to 5 take the three columns
@@ -116,7 +120,13 @@ set open_channels {1}           ;# lower-row channels open full length, counted 
 # buses of the two banks below it.
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
-set egress_layer M6
+set egress_layers {M6 M4}        ;# alternate bits, so each layer holds every second pin
+# The router counts the notch as an obstruction, so a pin that touches its
+# edge breaks the end-of-line rule with no wire to mend it (runs/025). The
+# egress pins end one M6 pitch short of the edge.
+set notch_pin_gap 0.064
+# The clock enters on M7, the tree's upper layer, at the foot.
+set clock_pin_layer M7
 set corner_clearance 5.0        ;# um from the notch's corner to the first egress pin
 set foot_channel   [expr {[lindex $open_channels 0] + 1}]
 set foot_middle    [expr {[lindex $lower_column $foot_channel] - $channel / 2}]
@@ -167,7 +177,7 @@ set bump_pitch        50.4
 set bump_size         16.0
 
 # ---------------------------------------------------------------- placement
-set place_density    0.55
+set place_density    0.45
 set place_seed       1
 set side_regions {
   relaunch_west {u_write_path/u_ingress_*/west_data* u_write_path/u_ingress_*/west_hdr*}
