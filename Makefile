@@ -234,7 +234,7 @@ $(TOP)/cts.odb: $(TOP)/cts.stamp
 $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/cts.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
 	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/route.tcl tools/hooks/net_layers.tcl \
-	  tools/hooks/routed.tcl tools/hooks/top_route.tcl)
+	  tools/hooks/routed.tcl tools/hooks/route_finish.tcl tools/hooks/top_route.tcl)
 
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_layout,$(TOP),tm_slice,route)

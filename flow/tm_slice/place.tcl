@@ -91,6 +91,7 @@ global_connect
 # ---------------------------------------------------------------- repair and legalization
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 global_connect
 detailed_placement
 check_placement

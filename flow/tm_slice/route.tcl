@@ -31,9 +31,13 @@ report_scenes route_groute
 # ---------------------------------------------------------------- detailed route
 detailed_route -output_drc $reports/route.drc.rpt -droute_time_limit $route_time_limit
 
-# The router's result is saved before the repair, which reroutes what it
-# changes and can stop on violations that the router left.
-save_stage route
+# A route stopped at its time limit leaves its markers mid-round, which a
+# finishing pass on the wires as they stand mends where it can.
+run_hook route_finish
+
+# The router's result is kept apart from the stage's database, which make
+# removes if the repair below stops on violations that the router left.
+write_db $::env(LEVEL_DIR)/route_raw.odb
 
 # ---------------------------------------------------------------- repair on extracted wires
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
