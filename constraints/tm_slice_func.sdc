@@ -18,10 +18,13 @@ set_clock_uncertainty -setup 40 [get_clocks clk_axi]
 set_clock_uncertainty -hold  10 [get_clocks clk_axi]
 
 # The AXI4-Lite registers are clocked by clk_axi alone. Without a stop at the
-# gate's output clk would reach them too, and the port budgets' reference
+# gate's loads clk would reach them too, and the port budgets' reference
 # register, taken nearest the mean arrival, could be one of them, which
-# leaves every port's delay without its latency.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_axi_clock_gate/u_icg/GCLK]
+# leaves every port's delay without its latency. The stop stands past the
+# gate's output, so that clk_axi keeps its way from clk.
+set axi_clock_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_axi_clock_gate/u_icg/GCLK]] \
+                       -filter "direction == input"]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk] $axi_clock_loads
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
