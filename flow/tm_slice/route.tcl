@@ -28,20 +28,6 @@ estimate_parasitics -global_routing
 report_stage route_groute $congestion
 report_scenes route_groute
 
-# ---------------------------------------------------------------- repair on global routes
-# The routes' detours add up to 300 ps to the longest cross-die nets over
-# the placement's estimate (runs/027), so timing is repaired once more on
-# the global routes, and the changed nets are routed again.
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route -verbose -congestion_iterations $route_iterations -congestion_report_file $congestion
-estimate_parasitics -global_routing
-report_stage route_grepair $congestion
-report_scenes route_grepair
-
 # ---------------------------------------------------------------- detailed route
 detailed_route -output_drc $reports/route.drc.rpt -droute_time_limit $route_time_limit
 
