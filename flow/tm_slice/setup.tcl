@@ -121,10 +121,11 @@ set open_channels {1}           ;# lower-row channels open full length, counted 
 set pin_layers_h {M4 M6}
 set pin_layers_v {M5 M7}
 set egress_layers {M6 M4}        ;# alternate bits, so each layer holds every second pin
-# The router counts the notch as an obstruction, so a pin that touches its
-# edge breaks the end-of-line rule with no wire to mend it (runs/025). The
-# egress pins end one M6 pitch short of the edge.
-set notch_pin_gap 0.064
+# The router counts the notch as a wide obstruction, so a pin that touches
+# its edge, or ends within the wide-metal spacing of 0.072 um on M4 and M6,
+# breaks a rule with no wire to mend it (runs/025, runs/027). The egress
+# pins end 0.1 um short of the edge.
+set notch_pin_gap 0.100
 # The clock enters on M7, the tree's upper layer, at the foot.
 set clock_pin_layer M7
 set corner_clearance 5.0        ;# um from the notch's corner to the first egress pin
