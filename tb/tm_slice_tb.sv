@@ -657,6 +657,47 @@ module tm_slice_tb;
 
     drain(3000);
     account(1'b0);
+
+    held_link_writes();
+  endtask
+
+  // From an empty store, cells that arrive four cycles apart go to the banks
+  // in turn, so every eighth cell lies in the same bank. That bank holds all
+  // of queue 2 and the last four cells of queues 12 and 13. While port 0
+  // reads queue 2 from it on every cycle, the appends to queues 12 and 13
+  // send it eight link writes, which must all wait for its link macro and
+  // fill its deferred queue.
+  task automatic held_link_writes();
+    int     queue;
+    longint start;
+
+    rst_request = 1'b0;
+    tick(16);
+    rst_request = 1'b1;
+    tick(8);
+    load_credits(0, 0);
+
+    for (int index = 0; index < 8 * 40; index++) begin
+      queue = 15;
+      if (index % 8 == 0) begin
+        queue = (index < 8 * 32) ? 2 : (index < 8 * 36) ? 12 : 13;
+      end
+      source_0.push(model.create(queue, 1, EXPECT_INTACT), 3, 0);
+    end
+    wait_sources(2000);
+    tick(32);
+
+    start = port_cells[0];
+    load_credits(32, 0);
+    send(0, 12, 4, EXPECT_INTACT);
+    send(1, 13, 4, EXPECT_INTACT);
+    while (port_cells[0] < start + 32) begin
+      tick();
+    end
+
+    load_credits(32, 32);
+    drain(3000);
+    account(1'b0);
   endtask
 
   // ---------------------------------------------------------------- trim
