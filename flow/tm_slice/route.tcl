@@ -40,7 +40,11 @@ run_hook route_finish
 write_db $::env(LEVEL_DIR)/route_raw.odb
 
 # ---------------------------------------------------------------- repair on extracted wires
+# The top keeps 20 ps in hand on its own extracted wires, in place of the
+# stage setting's 0: timed flat across the banks, the routed top of run 027
+# read 6.5 ps less than with the banks' views, and it met by 0.8 ps.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set routed_setup_margin 20
 run_hook routed
 
 save_stage route
