@@ -45,3 +45,15 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "a lockup latch joins the scan chain where it changes clock-gate branch"
+
+# ---------------------------------------------------------------- AXI4-Lite ports
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each is always 0 (interface, AXI4-Lite ports)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]",
+          "s_axi_wstrb[0]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are aligned 32-bit words and every write sets the whole register, so the byte offset and the strobes are not read (interface, AXI4-Lite ports)"
