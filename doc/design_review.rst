@@ -85,9 +85,9 @@ R9      The bank was too narrow for the        serious  The data macros face in 
         macro pins vertically through 17.7 um           into the channel. The bank takes the with the overflow and the
         of channels needs 157% of the M3 and            fallback, a wider bank with a band   pin-access report.
         M5 tracks.                                      of top logic, now 136.8 x 133.9 um.
-R10     At x = 460 um under the notch, about   serious  Both egress ports leave on the       Top global route congestion at   open
-        2,360 wires (the trunk, the read                notch's west edge (R19), so the      the M6 cuts.
-        returns of columns 3 and 4, and port            strip under the notch carries only
+R10     At x = 460 um under the notch, about   serious  Both egress ports leave on the       Top global route congestion at   pass
+        2,360 wires (the trunk, the read                notch's west edge (R19), so the      the M6 cuts, at most 26.2%, and
+        returns of columns 3 and 4, and port            strip under the notch carries only   a clean route (runs/027 b).
         1's egress) need 93% of the 2,531 M6            the buses of banks 6 and 7. Every M6
         tracks before clock and supply vias.            cut stays at 70% or less.
 R11     The ingress registers and skid buffers serious  Ingress registers sit within         First synthesis of the top (cell open
@@ -177,29 +177,29 @@ R16     With a minimum input delay of 0, every serious  Every bank input has a m
         tree stage, and the routed bank ends
         above its 52% target (55.43%, run
         013).
-R17     Global route of the top stops at       serious  Each stream has two relaunch copies, Top placement and global route   open
+R17     Global route of the top stops at       serious  Each stream has two relaunch copies, Top placement and global route   pass
         493,482 tracks of overflow (run 023).           one for banks 0 to 5 along the band  (runs/024). All testbench runs
-        In the band's east end 9,334 nets must          and one for banks 6 and 7 under the  at the new read latency.
-        cross a box that offers 7,951 tracks,           notch. Each side merges its banks'
+        In the band's east end 9,334 nets must          and one for banks 6 and 7 under the  at the new read latency. Clean
+        cross a box that offers 7,951 tracks,           notch. Each side merges its banks'   detailed route (runs/027 b).
         because both stream trunks leave one            read data in column steps into a
         relaunch register there for all eight           register per port, and the egress
         banks and every bank's read data                register takes the OR of both sides
         arrives there for both ports.                   a cycle later. The read return is
                                                         one cycle longer, and a cell is
                                                         counted out at the output register.
-R18     With the buses split, the 102.6 um     serious  The die is sized by a band of at     Top placement and global route   open
+R18     With the buses split, the 102.6 um     serious  The die is sized by a band of at     Top placement and global route   pass
         band that the outline left between the          least 128 um and becomes 801.4 x     (runs/024 h, 24,824 tracks).
-        rows overflows by 276,451 tracks (run           400.7 um, still a 2:1 L with the
+        rows overflows by 276,451 tracks (run           400.7 um, still a 2:1 L with the     Clean route (runs/027 b).
         024 g). At x 300 um its M2, M4 and M6           same notch proportions. The rows
         carry about 6,400 nets against about            start at the west edge, which opens
         4,900 tracks while M6 over the rows             a column between the upper row and
         carries under 600, so the band's                the notch.
         height limits the route along its
         length.
-R19     Port 1's output registers stand in the minor    Both egress ports leave on the       Top placement and global route   open
+R19     Port 1's output registers stand in the minor    Both egress ports leave on the       Top placement and global route   pass
         strip under the notch and port 0's at           notch's west edge on M6, port 1 in   (runs/024 c and h). M6 cuts
-        the corner, so the west side's merged           its lower half from 5 um above the   under the notch.
-        data for port 1 crosses the corner              corner and port 0 in its upper half.
+        the corner, so the west side's merged           its lower half from 5 um above the   under the notch. Clean detailed
+        data for port 1 crosses the corner              corner and port 0 in its upper half. route (runs/027 b).
         into the strip beside the buses of              Their output registers stand
         banks 6 and 7 (run 024 b, 441,530               together in the column between the
         tracks, -464.2 ps at global route).             upper row and the notch.

@@ -51,8 +51,11 @@ slice, so the port timing in the Liberty does not rest on the SRAM view.
 
 The block's origin is its southwest corner. The notch covers x 480.816 to
 801.36 um and y 200.34 to 400.68 um. Table 2 gives the signal pins by edge. The
-ingress pins are on M4 and M6, the egress pins on M6, and the south pins on M5
-and M7. Their exact positions will be in the LEF.
+ingress pins are on M4 and M6, the egress pins alternate between M6 and M4,
+and the south pins are on M5 and M7, the clock pin on M7. Each egress pin ends
+0.1 um short of the notch edge, because the router holds the notch as wide
+metal, against which M4 and M6 need 0.072 um. The editor's wire to such a pin
+crosses that gap. The exact positions are in the LEF.
 
 ======================= ================================ ========================================= =======
 Edge                    Span                             Ports                                     Pins
@@ -161,8 +164,9 @@ signals over the block on any other layer or track.
 ============
 
 The notch (x 480.816 to 801.36 um, y 200.34 to 400.68 um) is left for the
-egress packet editor. Both ports leave on the notch's west edge on M6, port 1
-in its lower half from 5 um above the corner and port 0 in its upper half.
+egress packet editor. Both ports leave on the notch's west edge, on M6 and M4
+in turn and 0.1 um inside it, port 1 in its lower half from 5 um above the
+corner and port 0 in its upper half.
 Their output registers stand together in the column between the slice's upper
 bank row and the notch. The editor's input registers are expected close to
 that edge, since its share of each egress path is 450 ps. The editor returns

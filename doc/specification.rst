@@ -305,8 +305,9 @@ were applied to the SRAM on top of its 10% derate, its delay would grow by a
 further 12 ps.
 
 The loop's margin is the setup slack that flat timing reports on this path
-across both levels at SS. It is to be measured. Until then every figure in
-Table 6 rests on the SRAM's typical-only view and is an estimate.
+across both levels at SS: +15.9 ps on the routed slice of run 027 c, from
+bank 3's link macro to the queue manager's head registers. Like every figure
+in Table 6 it rests on the SRAM's typical-only view and is an estimate.
 
 7. Admission, trimming and release
 ==================================
@@ -632,8 +633,10 @@ placement, regions hold the west relaunch copy at the middle of the pin edges
 of banks 0 to 5, the east copy in the strip above banks 6 and 7, and each
 side's merge registers at the column nearest the notch's corner (column 2 in
 the band, column 3 in the strip). Both egress ports leave on the notch's west
-edge on M6, port 1 in its lower half from 5 um above the corner and port 0 in
-its upper half. Their output registers stand together in the open column
+edge, on M6 and M4 in turn, port 1 in its lower half from 5 um above the corner
+and port 0 in its upper half. Each egress pin ends 0.1 um short of the edge,
+since the router holds the notch as wide metal. Rows stop 3.24 um short of each
+bank's pin edge, so that the vias that turn the bank's 1,816 pins have room. Their output registers stand together in the open column
 beside them. The strip under the notch therefore carries only the buses of
 banks 6 and 7, and every M6 cut under the notch stays at 70% of its tracks or
 less, which leaves room for the clock and supply vias. The AXI4-Lite block and
@@ -659,8 +662,8 @@ and are checked by the drop analysis at each level.
 16. Clock structure
 ===================
 
-The clock pin sits at the foot of the channel between columns 1 and 2. The
-trunk runs up that channel on M7 to the band and along the band on M6, east
+The clock pin sits on M7 at the foot of the channel between columns 1 and 2.
+The trunk runs up that channel on M7 to the band and along the band on M6, east
 and west, into the strip under the notch. Each bank takes its clock at its pin
 edge from the band. Above leaf level, clock nets use M6 and M7 at the top and
 M4 and M5 in the bank.
@@ -731,17 +734,18 @@ Cell stream ports           625 ps input delay          Sign-off port budgets   
 Egress stream ports         450 ps output delay         Sign-off port budgets        Top pending
 AXI4-Lite ports             1,100 ps of 2.5 ns, each    Sign-off port budgets        Top pending
                             way
-Skew                        100 ps across partitions    Flat timing of the slice     Pending the routed top
-                            and top
-SLVT cells                  At most 25% of cells        Count in each level's final  Bank 3.7% routed (run 026), top
-                                                        netlist                      4.1% at the clock tree (run 025)
+Skew                        100 ps across partitions    Flat timing of the slice     77.8 ps at SS, 55.2 ps at FF (run
+                            and top                                                  027 c)
+SLVT cells                  At most 25% of cells        Count in each level's final  3.54% of 222,041 cells, both
+                                                        netlist                      levels routed (run 027 c)
 Partition utilization       52%                         Floorplan check in CI, bank  52.35% routed (run 026)
                                                         placement
 Channels between partitions At most 12 um               Floorplan check in CI        11.97 um (run 024)
 Static IR drop              3% per rail, 1% bank and 2% Sign-off drop analysis at    Bank 0.33% (run 026); top pending
                             top                         each level
 Chain turnaround            At most 4 cycles, read to   ``test=alternate``, flat     4 cycles in ``test=alternate``;
-                            read                        timing of the chain loop     flat timing pending
+                            read                        timing of the chain loop     chain loop +15.9 ps flat at SS
+                                                                                     (run 027 c, estimate)
 Throughput                  819.2 Gb/s each way, less   ``test=workload``            819.2 Gb/s in and out; 43.07 Gb/s
                             bank collisions                                          of collision slots in
                                                                                      ``test=collision``
@@ -749,7 +753,7 @@ Size                        About 177,000 cells, 48     Sign-off size check, fir
                             SRAM macros                 synthesis                    synthesized cells; the top is over
                                                                                      its bar
 Manufacturability rules     Zero shapes on reserved     Rule report of every routed  Bank clean (run 026's database);
-                            tracks, zero off-layer      database                     top pending
+                            tracks, zero off-layer      database                     top clean (runs 027 b and c)
                             clock trunk segments,
                             padding on every listed
                             instance

@@ -51,3 +51,13 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 025,tm_slice,route,spread regions: 90-minute limit; no database (pad-layer notice),,,,11030,3721,
 025,tm_slice,route,spread regions: 30-minute limit mid-round; DEF kept; extraction stops on shorts,-527.8,-253504.3,-569.0,11030,3184,15905.3
 026,tm_bank,signoff,whole sign-off of the bank: SIGNOFF PASS,61.6,0.0,10.5,0,0,2150.2
+027,tm_slice,place,pins off the notch on M4/M6; clock pin on M7; 3.24 um pin-edge halo; density 0.45; setup repair at placement (run a),-4.3,-4.3,-8.4,2112,,15668.7
+027,tm_slice,cts,run a,45.9,0.0,10.0,,,16063.0
+027,tm_slice,route,run a: repair on global routes tried and stopped (overflow 809 to 180567),,,,180567,,
+027,tm_slice,route,run a: router clean; 1080 egress pins 0.064 um from the notch fail spacing,34.3,0.0,10.1,809,1080,16985.2
+027,tm_slice,place,run b: egress pins 0.1 um from the notch (committed flow),2.6,0.0,-8.5,2631,,15641.2
+027,tm_slice,cts,run b,57.0,0.0,10.0,,,16050.3
+027,tm_slice,route,run b: router clean in 8.7 min; repair on extracted wires,0.8,0.0,10.3,2461,0,16743.5
+027,tm_slice,final,run b: fill; GDS; SPEF per corner; flat chain loop -5.7 ps,0.8,0.0,10.3,,0,16743.5
+027,tm_slice,route,run c: 20 ps kept in hand on extracted wires (committed flow),22.1,0.0,10.3,2461,0,16361.0
+027,tm_slice,final,run c: flat chain loop +15.9 ps; flat hold +3.0 ps; clock spread 77.8 ps,22.1,0.0,10.3,,0,16361.0
