@@ -61,3 +61,5 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 027,tm_slice,final,run b: fill; GDS; SPEF per corner; flat chain loop -5.7 ps,0.8,0.0,10.3,,0,16743.5
 027,tm_slice,route,run c: 20 ps kept in hand on extracted wires (committed flow),22.1,0.0,10.3,2461,0,16361.0
 027,tm_slice,final,run c: flat chain loop +15.9 ps; flat hold +3.0 ps; clock spread 77.8 ps,22.1,0.0,10.3,,0,16361.0
+028,tm_slice,signoff,whole sign-off of run 027 b: slack met at every corner; open on size; electrical (54 slews); drc (M6.W.2),4.0,0.0,8.0,0,269,16743.5
+028,tm_slice,signoff,timing group alone on run 027 c: slack met; 463 slews over the limit,17.3,0.0,9.0,,,16361.0

@@ -16,14 +16,20 @@ target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 **Status: not signed off.** The bank partition passes the sign-off command
 in full (SIGNOFF PASS, runs/026): +61.6 ps of setup at SS (estimate, the
 SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
-0.33% static drop. The top level (801.4 x 400.7 um) is placed, its clock
-tree meets timing on estimated wires (+47.7 ps setup, +10.0 ps hold), and it
-is routed and streamed to GDS, but its detailed route was stopped at its
-time limit with 3,184 router violations and no parasitics were extracted
-(runs/025), so the top's sign-off has not been run. The top's mutant score
-is 25 of 30 against a bar of 26. Every open item stands in `signoff/pending`
-with its figure. The figures below come from the commit that carries this
-README.
+0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
+violation, filled, streamed to GDS and extracted (runs/027), and the sign-off
+command has run on it in full (runs/028, on the layout of run 027 b, built at
+commit a057ce7 and judged with the bench of commit 19bbd9a). The top meets
+setup and hold in both modes at every corner, its DRC is clean but for one
+rule, and LVS, routing, equivalence, gate-level simulation, coverage and
+mutants pass. Its sign-off stays open on three items: coupling lifts the slew
+of 54 pins over the 320 ps limit and 23 ports have no input buffer
+(electrical), the M6 pads of the M5-to-M8 supply via stacks break the 640 nm
+M6 width rule (drc), and the top synthesizes to 72,287 cells against 51,000
+(size). The committed flow (run 027 c, from commit 6a76a42) keeps 20 ps of
+setup in hand on extracted wires: sign-off's timing group alone reads +17.3 ps
+at SS on it, and +15.9 ps timed flat across the banks, but 463 pins over the
+slew limit. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -34,22 +40,25 @@ typical-only timing view are estimates.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +61.6 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/026 |
-| Hold at FF (bank) | 10 ps uncertainty | +10.5 ps, with 25 hold buffers at the clock tree stage (3,509 before the 50 ps minimum input delay) | runs/026, runs/015 |
-| Clock, setup and hold (top) | as above | +47.7 ps setup at SS and +10.0 ps hold at FF at the clock tree stage, estimated wires; routed top not extracted | runs/025 |
-| Detailed route (top) | no violations | 3,184 router violations when the 30-minute limit stopped it | runs/025 (d) |
+| Hold at FF (bank) | 10 ps uncertainty | +10.5 ps | runs/026 |
+| Clock, setup and hold (top) | as above | run 027 b: +4.0 ps setup at SS, +8.0 ps hold at FF (both modes, every corner met); run 027 c: +17.3 ps and +9.0 ps. Banks by their Liberty views (SRAM views typical only: estimate) | runs/028 |
+| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +15.9 ps at SS, hold +3.0 ps at FF (estimate); signed-off layout: -5.7 ps at SS | runs/027 (c, b), `make flat-timing` |
+| Detailed route (top) | no violations | 0 router violations, 0 shorts or opens (`check_wiring`) | runs/027 (b, c) |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
-| Setup at placement (top) | no worse than -62 ps | -280.4 ps at placement, before timing repair (estimated wires) | runs/025 (c) |
-| Global route overflow (top) | none before detailed routing | 6,454 tracks at placement, 11,030 at the route stage, 2 gcell edges short of free tracks | runs/025 (c, d) |
+| Setup at placement (top) | no worse than -62 ps | +2.6 ps after the placement's repair (estimated wires) | runs/027 (b) |
+| Global route overflow (top) | none before detailed routing | 2,631 tracks at placement, 2,461 at the route stage; the router cleared them | runs/027 (b) |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions); 43.07 Gb/s of collision slots in `test=collision` | bench on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
-| SLVT share | at most 25% of cells | bank 3.7% routed, top 4.1% at the clock tree | runs/026, runs/025 |
+| SLVT share | at most 25% of cells | 3.54% of 222,041 cells, both levels routed | runs/027 (c), `make slvt` |
 | Partition utilization | 52% | 52.35% routed | runs/026 |
-| Channels between partitions | at most 12 um | 11.97 um | top floorplan, runs/024 |
-| Skew across partitions and top | 100 ps | not measured (no extracted top) | |
-| Static IR drop | 1% bank, 2% top | bank 0.33%; top not measured | runs/026 |
-| Mutants caught | at least 26 of 30 | bank 26, top 25 | CI, runs/026 |
-| Manufacturability rule report | clean on every routed database | bank: clean; routed top: reserved tracks and padding clean, 13 segments of the clock root on M5 at its pin | `make rules-bank`, `make rules-top`, runs/025 |
+| Channels between partitions | at most 12 um | 11.97 um | runs/027, `make utilization-top` |
+| Skew across partitions and top | 100 ps | 77.8 ps at SS, 55.2 ps at FF, flat over 37,920 register clock pins | runs/027 (b, c), `make skew` |
+| Static IR drop | 1% bank, 2% top | bank 0.33%; top: see runs/028 | runs/026, runs/028 |
+| Size | 1.5 x 34,000 top cells | 72,287 top cells (bank 9,701) | runs/028 |
+| Mutants caught | at least 26 of 30 | bank 26, top 26 | runs/026, runs/028 |
+| Manufacturability rule report | clean on every routed database | bank clean; top clean (0 shapes on reserved M7 tracks, 0 clock segments off M6-M7, padding on all 26,116 listed instances) | `make rules`, runs/027 (b, c) |
+| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/027 (b, c) |
 
 ## Using the repository
 
@@ -61,7 +70,7 @@ It runs the four unit benches (`make unit`) and the function checks of both
 levels (`signoff run ... --only lock,design,bench,mutants`), then synthesis and
 layout of the bank through global placement, the equivalence proof of that
 netlist, the floorplan checks, and the early sign-off of both levels. It took
-15.5 minutes on commit f294ff5. Other targets:
+24 minutes on commit 213b85e, on a machine shared with layout runs. Other targets:
 
 | Target | What it builds or runs |
 |---|---|
