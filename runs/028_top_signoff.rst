@@ -23,7 +23,11 @@ on the same bank GDS. The run started at 15:14 and had reported these checks by 
 and coverage, antenna, equiv, placement, gatesim, crossings, rtl, grid, lvs,
 macros, parasitics, slack and corners failed only on their pending rows,
 which had been written before the top was routed and had nothing under them
-any more.
+any more. By 18:45 the run had not reported clocks, sdc, constrained,
+exceptions, power, ir, routing, levels, goals, faults and record, whose
+sessions were still running; this record was written without them, and
+``runs/signoff.csv`` has no top rows from it. The timing group on run c had
+not reported clocks, sdc, constrained and exceptions either.
 
 The same command ran for the timing group alone on the top of run 027 c
 (the committed flow), with its own ``--out``.

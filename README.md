@@ -19,10 +19,12 @@ SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
 0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
 violation, filled, streamed to GDS and extracted (runs/027), and the sign-off
 command has run on it in full (runs/028, on the layout of run 027 b, built at
-commit a057ce7 and judged with the bench of commit 19bbd9a). The top meets
-setup and hold in both modes at every corner, its DRC is clean but for one
-rule, and LVS, routing, equivalence, gate-level simulation, coverage and
-mutants pass. Its sign-off stays open on three items: coupling lifts the slew
+commit a057ce7 and judged with the bench of commit 19bbd9a); its clock,
+constraint, power, drop and routing checks had not reported when this was
+written. The top meets
+setup and hold in both modes at every corner, the DRC deck finds one rule
+broken in the 665 windows that the command draws, and LVS, equivalence,
+gate-level simulation, coverage and mutants pass. Its sign-off stays open on three items: coupling lifts the slew
 of 54 pins over the 320 ps limit and 23 ports have no input buffer
 (electrical), the M6 pads of the M5-to-M8 supply via stacks break the 640 nm
 M6 width rule (drc), and the top synthesizes to 72,287 cells against 51,000
@@ -54,7 +56,7 @@ typical-only timing view are estimates.
 | Partition utilization | 52% | 52.35% routed | runs/026 |
 | Channels between partitions | at most 12 um | 11.97 um | runs/027, `make utilization-top` |
 | Skew across partitions and top | 100 ps | 77.8 ps at SS, 55.2 ps at FF, flat over 37,920 register clock pins | runs/027 (b, c), `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.33%; top: see runs/028 | runs/026, runs/028 |
+| Static IR drop | 1% bank, 2% top | bank 0.33%; top not reported: the sign-off run's drop analysis had not ended when this was written | runs/026, runs/028 |
 | Size | 1.5 x 34,000 top cells | 72,287 top cells (bank 9,701) | runs/028 |
 | Mutants caught | at least 26 of 30 | bank 26, top 26 | runs/026, runs/028 |
 | Manufacturability rule report | clean on every routed database | bank clean; top clean (0 shapes on reserved M7 tracks, 0 clock segments off M6-M7, padding on all 26,116 listed instances) | `make rules`, runs/027 (b, c) |
