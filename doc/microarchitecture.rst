@@ -189,8 +189,8 @@ Admission:
 * One decision per stream and cycle, for the oldest undecided slot, by the
   rules of interface 4.2, with alpha as a shift of the free count. The count
   of queue q holds cells from admission to port issue (``rd_issue_*``,
-  registered before use, so one cycle late). The cells of a trimmed packet
-  leave it at one per cycle through the walker.
+  registered before use, so one cycle late). The stored cells of a trimmed
+  packet leave it together, one cycle after the walker takes the packet.
 * The free count (``free_cells``) is decremented at admission, not at the
   write, and incremented by port issues and walker reads. Every admitted cell
   thus has a free cell in some bank, and open packets cannot take the whole
@@ -241,14 +241,17 @@ Packet builder:
   last cell of each chain.
 * For k of 4 or more it queues the link ``cell k-4 -> cell k`` (sop 0, eop from
   the header, trim 0, len 0). At ``eop`` it queues the append with the queue,
-  length, first four cells and last cell per chain. The link queue and the
-  append queue have three entries each. Entry 0 of each drives ``bl_*`` and
-  ``app_*`` from registers.
+  length, first four cells and last cell per chain. The link queue has seven
+  entries and the append queue three. Entry 0 of each drives ``bl_*`` and
+  ``app_*`` from registers. The link queue also carries the walker's joining
+  links, up to four in the cycle after a failed cell is taken.
 * A decided cell leaves the skid buffer only while both queues have room,
   counting the entries of the cell taken at the previous edge, and, for a
-  failed cell, while the walker is idle. Otherwise the stream stalls.
-* An append, and a walker start, wait until every builder link queued before
-  them has been accepted. The link writer takes an accepted link onto
+  failed cell, while the link queue has room for four joining links.
+  Otherwise the stream stalls for the few cycles that the link writer takes
+  to drain it, never for the walker's work.
+* An append waits until every builder link queued before it has been
+  accepted. The link writer takes an accepted link onto
   ``lw<s>`` at the same edge (3.5), so the link reaches the bank no later than
   a read registered at that edge, and the bank forwards it (2.4).
 * A trimmed packet is appended as its first cell alone, to queue 16 or 17 by
@@ -261,7 +264,7 @@ Append order:
 * Appends to one data queue must follow the completion order of their packets
   (interface 4.3). A stream can fall behind the other anywhere between its
   skid buffer and the append handshake: at the allocator, at the builder's
-  room check, behind a busy walker, at ``app_ready``, and while an append
+  room check, at ``app_ready``, and while an append
   waits for its builder links. A packet of five or more cells waits at least
   one cycle more than a shorter one, so the shorter packet of the other
   stream, completed a cycle later, would otherwise be appended first.
@@ -291,10 +294,26 @@ Append order:
 
 Trim and release walker:
 
-* With the first cell kept, it reads chains 1 to 3 from cells 1 to 3 and chain
-  0 from cell 4. When the whole packet is dropped, chain 0 starts at cell 0.
-  Chain c holds the cells c, c+4, ... below the number stored, which fixes the
-  reads per chain.
+* Each walker keeps a release list, threaded through the link store as four
+  chains like a queue. Per chain it holds the next cell to read, the last
+  cell on the list (its tail) and the count of cells not yet read (12 bits).
+  The n-th cell ever released lies on list chain n mod 4, so a run of short
+  packets spreads over all four chains.
+* A trimmed packet joins the list in the cycle after its failed cell is
+  taken. Its packet chain p holds the cells p, p+4, ... below the number
+  stored. With the first cell kept, packet chain 0 starts at cell 4 (the
+  builder's fifth pointer), so cell 0's link is never read or written by the
+  walker. When the whole packet is dropped, chain 0 starts at cell 0.
+* On a list chain that still has unread cells, a joining link from the
+  chain's tail to the packet's first cell on it goes into the builder's link
+  queue, and the count grows. On an empty chain, or one whose tail read has
+  been issued, the next pointer is set directly and the link that the tail
+  read returns is not followed. This is the queue manager's append rule
+  (specification, section 5.2).
+* A list chain is not read while builder links queued up to the packet's
+  joining links have not been accepted (a three-bit count per chain, loaded
+  when a packet joins it). The other chains go on reading. No read is issued
+  in the cycle in which a packet joins, so the join uses registers only.
 * It issues up to one read per cycle, in round robin over the chains whose
   next pointer is known. The link of a read registered at edge W leaves the
   bank between edges W+2 and W+3. The walker registers it raw at W+3 and
@@ -302,16 +321,20 @@ Trim and release walker:
   reads at most every fifth cycle. The link of a chain's last cell is not
   decoded.
 * The corrected pointer is used, and counted on ``ev_link_fixed``. An
-  uncorrectable link ends its chain and is counted on ``ev_link_bad``. The
-  later cells of that chain stay allocated until a core reset.
-* From its start, the cells of the packet leave the count of their data queue
-  at one per cycle. Each is also a dropped cell, except cell 0 when it stays
-  as a trimmed header.
+  uncorrectable link ends its list chain and is counted on ``ev_link_bad``.
+  The later cells of that chain, of every packet on it, stay allocated until
+  a core reset.
+* One cycle after a packet joins, all its stored cells leave the count of
+  their data queue, and all but a kept cell 0 count as dropped cells. The free
+  count still grows by one per walker read.
 * Both walkers share ``ev_link_fixed`` and ``ev_link_bad``. A second event in
   one cycle is held in a count of up to seven and sent in a later cycle.
 
-``ev_drop`` adds, per cycle, each stream's cell dropped at admission and each
-walker's dropped cell.
+``ev_drop`` carries up to 15 dropped cells per cycle: each stream's cell
+dropped at admission and the cells of each trimmed packet. A trim drops its
+stored cells in one cycle, so the excess waits in a count and is sent over
+the next cycles. ``DROP_CELLS`` thus reaches its value at most 17 cycles after
+a trim of 255 cells.
 
 3.2 Queue manager
 -----------------

@@ -246,7 +246,10 @@ that it cannot land on a cell freed and used again. The lookup leaves out the
 entry that leaves for the bank at the issue edge, which the bank forwards. The
 release walker starts the first chain at cell 4, so that the kept first cell is
 never freed. The models leave out the second port and collisions, the second
-stream, the schedulers, admission, ECC and resets. The sizes, decisions and
+stream, the schedulers, admission, ECC and resets. They also predate the
+walker's release list of section 7, whose joins follow the third rule above
+and are checked by the testbench's trim run and the write path's unit bench,
+not by a model. The sizes, decisions and
 traces are given with the models.
 
 6. Read pipeline and chain loop
@@ -321,11 +324,21 @@ queues, is in *ports and registers*, section 4.2.
 
 When a cell of a packet fails, the packet is trimmed. The first cell is kept
 and appended to its port's trimmed-header queue as a one-cell packet with the
-trim flag. The packet builder hands the packet's chains to its release walker
-and drops the packet's later cells as they arrive. The walker reads the links
-of cells 1 onwards and frees each cell. It uses only link-macro cycles that the
-ports leave idle, on banks that no port reads in that cycle, so release never
-takes a slot from egress. Each stream has its own builder and walker.
+trim flag. The packet builder drops the packet's later cells as they arrive,
+and the packet's other stored cells join its release walker's list. The walker
+reads the links of those cells and frees each of them. It uses only link-macro
+cycles that the ports leave idle, on banks that no port reads in that cycle,
+so release never takes a slot from egress. Each stream has its own builder
+and walker.
+
+The release list is threaded through the link store as four chains, like a
+queue. A trimmed packet joins its tails by up to four joining links, which go
+to the banks as deferred link writes, or sets a chain's next pointer directly
+where the chain is empty or its tail read has been issued (the third rule of
+section 5.2). Any number of trimmed packets can therefore wait for release
+with no storage of their own, and a trim never holds ``inN_ready`` low for
+the walker's work. The stored cells leave their queue's count, and are
+counted as dropped, when the packet joins the list.
 
 8. Scheduling
 =============

@@ -25,13 +25,15 @@ module tm_admission
   input  logic [1:0]                           walk_read,
   input  logic [1:0]                           walk_release,
   input  logic [1:0][3:0]                      walk_queue,
+  input  logic [1:0][LEN_BITS-1:0]             walk_cells,
 
   output logic [COUNT_BITS-1:0]                free_cells
 );
 
   localparam int LIMIT_BITS = COUNT_BITS + 6;
 
-  // Cells held per queue count from admission to port issue. Free cells are
+  // Cells held per queue count from admission to port issue, or to the trim
+  // of their packet, which takes its stored cells out at once. Free cells are
   // reserved at admission, so an admitted cell always finds a cell in some
   // bank and open packets cannot fill the store between them.
   logic [QUEUES-1:0][COUNT_BITS-1:0] held;
@@ -167,8 +169,9 @@ module tm_admission
 
   // ---------------------------------------------------------------- counts
   // Port issues are registered first. They arrive late from the read path,
-  // and a count that falls a cycle later only errs on the safe side.
-  logic [QUEUES-1:0][2:0]            count_down;
+  // and a count that falls a cycle later only errs on the safe side. The
+  // walkers' releases come from registers as well.
+  logic [QUEUES-1:0][COUNT_BITS-1:0] count_down;
   logic [QUEUES-1:0][1:0]            count_add;
   logic [1:0]                        issue_valid;
   logic [1:0][QUEUE_BITS-1:0]        issue_queue;
@@ -189,10 +192,10 @@ module tm_admission
     for (int q = 0; q < QUEUES; q++) begin
       count_add[q]  = 2'(count_up[0] && count_queue[0] == QUEUE_BITS'(q))
                     + 2'(count_up[1] && count_queue[1] == QUEUE_BITS'(q));
-      count_down[q] = 3'(issue_valid[0] && issue_queue[0] == QUEUE_BITS'(q))
-                    + 3'(issue_valid[1] && issue_queue[1] == QUEUE_BITS'(q))
-                    + 3'(walk_release[0] && QUEUE_BITS'(walk_queue[0]) == QUEUE_BITS'(q))
-                    + 3'(walk_release[1] && QUEUE_BITS'(walk_queue[1]) == QUEUE_BITS'(q));
+      count_down[q] = COUNT_BITS'(issue_valid[0] && issue_queue[0] == QUEUE_BITS'(q))
+                    + COUNT_BITS'(issue_valid[1] && issue_queue[1] == QUEUE_BITS'(q))
+                    + COUNT_BITS'((walk_release[0] && QUEUE_BITS'(walk_queue[0]) == QUEUE_BITS'(q)) ? walk_cells[0] : '0)
+                    + COUNT_BITS'((walk_release[1] && QUEUE_BITS'(walk_queue[1]) == QUEUE_BITS'(q)) ? walk_cells[1] : '0);
     end
   end
 
@@ -203,7 +206,7 @@ module tm_admission
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
-      held_after_down[q] = held[q] - COUNT_BITS'(count_down[q]);
+      held_after_down[q] = held[q] - count_down[q];
     end
     free_after_returns = free_count
                        + COUNT_BITS'(issue_valid[0]) + COUNT_BITS'(issue_valid[1])

@@ -36,22 +36,28 @@ module tm_packet_builder
   output logic [LINK_DATA_BITS-1:0]       bl_link,
 
   // release walker
-  input  logic                            walk_busy,
   output logic                            walk_start,
   output logic                            walk_keep,
   output logic [LEN_BITS-1:0]             walk_count,
   output logic [3:0]                      walk_queue,
   output logic [CHAINS-1:0][PTR_BITS-1:0] walk_first,
   output logic [PTR_BITS-1:0]             walk_fifth,
-  output logic                            walk_links_ready,
+  output logic [CHAINS-1:0][PTR_BITS-1:0] walk_last,
+  output logic [BUILDER_BITS-1:0]         walk_links_queued,
+  output logic                            walk_link_sent,
+  input  logic [CHAINS-1:0]               join_valid,
+  input  logic [CHAINS-1:0][PTR_BITS-1:0] join_from,
+  input  logic [CHAINS-1:0][PTR_BITS-1:0] join_to,
 
   // events
   output logic                            drop_cell,
   output logic                            trim_packet
 );
 
-  localparam int DEPTH      = 3;
-  localparam int DEPTH_BITS = 2;
+  localparam int DEPTH           = 3;
+  localparam int DEPTH_BITS      = 2;
+  localparam int LINK_DEPTH      = BUILDER_LINKS;
+  localparam int LINK_COUNT_BITS = BUILDER_BITS;
 
   typedef struct packed {
     logic [QUEUE_BITS-1:0]           queue_id;
@@ -103,22 +109,26 @@ module tm_packet_builder
 
   // ---------------------------------------------------------------- room for the head cell
   // Checked from registers only, counting the taken cell's own entries, so
-  // the allocator's late grant does not reach these counters.
-  logic [DEPTH_BITS-1:0] link_count;
-  logic [DEPTH_BITS-1:0] append_count;
-  logic                  need_link;
-  logic                  need_append;
-  logic                  link_room;
-  logic                  append_room;
-  logic                  walk_room;
-  logic                  allowed;
+  // the allocator's late grant does not reach these counters. A failed cell
+  // adds up to four joining links in the cycle after it leaves, one per
+  // release chain, and the count allows for all four.
+  logic [LINK_COUNT_BITS-1:0] link_count;
+  logic [DEPTH_BITS-1:0]      append_count;
+  logic [3:0]                 link_used;
+  logic                       need_link;
+  logic                       need_append;
+  logic                       link_room;
+  logic                       join_room;
+  logic                       append_room;
+  logic                       allowed;
 
   assign need_link   = head_tag.store && !head_tag.header && head_tag.index >= LEN_BITS'(CHAINS);
   assign need_append = (head_tag.store && (head_tag.header || head_tag.eop)) || (head_tag.fail && head_tag.keep);
-  assign link_room   = ({1'b0, link_count} + 3'(push_link)) < 3'(DEPTH);
+  assign link_used   = 4'(link_count) + (taken_fail ? 4'(CHAINS) : 4'(push_link));
+  assign link_room   = link_used < 4'(LINK_DEPTH);
+  assign join_room   = link_used <= 4'(LINK_DEPTH - CHAINS);
   assign append_room = ({1'b0, append_count} + 3'(push_append)) < 3'(DEPTH);
-  assign walk_room   = !walk_busy && !taken_fail;
-  assign allowed     = (!need_link || link_room) && (!need_append || append_room) && (!head_tag.fail || walk_room);
+  assign allowed     = (!need_link || link_room) && (!need_append || append_room) && (!head_tag.fail || join_room);
 
   assign want     = head_valid && head_tag.store && allowed;
   assign head_pop = grant || (head_valid && !head_tag.store && allowed);
@@ -142,32 +152,64 @@ module tm_packet_builder
 
   // ---------------------------------------------------------------- builder links
   // Shift queue: entry 0 drives bl_*, so the outputs come from registers.
-  // bl_ready arrives late and only chooses between prepared next states.
-  builder_link_t [DEPTH-1:0] link_entry;
-  builder_link_t             link_new;
-  logic                      link_shift;
-  logic [DEPTH_BITS-1:0]     link_count_hold;
-  logic [DEPTH_BITS-1:0]     link_count_next;
+  // A cycle pushes either the taken cell's link or the joining links of a
+  // failed packet, packed in chain order. bl_ready arrives late and only
+  // chooses between prepared next states.
+  builder_link_t [LINK_DEPTH-1:0]            link_entry;
+  builder_link_t [CHAINS-1:0]                push_entry;
+  logic [CHAINS-1:0]                         push_valid;
+  logic [CHAINS-1:0][LINK_COUNT_BITS-1:0]    push_place;
+  logic [LINK_COUNT_BITS-1:0]                push_total;
+  logic                                      link_shift;
+  logic [LINK_COUNT_BITS-1:0]                link_count_hold;
+  logic [LINK_COUNT_BITS-1:0]                link_count_next;
+
+  always_comb begin
+    push_valid    = '0;
+    push_entry    = '0;
+    push_valid[0] = push_link;
+    push_entry[0].from = last[chain];
+    push_entry[0].to   = cell_ptr;
+    push_entry[0].eop  = taken_tag.eop;
+    if (taken_fail) begin
+      push_valid = join_valid;
+      for (int i = 0; i < CHAINS; i++) begin
+        push_entry[i].from = join_from[i];
+        push_entry[i].to   = join_to[i];
+        push_entry[i].eop  = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [LINK_COUNT_BITS-1:0] offset;
+    offset = '0;
+    for (int i = 0; i < CHAINS; i++) begin
+      push_place[i] = link_count + offset;
+      offset        = offset + LINK_COUNT_BITS'(push_valid[i]);
+    end
+    push_total = offset;
+  end
 
   assign link_shift      = bl_valid && bl_ready;
-  assign link_count_hold = link_count + DEPTH_BITS'(push_link);
-  assign link_count_next = link_shift ? link_count_hold - DEPTH_BITS'(1) : link_count_hold;
-
-  assign link_new.from = last[chain];
-  assign link_new.to   = cell_ptr;
-  assign link_new.eop  = taken_tag.eop;
+  assign link_count_hold = link_count + push_total;
+  assign link_count_next = link_shift ? link_count_hold - LINK_COUNT_BITS'(1) : link_count_hold;
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      if (link_shift) begin
-        if (push_link && link_count == DEPTH_BITS'(e + 1)) begin
-          link_entry[e] <= link_new;
-        end else if (e < DEPTH - 1) begin
-          link_entry[e] <= link_entry[e + 1];
+    for (int e = 0; e < LINK_DEPTH; e++) begin
+      builder_link_t stay_value;
+      builder_link_t shift_value;
+      stay_value  = link_entry[e];
+      shift_value = (e < LINK_DEPTH - 1) ? link_entry[(e + 1) % LINK_DEPTH] : link_entry[e];
+      for (int i = 0; i < CHAINS; i++) begin
+        if (push_valid[i] && push_place[i] == LINK_COUNT_BITS'(e)) begin
+          stay_value = push_entry[i];
         end
-      end else if (push_link && link_count == DEPTH_BITS'(e)) begin
-        link_entry[e] <= link_new;
+        if (push_valid[i] && push_place[i] == LINK_COUNT_BITS'(e + 1)) begin
+          shift_value = push_entry[i];
+        end
       end
+      link_entry[e] <= link_shift ? shift_value : stay_value;
     end
   end
 
@@ -195,9 +237,9 @@ module tm_packet_builder
   // An append waits until every builder link taken before it has gone to the
   // link writer. ahead counts those links for each waiting append. The queue
   // shifts like the link queue, entry 0 driving app_*.
-  append_t [DEPTH-1:0]                 append_entry;
-  logic [DEPTH-1:0][DEPTH_BITS-1:0]    append_ahead;
-  logic [DEPTH-1:0][DEPTH_BITS-1:0]    ahead_after;
+  append_t [DEPTH-1:0]                   append_entry;
+  logic [DEPTH-1:0][LINK_COUNT_BITS-1:0] append_ahead;
+  logic [DEPTH-1:0][LINK_COUNT_BITS-1:0] ahead_after;
   logic                                append_shift;
   logic [DEPTH_BITS-1:0]               append_count_hold;
   append_t                             append_new;
@@ -233,7 +275,7 @@ module tm_packet_builder
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      ahead_after[e] = (link_shift && append_ahead[e] != '0) ? append_ahead[e] - DEPTH_BITS'(1) : append_ahead[e];
+      ahead_after[e] = (link_shift && append_ahead[e] != '0) ? append_ahead[e] - LINK_COUNT_BITS'(1) : append_ahead[e];
     end
   end
 
@@ -273,27 +315,33 @@ module tm_packet_builder
   assign app_last  = append_entry[0].last;
 
   // ---------------------------------------------------------------- walker start
-  // The walker reads links of this packet, so it waits for the same links as
-  // an append would.
-  logic [DEPTH_BITS-1:0] walk_ahead;
+  // The walker reads the links of this packet and the joining links. It
+  // counts the entries queued up to the failed cell's edge out of the link
+  // queue before it reads a chain that the packet joined.
+  assign walk_start        = taken_fail;
+  assign walk_keep         = taken_tag.keep;
+  assign walk_count        = taken_tag.index;
+  assign walk_queue        = taken_tag.data_queue;
+  assign walk_first        = first;
+  assign walk_fifth        = fifth;
+  assign walk_last         = last;
+  assign walk_links_queued = link_count_next;
+  assign walk_link_sent    = link_shift;
 
-  always_ff @(posedge clk) begin
+  // ---------------------------------------------------------------- checks
+  // Disabled until the reset has been seen, so that a random start does not
+  // fire them before the first reset edge. The flag feeds only the checks,
+  // so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
     if (!core_rst_n) begin
-      walk_ahead <= '0;
-    end else if (taken_fail) begin
-      walk_ahead <= link_count_next;
-    end else if (link_shift && walk_ahead != '0) begin
-      walk_ahead <= walk_ahead - DEPTH_BITS'(1);
+      reset_seen <= 1'b1;
     end
   end
 
-  assign walk_start       = taken_fail;
-  assign walk_keep        = taken_tag.keep;
-  assign walk_count       = taken_tag.index;
-  assign walk_queue       = taken_tag.data_queue;
-  assign walk_first       = first;
-  assign walk_fifth       = fifth;
-  assign walk_links_ready = walk_ahead == '0;
+  link_queue_room: assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    4'(link_count) + 4'(push_total) <= 4'(LINK_DEPTH));
 
   // ---------------------------------------------------------------- events
   assign drop_cell   = taken_valid && !taken_tag.store;

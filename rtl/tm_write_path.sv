@@ -127,7 +127,8 @@ module tm_write_path
   logic [1:0]                            walk_read;
   logic [1:0]                            walk_release;
   logic [1:0][3:0]                       walk_release_queue;
-  logic [1:0]                            walk_drop;
+  logic [1:0][LEN_BITS-1:0]              walk_release_cells;
+  logic [1:0][LEN_BITS-1:0]              walk_drops;
 
   tm_admission u_admission (
     .clk              (clk),
@@ -143,6 +144,7 @@ module tm_write_path
     .walk_read        (walk_read),
     .walk_release     (walk_release),
     .walk_queue       (walk_release_queue),
+    .walk_cells       (walk_release_cells),
     .free_cells       (free_cells)
   );
 
@@ -375,46 +377,54 @@ module tm_write_path
   logic [1:0]                            link_bad;
 
   for (genvar s = 0; s < 2; s++) begin : g_stream
-    logic                                walk_busy;
     logic                                walk_start;
     logic                                walk_keep;
     logic [LEN_BITS-1:0]                 walk_count;
     logic [3:0]                          walk_queue;
     logic [CHAINS-1:0][PTR_BITS-1:0]     walk_first;
     logic [PTR_BITS-1:0]                 walk_fifth;
-    logic                                walk_links_ready;
+    logic [CHAINS-1:0][PTR_BITS-1:0]     walk_last;
+    logic [BUILDER_BITS-1:0]             walk_links_queued;
+    logic                                walk_link_sent;
+    logic [CHAINS-1:0]                   join_valid;
+    logic [CHAINS-1:0][PTR_BITS-1:0]     join_from;
+    logic [CHAINS-1:0][PTR_BITS-1:0]     join_to;
 
     tm_packet_builder u_builder (
-      .clk              (clk),
-      .core_rst_n       (core_rst_n),
-      .head_valid       (head_valid[s]),
-      .head_tag         (head_tag[s]),
-      .head_pop         (head_pop[s]),
-      .want             (want[s]),
-      .grant            (grant[s]),
-      .cell_ptr         (cell_ptr[s]),
-      .app_valid        (app_valid[s]),
-      .app_ready        (app_ready[s]),
-      .app_clear        (app_clear[s]),
-      .app_queue        (app_queue[s]),
-      .app_len          (app_len[s]),
-      .app_trim         (app_trim[s]),
-      .app_first        (app_first[s]),
-      .app_last         (app_last[s]),
-      .bl_valid         (bl_valid[s]),
-      .bl_ready         (bl_ready[s]),
-      .bl_from          (bl_from[s]),
-      .bl_link          (bl_link[s]),
-      .walk_busy        (walk_busy),
-      .walk_start       (walk_start),
-      .walk_keep        (walk_keep),
-      .walk_count       (walk_count),
-      .walk_queue       (walk_queue),
-      .walk_first       (walk_first),
-      .walk_fifth       (walk_fifth),
-      .walk_links_ready (walk_links_ready),
-      .drop_cell        (drop_cell[s]),
-      .trim_packet      (trim_packet[s])
+      .clk               (clk),
+      .core_rst_n        (core_rst_n),
+      .head_valid        (head_valid[s]),
+      .head_tag          (head_tag[s]),
+      .head_pop          (head_pop[s]),
+      .want              (want[s]),
+      .grant             (grant[s]),
+      .cell_ptr          (cell_ptr[s]),
+      .app_valid         (app_valid[s]),
+      .app_ready         (app_ready[s]),
+      .app_clear         (app_clear[s]),
+      .app_queue         (app_queue[s]),
+      .app_len           (app_len[s]),
+      .app_trim          (app_trim[s]),
+      .app_first         (app_first[s]),
+      .app_last          (app_last[s]),
+      .bl_valid          (bl_valid[s]),
+      .bl_ready          (bl_ready[s]),
+      .bl_from           (bl_from[s]),
+      .bl_link           (bl_link[s]),
+      .walk_start        (walk_start),
+      .walk_keep         (walk_keep),
+      .walk_count        (walk_count),
+      .walk_queue        (walk_queue),
+      .walk_first        (walk_first),
+      .walk_fifth        (walk_fifth),
+      .walk_last         (walk_last),
+      .walk_links_queued (walk_links_queued),
+      .walk_link_sent    (walk_link_sent),
+      .join_valid        (join_valid),
+      .join_from         (join_from),
+      .join_to           (join_to),
+      .drop_cell         (drop_cell[s]),
+      .trim_packet       (trim_packet[s])
     );
 
     tm_release_walker u_walker (
@@ -426,8 +436,12 @@ module tm_write_path
       .queue         (walk_queue),
       .first         (walk_first),
       .fifth         (walk_fifth),
-      .links_ready   (walk_links_ready),
-      .busy          (walk_busy),
+      .last          (walk_last),
+      .links_queued  (walk_links_queued),
+      .link_sent     (walk_link_sent),
+      .join_valid    (join_valid),
+      .join_from     (join_from),
+      .join_to       (join_to),
       .request       (walk_request[s]),
       .request_bank  (walk_bank[s]),
       .request_index (walk_index[s]),
@@ -435,13 +449,28 @@ module tm_write_path
       .bank_lk_data  (bank_lk_data),
       .release_valid (walk_release[s]),
       .release_queue (walk_release_queue[s]),
-      .release_drop  (walk_drop[s]),
+      .release_cells (walk_release_cells[s]),
+      .release_drops (walk_drops[s]),
       .link_fixed    (link_fixed[s]),
       .link_bad      (link_bad[s])
     );
   end
 
   // ---------------------------------------------------------------- events
+  // A trim drops all of its stored cells in one cycle, more than ev_drop
+  // carries, so the excess waits in a count and goes out at up to 15 cells
+  // per cycle. Drops arrive at no more than two cells per cycle on average,
+  // so the count stays far below its width.
+  localparam int DROP_STEP = 15;
+
+  logic [COUNT_BITS-1:0] drop_waiting;
+  logic [COUNT_BITS-1:0] drop_total;
+
+  assign drop_total = drop_waiting
+                    + COUNT_BITS'(drop_cell[0]) + COUNT_BITS'(drop_cell[1])
+                    + COUNT_BITS'(walk_release[0] ? walk_drops[0] : '0)
+                    + COUNT_BITS'(walk_release[1] ? walk_drops[1] : '0);
+
   // The walkers share one bit per link event. A second event in a cycle
   // waits in a count, which saturates at seven, and goes out later.
   logic [2:0] fixed_waiting;
@@ -458,10 +487,17 @@ module tm_write_path
       ev_trim       <= '0;
       ev_link_fixed <= 1'b0;
       ev_link_bad   <= 1'b0;
+      drop_waiting  <= '0;
       fixed_waiting <= '0;
       bad_waiting   <= '0;
     end else begin
-      ev_drop       <= 4'(drop_cell[0]) + 4'(drop_cell[1]) + 4'(walk_drop[0]) + 4'(walk_drop[1]);
+      if (drop_total > COUNT_BITS'(DROP_STEP)) begin
+        ev_drop      <= 4'(DROP_STEP);
+        drop_waiting <= drop_total - COUNT_BITS'(DROP_STEP);
+      end else begin
+        ev_drop      <= 4'(drop_total);
+        drop_waiting <= '0;
+      end
       ev_trim       <= trim_packet;
       ev_link_fixed <= fixed_total != '0;
       ev_link_bad   <= bad_total != '0;
@@ -477,5 +513,8 @@ module tm_write_path
       end
     end
   end
+
+  drop_count_fits: assert property (@(posedge clk) disable iff (!reset_seen || core_rst_n !== 1'b1)
+    drop_waiting < COUNT_BITS'(TOTAL_CELLS));
 
 endmodule

@@ -19,4 +19,8 @@ package tm_write_pkg;
 
   localparam int TAG_BITS = $bits(cell_tag_t);
 
+  // builder link queue, which also carries the walkers' joining links
+  localparam int BUILDER_LINKS = 7;
+  localparam int BUILDER_BITS  = 3;
+
 endpackage

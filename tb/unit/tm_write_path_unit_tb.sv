@@ -314,6 +314,7 @@ module tm_write_path_unit_tb;
   longint                                   expect_fixed;
   longint                                   expect_bad;
   int                                       leaked;
+  int                                       lost_start [$];
   int                                       preloaded;
   int                                       inject_used_pulses;
   int                                       inject_cells;
@@ -377,6 +378,7 @@ module tm_write_path_unit_tb;
     expect_fixed       = 0;
     expect_bad         = 0;
     leaked             = 0;
+    lost_start.delete();
     preloaded          = 0;
     inject_used_pulses = 0;
     inject_cells       = 0;
@@ -457,16 +459,15 @@ module tm_write_path_unit_tb;
       fail($sformatf("walker freed stream %0d packet %0d cell %0d twice", packet.stream, packet.id, k));
     end
     packet.walker_freed[k] = 1'b1;
-    if (k + CHAINS < packet.written) begin
+    // The walker follows the link of every listed cell but the last on its
+    // release chain, which is exactly a cell whose link has been sent.
+    if (link_to[p] >= 0) begin
       if (corrupt[p] == 1) begin
         expect_fixed = expect_fixed + 1;
       end
       if (corrupt[p] == 2) begin
         expect_bad = expect_bad + 1;
-        for (int j = k + CHAINS; j < packet.written; j = j + CHAINS) begin
-          packet.leak[j] = 1'b1;
-          leaked = leaked + 1;
-        end
+        lost_start.push_back(link_to[p]);
       end
     end
     owner_key[p] = FREE;
@@ -687,8 +688,22 @@ module tm_write_path_unit_tb;
         if (link.sop || link.trim || link.len != '0) begin
           fail($sformatf("stream %0d builder link carries sop, trim or len", s));
         end
-        if (owner_key[from] < 0 || owner_key[to] < 0 || owner_key[from] != owner_key[to]) begin
-          fail($sformatf("stream %0d builder link %0d -> %0d joins cells of different packets", s, from, to));
+        if (owner_key[from] < 0 || owner_key[to] < 0) begin
+          fail($sformatf("stream %0d builder link %0d -> %0d names a free cell", s, from, to));
+        end else if (owner_key[from] != owner_key[to]) begin
+          // a joining link of the release list: from the last stored cell on
+          // a chain of an older packet to a first released cell of a newer one
+          packet_c older;
+          older  = packets[owner_key[from]];
+          packet = packets[owner_key[to]];
+          if (older.stream != s || packet.stream != s || older.id >= packet.id) begin
+            fail($sformatf("stream %0d joining link %0d -> %0d: packets %0d of stream %0d and %0d of stream %0d", s,
+                           from, to, older.id, older.stream, packet.id, packet.stream));
+          end
+          if (owner_k[from] + CHAINS < older.written || owner_k[to] > CHAINS || link.eop) begin
+            fail($sformatf("stream %0d joining link from cell %0d of %0d to cell %0d", s, owner_k[from], older.written,
+                           owner_k[to]));
+          end
         end else begin
           packet = packets[owner_key[from]];
           if (packet.stream != s) begin
@@ -1150,6 +1165,19 @@ module tm_write_path_unit_tb;
     int     kills;
     int     trims;
     int     complete;
+
+    // An uncorrectable link ends its release chain. Every cell linked on
+    // from it, through joining links to later packets included, stays.
+    while (lost_start.size() != 0) begin
+      int p;
+      p = lost_start.pop_front();
+      while (p >= 0 && owner_key[p] >= 0 && !packets[owner_key[p]].leak[owner_k[p]]) begin
+        packets[owner_key[p]].leak[owner_k[p]] = 1'b1;
+        leaked = leaked + 1;
+        p = link_to[p];
+      end
+    end
+
     expect_drop = 0;
     expect_trim = 0;
     kills       = 0;
