@@ -204,3 +204,61 @@ R19     Port 1's output registers stand in the minor    Both egress ports leave 
         banks 6 and 7 (run 024 b, 441,530               together in the column between the
         tracks, -464.2 ps at global route).             upper row and the notch.
 ======= ====================================== ======== ==================================== ================================ ======
+
+6. Second review of the plan
+============================
+
+A second reading of the plan against the requirements worked six further
+cases through it. Each held against the plan as first written, which left
+the behaviour open or lacked a limit. Table 3 gives each with the rule that
+now settles it and the testbench phase that shows it. Each phase was seen to
+fail once on a deliberately broken copy of the design or of its expectation,
+which was not kept. Case R22 failed on the design as it stood and was fixed
+in the RTL. The others were already handled by the specification and pass
+unchanged.
+
+======= ====================================== ======== ==================================== ================================ ======
+Finding Failing case                           Severity Fix or rule                          Covered by                       Status
+======= ====================================== ======== ==================================== ================================ ======
+R20     Port 0 reads one-cell packets from one serious  The top keeps a credit of eight link Phase ``link_writes_beyond_       pass
+        bank in every cycle while both streams          writes per bank (specification,      credit`` of ``test=collision``:
+        append packets whose chain tails lie            section 4.3), and the bank asserts   sixteen link writes aimed at one
+        there. The link macro is never free,            that its queue never overflows. A    bank in eight cycles, no cell
+        and a ninth deferred link write would           stream whose link finds no credit    lost or out of order, 2,048
+        find no entry.                                  waits.                               cells free at the end. With a
+                                                                                             credit of 12 the bank's
+                                                                                             assertion fires.
+R21     A packet cut at cell 9 has cell 4      serious  The builder keeps cell 4's pointer,  Phase ``trim_long_packets`` of   pass
+        reachable only through cell 0's link,           and the walker starts chain 0 there  ``test=trim``: packets of 30 to
+        which the trimmed-header queue may              (specification, section 5.3). Cell   65 cells cut while the ports
+        overwrite or free.                              0's link is never read by the        read, 2,048 cells free after
+                                                        walker.                              each drain.
+R22     A 144-cell packet is cut at its end,   serious  Each walker keeps a release list     Phase ``walker_busy_ingress`` of pass
+        and three cycles later a three-cell             threaded through the link store as   ``test=trim``: before the fix
+        packet on the same stream is cut. The           four chains. A cut packet joins its  ``in0_ready`` was high in 59.3%
+        builder held the second failed cell             tails by joining links, or sets a    of the window and low for 132
+        until the walker was idle, so                   chain's pointer where its tail read  cycles running. After it, high
+        ``in0_ready`` stayed low for over 100           has issued (specification, section   in 200 of 200 cycles. The write
+        cycles.                                         7). A failed cell waits only for     path's unit bench makes joining
+                                                        room for four links.                 links.
+R23     The chip takes the core edge that      serious  Interface, section 5: the master     Every testbench run: the AXI4-   pass
+        samples ``axi_phase`` high as its               must run on a 400 MHz clock that     Lite master runs on a clock
+        400 MHz edge, while ``clk_axi`` rises           rises one core edge after the edge   generated in the bench with that
+        one core edge later. Master and slave           that samples ``axi_phase`` high,     relation, and checks that the
+        then meet half a period apart, and a            which is ``clk_axi``'s edge.         slave's outputs change only at
+        handshake can be taken twice.                                                        its edges. A master one edge
+                                                                                             early fails ``registers``,
+                                                                                             ``axi_reset`` and ``workload``.
+R24     Port 0 sends nothing while one-cell    serious  A trimmed first cell is admitted     Phase ``blocked_port`` of        pass
+        packets for it keep coming. If the              only while its trimmed-header queue  ``test=full``, at the default
+        trimmed-header queue had no limit, it           holds fewer than ``FREE_CELLS``      ALPHA and at ALPHA 8: 113 and 16
+        would take every free cell and stop             cells (interface, section 4.2).      cells stay free, port 1 sends
+        port 1.                                                                              795 cells in 800 cycles, and
+                                                                                             both ``inN_ready`` stay high.
+R25     A trimmed cell of a longer packet      minor    Interface, section 4.2: the cell     Phases ``trimmed_header_as_      pass
+        leaves with ``eop`` 0, so an editor             leaves with the header it arrived    received`` of ``test=trim`` and
+        that frames packets by ``eop`` alone            with, and a cell with ``outN_trim``  ``check_error_cell`` of
+        would join it to the next packet.               high is a whole packet. The cell     ``test=ecc_link``.
+                                                        that ends a packet after an
+                                                        uncorrectable link has ``eop`` high.
+======= ====================================== ======== ==================================== ================================ ======

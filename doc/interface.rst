@@ -115,11 +115,15 @@ When a cell of a packet fails admission, the packet is trimmed:
 
 * The packet's first cell is kept and queued on the trimmed-header queue of
   its port (header bit 3). It leaves with ``outN_trim`` high, with the data and
-  header that it arrived with.
+  header that it arrived with. Its ``eop`` bit is therefore 0 unless the
+  packet had one cell. On egress a cell with ``outN_trim`` high is a whole
+  packet, and the packet editor must end the packet on ``outN_trim`` as on
+  ``eop``.
 * Every other cell of the packet that was already stored is freed.
 * The later cells of the packet are accepted and dropped.
 * ``TRIM_PKTS`` counts the packet. ``DROP_CELLS`` counts every cell of the
-  packet except the first.
+  packet except the first, and can take up to 17 cycles to do so after a
+  long packet is trimmed.
 
 A trimmed first cell is itself admitted while the trimmed-header queue holds
 fewer than ``FREE_CELLS`` cells (an alpha of 1). If it fails, the whole packet
@@ -187,6 +191,15 @@ at every second rising edge of ``clk``: the edges at which ``axi_phase`` was
 high one cycle earlier. ``axi_phase`` must alternate in every cycle. The
 AXI4-Lite ports are sampled at those edges only and must be held between
 them.
+
+The chip's AXI4-Lite master must therefore run on a 400 MHz clock that rises
+at those same edges, one core edge after the edge that samples ``axi_phase``
+high, and launch its signals from them. A master clocked at the sampling edge
+itself would present each signal one core cycle before the slave's edge and
+read the slave's ready and response signals one core cycle late, so a
+handshake could be taken twice. The testbench's master runs on a clock of its
+own that it generates with this relation, and checks that every rising edge of
+``clk_axi`` falls on one of its own.
 
 ``rst_n`` is sampled on ``clk`` and ``s_axi_aresetn`` on ``clk_axi``. Each must
 be held low for at least 8 cycles of its clock.

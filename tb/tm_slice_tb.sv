@@ -139,6 +139,8 @@ module tm_slice_tb;
   bit          phase_sampled      = 1'b0;
   bit          phase_before       = 1'b0;
   bit          axi_edge_last      = 1'b0;
+  longint      master_cycle       = 0;
+  bit          master_core_low    = 1'b1;
   bit          core_low_1         = 1'b1;
   bit          core_low_2         = 1'b1;
   bit          axi_low_last       = 1'b1;
@@ -151,6 +153,40 @@ module tm_slice_tb;
   longint      cells_out          = 0;
   longint      port_cells [2]     = '{0, 0};
   longint      last_activity      = 0;
+
+  // inN_ready over a measured window
+  bit          ready_window       = 1'b0;
+  longint      ready_cycles       = 0;
+  longint      ready_high [2]     = '{0, 0};
+  int          ready_low_run [2]  = '{0, 0};
+  int          ready_longest [2]  = '{0, 0};
+  longint      ready_low_end [2]  = '{0, 0};
+
+  // egress cells kept for checks of their flags and header
+  typedef struct {
+    int           port;
+    logic [23:0]  header;
+    bit           trim;
+    bit           error;
+    bit           zero_data;
+    logic [511:0] data;
+  } egress_cell_t;
+
+  bit           egress_capture    = 1'b0;
+  egress_cell_t egress_log [$];
+
+  // ==========================================================================
+  // AXI4-Lite master clock
+  // ==========================================================================
+
+  // The master runs on its own 400 MHz clock, made here from clk and the
+  // bench's own axi_phase drive. It rises at the clk edges at which
+  // axi_phase was high one cycle earlier, which are the edges of clk_axi.
+  logic        axi_clk            = 1'b0;
+  logic [40:0] axi_outputs_last   = '0;
+
+  wire  [40:0] axi_outputs        = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                                     s_axi_rvalid, s_axi_rresp, s_axi_rdata};
 
   // ==========================================================================
   // Monitor: every check at the rising edge of clk, with the values of the
@@ -200,10 +236,30 @@ module tm_slice_tb;
           end else begin
             editor_1.receive();
           end
+          if (egress_capture) begin
+            egress_log.push_back('{port, out_hdr[port], out_trim[port], out_err[port], out_data[port] == '0,
+                                   out_data[port]});
+          end
           model.deliver(port, out_data[port], out_hdr[port], out_trim[port], out_err[port]);
           cells_out++;
           port_cells[port]++;
           last_activity = cycle;
+        end
+      end
+    end
+
+    if (ready_window) begin
+      ready_cycles++;
+      for (int stream = 0; stream < 2; stream++) begin
+        if (in_ready[stream] === 1'b1) begin
+          ready_high[stream]++;
+          ready_low_run[stream] = 0;
+        end else begin
+          ready_low_run[stream]++;
+          if (ready_low_run[stream] > ready_longest[stream]) begin
+            ready_longest[stream] = ready_low_run[stream];
+            ready_low_end[stream] = cycle;
+          end
         end
       end
     end
@@ -221,45 +277,6 @@ module tm_slice_tb;
       model.flush();
     end
 
-    // AXI4-Lite at edges of clk_axi
-    if (axi_edge) begin
-      if (axi_checked && axi_low_last) begin
-        require({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'b00000,
-                "AXI4-Lite ready or valid high during s_axi_aresetn");
-      end
-      if (axi_checked && !axi_low_last) begin
-        require(!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
-                "AXI4-Lite ready or valid unknown");
-      end
-      if (axi_checked) begin
-        axi.sample(s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
-                   s_axi_rresp, s_axi_rdata, cycle);
-        if (axi.read_accepted != null) begin
-          axi.read_accepted.cells_in = cells_in;
-          axi.read_accepted.cells_out = cells_out;
-          axi.read_accepted.port_out = port_cells;
-        end
-        if (axi.write_accepted != null) begin
-          if (axi.write_accepted.address == REG_CREDIT_INIT) begin
-            editor_0.ledger.load(int'(axi.write_accepted.data[7:0]));
-            editor_1.ledger.load(int'(axi.write_accepted.data[15:8]));
-          end
-        end
-      end
-
-      // both resets at one edge reload the credits from the default
-      if (!s_axi_aresetn && core_low_now) begin
-        editor_0.ledger.load(CREDIT_DEFAULT);
-        editor_1.ledger.load(CREDIT_DEFAULT);
-      end
-      if (axi_low_last && s_axi_aresetn) begin
-        aresetn_high_edge = cycle;
-      end
-      axi_low_last = !s_axi_aresetn;
-      if (!s_axi_aresetn) begin
-        axi_checked = 1'b1;
-      end
-    end
     axi_edge_last = axi_edge;
 
     if (core_low_1 && !core_low_now) begin
@@ -273,6 +290,12 @@ module tm_slice_tb;
       report_error($sformatf("watchdog: run %s passed %0d cycles", test_name, cycle_limit));
       finish_run();
     end
+
+    // The master's process runs after this one at the same edge, so it sees
+    // the slave's outputs from before the edge and the cells counted at it.
+    master_cycle = cycle;
+    master_core_low = core_low_now;
+    axi_clk = axi_edge;
     cycle++;
   endtask
 
@@ -281,8 +304,64 @@ module tm_slice_tb;
   end
 
   // ==========================================================================
-  // Driver: inputs change at the falling edge of clk, AXI4-Lite inputs only
-  // in cycles that start at an edge of clk_axi
+  // AXI4-Lite master, on its own clock
+  // ==========================================================================
+
+  always @(posedge axi_clk) begin
+    if (axi_checked && axi_low_last) begin
+      require({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} === 5'b00000,
+              "AXI4-Lite ready or valid high during s_axi_aresetn");
+    end
+    if (axi_checked && !axi_low_last) begin
+      require(!$isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}),
+              "AXI4-Lite ready or valid unknown");
+    end
+    if (axi_checked) begin
+      axi.sample(s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid,
+                 s_axi_rresp, s_axi_rdata, master_cycle);
+      if (axi.read_accepted != null) begin
+        axi.read_accepted.cells_in = cells_in;
+        axi.read_accepted.cells_out = cells_out;
+        axi.read_accepted.port_out = port_cells;
+      end
+      if (axi.write_accepted != null) begin
+        if (axi.write_accepted.address == REG_CREDIT_INIT) begin
+          editor_0.ledger.load(int'(axi.write_accepted.data[7:0]));
+          editor_1.ledger.load(int'(axi.write_accepted.data[15:8]));
+        end
+      end
+    end
+
+    // both resets at one edge reload the credits from the default
+    if (!s_axi_aresetn && master_core_low) begin
+      editor_0.ledger.load(CREDIT_DEFAULT);
+      editor_1.ledger.load(CREDIT_DEFAULT);
+    end
+    if (axi_low_last && s_axi_aresetn) begin
+      aresetn_high_edge = master_cycle;
+    end
+    axi_low_last = !s_axi_aresetn;
+    if (!s_axi_aresetn) begin
+      axi_checked = 1'b1;
+    end
+
+    // The master presents nothing while its own reset holds the slave.
+    s_axi_aresetn <= aresetn_request;
+    if (axi_checked && s_axi_aresetn === 1'b1) begin
+      axi.drive();
+    end
+    s_axi_awvalid <= axi.awvalid;
+    s_axi_awaddr <= axi.awaddr;
+    s_axi_wvalid <= axi.wvalid;
+    s_axi_wdata <= axi.wdata;
+    s_axi_bready <= axi.bready;
+    s_axi_arvalid <= axi.arvalid;
+    s_axi_araddr <= axi.araddr;
+    s_axi_rready <= axi.rready;
+  end
+
+  // ==========================================================================
+  // Driver: inputs change at the falling edge of clk
   // ==========================================================================
 
   always @(negedge clk) begin
@@ -308,20 +387,12 @@ module tm_slice_tb;
     credit = editor_1.step();
     out_credit[1] <= credit;
 
-    if (axi_edge_last) begin
-      s_axi_aresetn <= aresetn_request;
-      if (axi_checked) begin
-        axi.drive();
-      end
-      s_axi_awvalid <= axi.awvalid;
-      s_axi_awaddr <= axi.awaddr;
-      s_axi_wvalid <= axi.wvalid;
-      s_axi_wdata <= axi.wdata;
-      s_axi_bready <= axi.bready;
-      s_axi_arvalid <= axi.arvalid;
-      s_axi_araddr <= axi.araddr;
-      s_axi_rready <= axi.rready;
+    // The AXI4-Lite outputs change only at edges of clk_axi, which must
+    // be edges of the master's clock.
+    if (cycle >= 4 && axi_outputs !== axi_outputs_last) begin
+      require(axi_clk === 1'b1, "AXI4-Lite outputs changed at a clk edge at which the master's clock did not rise");
     end
+    axi_outputs_last = axi_outputs;
   end
 
   // traffic top-up, between the edges
@@ -513,6 +584,80 @@ module tm_slice_tb;
     tick(4);
   endtask
 
+  task automatic core_reset();
+    rst_request = 1'b0;
+    tick(16);
+    rst_request = 1'b1;
+    tick(8);
+  endtask
+
+  // until a port has sent nothing for 48 cycles
+  task automatic wait_port_quiet(int port, int limit);
+    longint last;
+    int     quiet;
+    int     waited;
+    last = port_cells[port];
+    quiet = 0;
+    waited = 0;
+    while (quiet < 48 && waited < limit) begin
+      tick();
+      waited++;
+      quiet = (port_cells[port] == last) ? quiet + 1 : 0;
+      last = port_cells[port];
+    end
+    require(quiet >= 48, $sformatf("port %0d still sending after %0d cycles", port, limit));
+  endtask
+
+  task automatic open_ready_window();
+    ready_cycles = 0;
+    ready_high = '{0, 0};
+    ready_low_run = '{0, 0};
+    ready_longest = '{0, 0};
+    ready_window = 1'b1;
+  endtask
+
+  // inN_ready is held high at two cells per cycle: never low for more than
+  // four cycles running, and high in 97% of the window
+  task automatic close_ready_window(string name);
+    ready_window = 1'b0;
+    for (int stream = 0; stream < 2; stream++) begin
+      $display("%s: in%0d_ready high in %0d of %0d cycles (%0.1f%%), longest low run %0d cycles%s", name, stream,
+               ready_high[stream], ready_cycles, 100.0 * real'(ready_high[stream]) / real'(ready_cycles),
+               ready_longest[stream],
+               (ready_longest[stream] > 0) ? $sformatf(" up to cycle %0d", ready_low_end[stream]) : "");
+      require(ready_longest[stream] <= 4,
+              $sformatf("%s: in%0d_ready low for %0d cycles running", name, stream, ready_longest[stream]));
+      require(ready_high[stream] * 100 >= 97 * ready_cycles,
+              $sformatf("%s: in%0d_ready high in only %0d of %0d cycles", name, stream, ready_high[stream],
+                        ready_cycles));
+    end
+  endtask
+
+  // The cell that ends a packet after an uncorrectable link entry has err
+  // and eop high, the queue in bits 3:0, and zeros elsewhere.
+  task automatic check_error_cell(int port, int queue);
+    logic [23:0] expected;
+    int          found;
+    expected = 24'(queue);
+    expected[HDR_EOP_BIT] = 1'b1;
+    found = 0;
+    foreach (egress_log[k]) begin
+      if (egress_log[k].error && egress_log[k].zero_data) begin
+        found++;
+        require(egress_log[k].port == port && !egress_log[k].trim,
+                $sformatf("error cell of queue %0d left on port %0d with trim %0b", queue, egress_log[k].port,
+                          egress_log[k].trim));
+        require(egress_log[k].header[HDR_EOP_BIT] === 1'b1 && egress_log[k].header[HDR_SOP_BIT] === 1'b0,
+                $sformatf("error cell of queue %0d left with sop %0b and eop %0b", queue,
+                          egress_log[k].header[HDR_SOP_BIT], egress_log[k].header[HDR_EOP_BIT]));
+        require(egress_log[k].header === expected,
+                $sformatf("error cell of queue %0d has header %06h, expected %06h", queue, egress_log[k].header,
+                          expected));
+      end
+    end
+    require(found == 1, $sformatf("%0d error cells seen for queue %0d, expected one", found, queue));
+  endtask
+
   task automatic wait_axi_cycle();
     tick();
     while (!axi_edge_last) begin
@@ -601,7 +746,7 @@ module tm_slice_tb;
     real        out_gbps;
     real        collision_gbps;
 
-    cycle_limit = 9000;
+    cycle_limit = 12000;
     start_run();
     write_register(REG_ALPHA_LO, 32'h66666666);
     write_register(REG_ALPHA_HI, 32'h66666666);
@@ -659,6 +804,7 @@ module tm_slice_tb;
     account(1'b0);
 
     held_link_writes();
+    link_writes_beyond_credit();
   endtask
 
   // From an empty store, cells that arrive four cycles apart go to the banks
@@ -700,11 +846,59 @@ module tm_slice_tb;
     account(1'b0);
   endtask
 
+  // As above, one bank holds every eighth cell: 48 one-cell packets of
+  // queue 2 and four of each of queues 11 to 14, so that all four chains of
+  // those queues end there. While port 0 reads queue 2 from that bank in
+  // every cycle, both streams append one-cell packets to queues 11 to 14.
+  // The first four appends to each queue link a tail in that bank, which
+  // makes sixteen link writes in eight cycles against its eight entries.
+  task automatic link_writes_beyond_credit();
+    int     queue;
+    longint start;
+    longint first;
+    longint taken;
+
+    core_reset();
+    load_credits(0, 0);
+
+    for (int index = 0; index < 8 * 64; index++) begin
+      queue = 15;
+      if (index % 8 == 0) begin
+        queue = (index < 8 * 48) ? 2 : 11 + (index / 8 - 48) / 4;
+      end
+      source_0.push(model.create(queue, 1, EXPECT_INTACT), 3, 0);
+    end
+    wait_sources(2500);
+    tick(32);
+
+    start = port_cells[0];
+    load_credits(64, 0);
+    while (port_cells[0] < start + 4) begin
+      tick();
+    end
+    first = cycle;
+    for (int index = 0; index < 8; index++) begin
+      send(0, 11 + index % 2, 1, EXPECT_INTACT);
+      send(1, 13 + index % 2, 1, EXPECT_INTACT);
+    end
+    wait_sources(200);
+    taken = cycle - first;
+    while (port_cells[0] < start + 48) begin
+      tick();
+    end
+    $display("link_writes: 16 appends taken within %0d cycles, port 0 sent its last 44 cells in %0d cycles",
+             taken, cycle - first);
+
+    load_credits(32, 32);
+    drain(3000);
+    account(1'b0);
+  endtask
+
   // ---------------------------------------------------------------- trim
   task automatic run_trim();
     int intact_before;
 
-    cycle_limit = 9000;
+    cycle_limit = 30000;
     start_run();
     write_register(REG_ALPHA_LO, 32'h00000000);
     write_register(REG_ALPHA_HI, 32'h00000000);
@@ -725,9 +919,248 @@ module tm_slice_tb;
     drain(4000);
     require(model.trimmed_seen >= 10, $sformatf("only %0d packets trimmed", model.trimmed_seen));
     account(1'b0);
+    trim_long_packets();
 
     // every cell that the walkers released can be stored again
     fill_to_bound();
+
+    trimmed_header_as_received();
+    walker_busy_ingress();
+  endtask
+
+  // The store is filled to 200 free cells with backlogs of queues 3 and 10
+  // at alpha 8, and queues 1 and 2 at alpha 1/8 are empty, so that a packet
+  // to either is cut after 22 to 25 cells. A long packet to each, one from
+  // each stream, is sent while the ports read their backlog, and the
+  // walkers then get only the link cycles that the ports leave. Short
+  // packets to queues 1 and 2 follow at once, and the later of them are cut
+  // too, so that their headers follow the long packets' first cells through
+  // port 0's trimmed-header queue. In the first round port 0 sends those
+  // headers at once and their cells are stored again. In the second it has
+  // no credit, so the headers wait in that queue and are linked behind the
+  // first cells. Quantum 1 keeps port 0 from draining queues 1 and 2.
+  task automatic trim_long_packets();
+    int          lengths [2];
+    int          backlog;
+    int          trimmed [2];
+    tm_packet    cut [2];
+    tm_packet    short_packet;
+    tm_packet    short_packets [$];
+    logic [31:0] free;
+
+    lengths = '{30, 60};
+    backlog = (TOTAL - 200) / 2;
+    for (int round = 0; round < 2; round++) begin
+      core_reset();
+      write_register(REG_ALPHA_LO, 32'h33336003);
+      write_register(REG_ALPHA_HI, 32'h33333633);
+      write_register(REG_QUANTUM_0, 32'hFF010110);
+      load_credits(0, 0);
+
+      for (int sent = 0; sent < backlog; sent += 4) begin
+        send(0, 3, (backlog - sent < 4) ? backlog - sent : 4, EXPECT_INTACT);
+        send(1, 10, (backlog - sent < 4) ? backlog - sent : 4, EXPECT_INTACT);
+      end
+      wait_sources(2000);
+      tick(32);
+      read_register(REG_FREE_CELLS, free);
+      $display("trim_long: round %0d, %0d cells free before packets of %0d and %0d cells", round, free,
+               lengths[round], lengths[round] + 5);
+      require(int'(free) == TOTAL - 2 * backlog,
+              $sformatf("%0d cells free, expected %0d", free, TOTAL - 2 * backlog));
+
+      load_credits((round == 0) ? 64 : 0, 64);
+      tick(8);
+      cut[0] = model.create(1, lengths[round], EXPECT_ANY);
+      cut[1] = model.create(2, lengths[round] + 5, EXPECT_ANY);
+      source_0.push(cut[0], 0, 0);
+      source_1.push(cut[1], 0, 0);
+      short_packets.delete();
+      for (int index = 0; index < 32; index++) begin
+        for (int stream = 0; stream < 2; stream++) begin
+          short_packet = model.create(1 + stream, 3, EXPECT_ANY);
+          short_packets.push_back(short_packet);
+          if (stream == 0) begin
+            source_0.push(short_packet, 0, 0);
+          end else begin
+            source_1.push(short_packet, 0, 0);
+          end
+        end
+      end
+      for (int index = 0; index < 40; index++) begin
+        send(0, 4 + index % 4, 1 + index % 5, EXPECT_INTACT);
+        send(1, 11 + index % 4, 1 + index % 5, EXPECT_INTACT);
+      end
+      if (round == 1) begin
+        wait_sources(2000);
+        wait_port_quiet(1, 2000);
+        load_credits(64, 64);
+      end
+      drain(4000);
+
+      trimmed = '{0, 0};
+      foreach (short_packets[k]) begin
+        if (short_packets[k].state == PACKET_TRIMMED) begin
+          trimmed[short_packets[k].queue - 1]++;
+        end
+      end
+      $display("trim_long: round %0d, long packets %s and %s, %0d and %0d short packets trimmed", round,
+               cut[0].state.name(), cut[1].state.name(), trimmed[0], trimmed[1]);
+      for (int stream = 0; stream < 2; stream++) begin
+        require(cut[stream].state == PACKET_TRIMMED,
+                $sformatf("packet %0d of %0d cells on stream %0d not trimmed", cut[stream].id, cut[stream].length,
+                          stream));
+        require(trimmed[stream] >= 4,
+                $sformatf("only %0d short packets of queue %0d trimmed behind the long one", trimmed[stream],
+                          stream + 1));
+      end
+      account(1'b0);
+    end
+    write_register(REG_QUANTUM_0, 32'h10101010);
+  endtask
+
+  // Queue 4 holds 1,023 cells at alpha 1 with 1,025 free, so that the
+  // first cell of a five-cell packet is admitted and its second is not.
+  // Cell 1 follows 40 cycles after cell 0, when every count has settled.
+  task automatic trimmed_header_as_received();
+    tm_packet    packet;
+    int          held;
+    int          length;
+    int          cells;
+    int          trims;
+
+    core_reset();
+    write_register(REG_ALPHA_LO, 32'h33333333);
+    write_register(REG_ALPHA_HI, 32'h33333333);
+    load_credits(0, 32);
+
+    held = tm_reference_model::fill_bound(TOTAL, 3) - 1;
+    for (int sent = 0; sent < held; sent += length) begin
+      length = (held - sent < 31) ? held - sent : 31;
+      send((sent / 31) % 2, 4, length, EXPECT_INTACT);
+    end
+    wait_sources(1000);
+    tick(32);
+    expect_register(REG_QUEUE_DEPTH + 12'(4 * 4), held);
+    expect_register(REG_FREE_CELLS, TOTAL - held);
+
+    packet = model.create(4, 5, EXPECT_ANY);
+    source_0.push(packet, 0, 40);
+    while (packet.accepted == 0) begin
+      tick();
+    end
+    tick(8);
+    expect_register(REG_FREE_CELLS, TOTAL - held - 1);
+    require(packet.accepted == 1, "cell 1 accepted before cell 0 was seen stored");
+    wait_sources(400);
+    tick(32);
+
+    egress_log.delete();
+    egress_capture = 1'b1;
+    load_credits(32, 32);
+    drain(3000);
+    egress_capture = 1'b0;
+
+    // one cell, flagged, with the header and data that it arrived with
+    cells = 0;
+    trims = 0;
+    foreach (egress_log[k]) begin
+      trims += egress_log[k].trim;
+      if (egress_log[k].data[TAG_ID_LSB +: 32] == packet.code) begin
+        cells++;
+        require(egress_log[k].port == 0 && egress_log[k].trim && !egress_log[k].error,
+                $sformatf("cell of the trimmed packet left on port %0d with trim %0b and err %0b", egress_log[k].port,
+                          egress_log[k].trim, egress_log[k].error));
+        require(egress_log[k].header[HDR_SOP_BIT] === 1'b1 && egress_log[k].header[HDR_EOP_BIT] === 1'b0,
+                $sformatf("trimmed cell left with sop %0b and eop %0b, it arrived with 1 and 0",
+                          egress_log[k].header[HDR_SOP_BIT], egress_log[k].header[HDR_EOP_BIT]));
+        require(egress_log[k].header === packet.header[0] && egress_log[k].data === packet.data[0],
+                $sformatf("trimmed cell left with header %06h, it arrived with %06h", egress_log[k].header,
+                          packet.header[0]));
+      end
+    end
+    $display("trimmed_header: five-cell packet left as %0d cell, %0d cells flagged trimmed", cells, trims);
+    require(cells == 1 && trims == 1,
+            $sformatf("trimmed packet left as %0d cells, %0d cells flagged trimmed", cells, trims));
+    account(1'b0);
+  endtask
+
+  // Stream 0 sends a 144-cell packet of queue 8 that meets its bound near
+  // its end, and at once sixteen three-cell packets of queue 9, held just
+  // below its bound at alpha 1/8. As the walker frees the long packet, the
+  // bound of queue 9 rises by a cell for every eight freed, so some short
+  // packets are cut at cell 2 and need a walker too. Stream 1 sends
+  // one-cell packets of queue 11 all along, while port 0 reads a backlog of
+  // queue 3 and port 1 has no credit, so that the free count moves only
+  // with the walker.
+  task automatic walker_busy_ingress();
+    int          backlog;
+    int          free;
+    int          held_long;
+    int          held_short;
+    tm_packet    long_packet;
+    tm_packet    short_packets [$];
+    string       outcome;
+    logic [31:0] value;
+
+    core_reset();
+    write_register(REG_ALPHA_LO, 32'h33336333);
+    write_register(REG_ALPHA_HI, 32'h33336300);
+    load_credits(0, 0);
+
+    // The long packet meets its bound at cell 120, 24 cells before its end.
+    // Queue 9 sits one or two cells below its own bound after 120 to 136
+    // cells of the long packet are stored.
+    backlog = 400;
+    held_long = 0;
+    held_short = 0;
+    repeat (8) begin
+      free = TOTAL - backlog - held_long - held_short;
+      held_long = (free - 9 * 120) / 8;
+      held_short = (free - 136) / 8 - 1;
+    end
+    for (int index = 0; index < backlog / 4; index++) begin
+      send(index % 2, 3, 4, EXPECT_INTACT);
+    end
+    for (int index = 0; index < held_long; index++) begin
+      send(0, 8, 1, EXPECT_INTACT);
+    end
+    for (int index = 0; index < held_short; index++) begin
+      send(1, 9, 1, EXPECT_INTACT);
+    end
+    wait_sources(1000);
+    tick(32);
+    read_register(REG_FREE_CELLS, value);
+    $display("walker_busy: queue 8 holds %0d, queue 9 %0d, %0d cells free", held_long, held_short, value);
+    require(int'(value) == free, $sformatf("%0d cells free, expected %0d", value, free));
+
+    load_credits(64, 0);
+    open_ready_window();
+    long_packet = model.create(8, 144, EXPECT_ANY);
+    source_0.push(long_packet, 0, 0);
+    for (int index = 0; index < 16; index++) begin
+      short_packets.push_back(model.create(9, 3, EXPECT_ANY));
+      source_0.push(short_packets[index], 0, 0);
+    end
+    for (int index = 0; index < 200; index++) begin
+      send(1, 11, 1, EXPECT_INTACT);
+    end
+    wait_sources(3000);
+    close_ready_window("walker_busy");
+
+    wait_port_quiet(0, 1000);
+    load_credits(64, 64);
+    drain(4000);
+    outcome = "";
+    foreach (short_packets[k]) begin
+      outcome = {outcome, (short_packets[k].state == PACKET_TRIMMED) ? "t" : "w"};
+    end
+    $display("walker_busy: long packet %s, short packets (t trimmed, w whole) %s", long_packet.state.name(),
+             outcome);
+    $display("walker_busy: long packet offered from cycle %0d, short packets from cycle %0d to %0d",
+             long_packet.start_cycle, short_packets[0].start_cycle, short_packets[$].start_cycle);
+    require(long_packet.state == PACKET_TRIMMED, "the 144-cell packet was not trimmed");
+    account(1'b0);
   endtask
 
   // One-cell packets to every queue at alpha 8 with egress stopped. Once
@@ -782,7 +1215,7 @@ module tm_slice_tb;
     int          bound;
     int          offered;
 
-    cycle_limit = 9000;
+    cycle_limit = 20000;
     start_run();
     load_credits(0, 0);
 
@@ -855,6 +1288,56 @@ module tm_slice_tb;
     generator.defaults();
     run_traffic(400);
     drain(2000);
+    account(1'b0);
+
+    blocked_port(32'h33333333);
+    blocked_port(32'h66666666);
+  endtask
+
+  // Port 0 gets no credit while both streams send one-cell packets to its
+  // queues, until the store is at its bound and every further port 0 cell
+  // is trimmed or dropped. Stream 0 then sends one-cell packets to port 1,
+  // whose credits flow, and stream 1 goes on with port 0.
+  task automatic blocked_port(logic [31:0] alpha);
+    logic [31:0] free;
+    logic [31:0] headers;
+    longint      start;
+
+    core_reset();
+    write_register(REG_ALPHA_LO, alpha);
+    write_register(REG_ALPHA_HI, 32'h33333333);
+    load_credits(0, 32);
+
+    generator.defaults();
+    generator.length_max = 1;
+    generator.depth = 8;
+    generator.queue_mask[0] = 16'h00FF;
+    generator.queue_mask[1] = 16'h00FF;
+    generator.port_expectation[0] = EXPECT_ANY;
+    generator.on = 1'b1;
+    tick(1400);
+    read_register(REG_FREE_CELLS, free);
+    read_register(REG_QUEUE_DEPTH + 12'(4 * TRIM_QUEUE_0), headers);
+    $display("blocked_port: ALPHA_LO %08h, at the bound %0d cells free, QUEUE_DEPTH_16 %0d", alpha, free, headers);
+
+    open_ready_window();
+    tick(200);
+    generator.queue_mask[0] = 16'hFF00;
+    start = port_cells[1];
+    tick(800);
+    read_register(REG_FREE_CELLS, free);
+    read_register(REG_QUEUE_DEPTH + 12'(4 * TRIM_QUEUE_0), headers);
+    close_ready_window("blocked_port");
+    $display("blocked_port: port 1 sent %0d cells in %0d cycles, then %0d cells free, QUEUE_DEPTH_16 %0d",
+             port_cells[1] - start, 800, free, headers);
+    require(port_cells[1] - start >= 700,
+            $sformatf("port 1 sent %0d cells in 800 cycles beside a blocked port 0", port_cells[1] - start));
+
+    generator.on = 1'b0;
+    wait_sources(200);
+    wait_port_quiet(1, 1000);
+    load_credits(32, 32);
+    drain(4000);
     account(1'b0);
   endtask
 
@@ -985,12 +1468,15 @@ module tm_slice_tb;
     reset_start = cycle;
     cells_before = cells_in;
     tick(20);
+
+    // queued during the reset, so that the master presents it at the first
+    // edge at which it may
+    request = new(1'b0, REG_QUEUE_ENABLE, '0);
+    axi.read_queue.push_back(request);
     aresetn_request = 1'b1;
-    while (aresetn_high_edge < reset_start) begin
+    while (!request.done) begin
       tick();
     end
-    request = new(1'b0, REG_QUEUE_ENABLE, '0);
-    access(request);
     require(request.first_edge == aresetn_high_edge + 2,
             $sformatf("read first presented at %0d, reset ended at %0d", request.first_edge, aresetn_high_edge));
     require(request.response == RESP_OKAY && request.read_data == 32'h0000FFFF,
@@ -1102,6 +1588,8 @@ module tm_slice_tb;
     // two bits: the packet ends with an error cell and queue 5 stops
     write_register(REG_ECC_INJECT, 32'h8);
     model.arm_link(2);
+    egress_log.delete();
+    egress_capture = 1'b1;
     send(0, 5, 8, EXPECT_ANY);
     waited = 0;
     while (model.error_cells_seen == 0 && waited < 400) begin
@@ -1110,6 +1598,8 @@ module tm_slice_tb;
     end
     require(model.error_cells_seen == 1, "no error cell after an uncorrectable link entry");
     tick(16);
+    egress_capture = 1'b0;
+    check_error_cell(0, 5);
     expect_register(REG_QUEUE_DISABLED, 32'h1 << 5);
     expect_register(REG_ECC_UNCORRECTABLE, 1);
 
@@ -1168,6 +1658,8 @@ module tm_slice_tb;
 
     write_register(REG_ECC_INJECT, 32'h8);
     model.arm_link(2);
+    egress_log.delete();
+    egress_capture = 1'b1;
     send(1, queue, 8, EXPECT_ANY);
     waited = 0;
     while (model.error_cells_seen == 0 && waited < 400) begin
@@ -1177,6 +1669,8 @@ module tm_slice_tb;
     require(model.error_cells_seen == 1,
             $sformatf("no error cell after an uncorrectable link entry on chain %0d of queue %0d", chain, queue));
     tick(16);
+    egress_capture = 1'b0;
+    check_error_cell(queue / 8, queue);
     expect_register(REG_QUEUE_DISABLED, 32'h1 << queue);
     expect_register(REG_ECC_UNCORRECTABLE, model.expected_uncorrectable);
   endtask
