@@ -15,6 +15,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # column of its rail's bumps. Via arrays above M5 get a cut pitch that
 # keeps the spacing of V6 to V8, which pdngen's default arrays break.
 set m9_width 1.600
+
+# The M6 and M7 pads of a stack from M5 to M8 take the height of its cut
+# array, and M6 may be at most 640 nm tall, so the rows under each 1.6 um
+# M8 strap are capped.
+set stack_rows 6
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -26,14 +31,14 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch
   -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # ---------------------------------------------------------------- banks
 # Each bank's M5 straps are its supply pins. The mesh drops onto them.
 define_pdn_grid -name banks -macro -cells [list $bank_master] -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $stack_rows
 
 pdngen
 

@@ -88,6 +88,11 @@ stitch_scan_chains $lockup_latch $stitch_band
 buffer_scan_enable scan_en $scan_enable_buffer $scan_enable_fanout $stitch_band $scan_enable_span
 global_connect
 
+# ---------------------------------------------------------------- input buffers
+# Every input port drives one buffer at the edge, so that no port meets
+# logic directly, the AXI4-Lite and reset inputs included.
+buffer_ports -inputs
+
 # ---------------------------------------------------------------- repair and legalization
 estimate_parasitics -placement
 repair_design
