@@ -317,8 +317,8 @@ ci-flow: place-bank equivalence-bank check-floorplan-bank early-bank synth-top e
 ci: ci-function ci-flow
 
 ci-function: unit
-	signoff run signoff/tm_slice.toml --only lock,design,bench,mutants --out build/ci/tm_slice
-	signoff run signoff/tm_bank.toml --only lock,design,bench,mutants --out build/ci/tm_bank
+	signoff run signoff/tm_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/tm_slice
+	signoff run signoff/tm_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/tm_bank
 
 include checks/checks.mk
 include tb/unit/unit.mk
