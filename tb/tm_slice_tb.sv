@@ -920,6 +920,8 @@ module tm_slice_tb;
     require(model.trimmed_seen >= 10, $sformatf("only %0d packets trimmed", model.trimmed_seen));
     account(1'b0);
     trim_long_packets();
+    trim_while_links_wait(0);
+    trim_while_links_wait(1);
 
     // every cell that the walkers released can be stored again
     fill_to_bound();
@@ -1017,6 +1019,87 @@ module tm_slice_tb;
       account(1'b0);
     end
     write_register(REG_QUANTUM_0, 32'h10101010);
+  endtask
+
+  // From an empty store every eighth cell goes to bank 0: 68 cells of
+  // queue 2 there, and the rest to queues 9, 10 and 15 of port 1, which has
+  // no credit. At alpha 1/8 the 177 cells of queue 9 and the 185 of queue
+  // 10 lie about 12 and 6 cells below their bounds. Port 0 then sends 28
+  // cells, which the editor holds, so bank 0 is the emptiest bank and takes
+  // every cell of a lone stream: four-cell packets of queues 12 and 13 from
+  // the other stream, and then a packet of queue 9 from this one, which is
+  // cut after about 12 cells. Port 0 resumes as that packet's walker starts
+  // and reads bank 0 in every cycle for 40 cycles, which stops the walker.
+  // The next appends to queues 12 and 13 take all of bank 0's link credits.
+  // Two packets of queue 10 follow on this stream, each cut after five or
+  // six cells. The joining links of the first wait in the builder's link
+  // queue for bank 0's credit, and the second is cut while its own builder
+  // links fill the queue behind them. Each stream has its own builder and
+  // walker, so the phase runs once for each.
+  task automatic trim_while_links_wait(int stream);
+    int           place;
+    int           queue;
+    longint       start;
+    stream_source source;
+    tm_packet     first;
+    tm_packet     cut [2];
+
+    source = (stream == 0) ? source_0 : source_1;
+
+    core_reset();
+    write_register(REG_ALPHA_LO, 32'h66666666);
+    write_register(REG_ALPHA_HI, 32'h66666006);
+    load_credits(0, 0);
+
+    // queue 2 alone in bank 0, queues 9 and 10 near their bounds
+    for (int index = 0; index < 8 * 68; index++) begin
+      place = index - index / 8 - 1;
+      queue = (index % 8 == 0) ? 2 : (place < 177) ? 9 : (place < 177 + 185) ? 10 : 15;
+      source.push(model.create(queue, 1, EXPECT_INTACT), 3, 0);
+    end
+    wait_sources(3000);
+    tick(32);
+
+    // port 0 sends 28 cells, which the editor holds
+    editor_0.drain_every = 0;
+    start = port_cells[0];
+    load_credits(28, 0);
+    while (port_cells[0] < start + 28) begin
+      tick();
+    end
+    tick(16);
+
+    // tails of queues 12 and 13, then the first cut packet
+    send(1 - stream, 12, 4, EXPECT_INTACT);
+    send(1 - stream, 13, 4, EXPECT_INTACT);
+    wait_sources(100);
+    first = model.create(9, 20, EXPECT_ANY);
+    source.push(first, 0, 0);
+
+    // Port 0 must start after the last stored cell of that packet has its
+    // bank, and before the walker empties one of its chains. That band runs
+    // from about 12 to 26 cycles after the push.
+    tick(18);
+
+    // bank 0 busy with port 0 reads
+    editor_0.drain_every = 1;
+    send(1 - stream, 12, 4, EXPECT_INTACT);
+    send(1 - stream, 13, 4, EXPECT_INTACT);
+    cut[0] = model.create(10, 12, EXPECT_ANY);
+    cut[1] = model.create(10, 12, EXPECT_ANY);
+    source.push(cut[0], 10, 0);
+    source.push(cut[1], 0, 0);
+    wait_sources(400);
+
+    wait_port_quiet(0, 1000);
+    load_credits(64, 64);
+    drain(2000);
+    $display("trim_links: stream %0d, packets of 20, 12 and 12 cells %s, %s and %s, the last taken in %0d cycles",
+             stream, first.state.name(), cut[0].state.name(), cut[1].state.name(),
+             cut[1].done_cycle - cut[1].start_cycle + 1);
+    require(first.state == PACKET_TRIMMED && cut[0].state == PACKET_TRIMMED && cut[1].state == PACKET_TRIMMED,
+            "a packet of queue 9 or 10 left without its trimmed header");
+    account(1'b0);
   endtask
 
   // Queue 4 holds 1,023 cells at alpha 1 with 1,025 free, so that the
