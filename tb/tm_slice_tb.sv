@@ -898,7 +898,7 @@ module tm_slice_tb;
   task automatic run_trim();
     int intact_before;
 
-    cycle_limit = 30000;
+    cycle_limit = 40000;
     start_run();
     write_register(REG_ALPHA_LO, 32'h00000000);
     write_register(REG_ALPHA_HI, 32'h00000000);
@@ -928,6 +928,7 @@ module tm_slice_tb;
 
     trimmed_header_as_received();
     walker_busy_ingress();
+    release_long_list();
   endtask
 
   // The store is filled to 200 free cells with backlogs of queues 3 and 10
@@ -1244,6 +1245,55 @@ module tm_slice_tb;
              long_packet.start_cycle, short_packets[0].start_cycle, short_packets[$].start_cycle);
     require(long_packet.state == PACKET_TRIMMED, "the 144-cell packet was not trimmed");
     account(1'b0);
+  endtask
+
+  // Stream 0 sends four packets of 255 cells to queue 1 at alpha 1/8 while
+  // both ports read backlogs of queues 3 and 10. Each packet is cut part
+  // way, as the free count rises, and the walker's list runs over all four
+  // chains for several hundred cells. The walker gets only the link cycles
+  // that the ports leave, and packets join its list while it reads.
+  // A cell that the walker fails to free stays allocated in its bank while
+  // FREE_CELLS counts it as free, and a core reset would clear it, so the
+  // store is filled to its admission bound straight after the drain.
+  task automatic release_long_list();
+    int          backlog;
+    int          trimmed;
+    tm_packet    long_packets [$];
+    logic [31:0] free;
+
+    core_reset();
+    write_register(REG_ALPHA_LO, 32'h33336303);
+    write_register(REG_ALPHA_HI, 32'h33333633);
+    load_credits(0, 0);
+
+    // backlogs for both ports
+    backlog = 700;
+    for (int sent = 0; sent < backlog; sent += 4) begin
+      send(0, 3, 4, EXPECT_INTACT);
+      send(1, 10, 4, EXPECT_INTACT);
+    end
+    wait_sources(2000);
+    tick(32);
+    expect_register(REG_FREE_CELLS, TOTAL - 2 * backlog);
+
+    // long packets while the ports read
+    load_credits(64, 64);
+    for (int index = 0; index < 4; index++) begin
+      long_packets.push_back(model.create(1, 255, EXPECT_ANY));
+      source_0.push(long_packets[index], 0, 0);
+    end
+    drain(4000);
+    read_register(REG_FREE_CELLS, free);
+
+    trimmed = 0;
+    foreach (long_packets[k]) begin
+      trimmed += (long_packets[k].state == PACKET_TRIMMED);
+    end
+    $display("release_long: %0d of 4 packets trimmed, FREE_CELLS %0d after the drain", trimmed, free);
+    require(trimmed == 4, $sformatf("only %0d of 4 long packets of queue 1 trimmed", trimmed));
+    account(1'b0);
+
+    fill_to_bound();
   endtask
 
   // One-cell packets to every queue at alpha 8 with egress stopped. Once
