@@ -128,7 +128,10 @@ A counterexample or failing run is recorded with its fix.
 The testbench runs were made in the sign-off command's bench check on the RTL,
 where all twelve runs pass. The collision run ends by filling one bank's
 deferred link queue to all eight entries while port 0 reads that bank on
-every cycle. The protocol models pass at the sizes that
+every cycle, and then by aiming sixteen link writes at one bank (R20). The
+trim run holds the phases of R21, R22 and R25, cuts packets while a
+stream's builder link queue waits on a bank's credit, and ends by releasing
+four long packets through one walker before a fill to the admission bound. The protocol models pass at the sizes that
 model/protocol/README.rst gives, and each rule switched off gives the
 counterexample of its finding (R1 in the two-queue run of ``tm_pipeline.m``,
 R2 with the quarter-busy rule off, R3 with the tail discard, same-cycle tail or

@@ -63,3 +63,10 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 027,tm_slice,final,run c: flat chain loop +15.9 ps; flat hold +3.0 ps; clock spread 77.8 ps,22.1,0.0,10.3,,0,16361.0
 028,tm_slice,signoff,whole sign-off of run 027 b: slack met at every corner; open on size; electrical (54 slews); drc (M6.W.2),4.0,0.0,8.0,0,269,16743.5
 028,tm_slice,signoff,timing group alone on run 027 c: slack met; 463 slews over the limit,17.3,0.0,9.0,,,16361.0
+029,tm_slice,route,run a: six-row supply stacks and input port buffers on the netlist of runs/027,-172.1,-16621.9,9.7,1260,0,16985.0
+029,tm_slice,place,run b: release list netlist and six-row stacks without port buffers (stopped after routing),7.8,,-8.3,3808,,
+029,tm_slice,place,run c: release list netlist; six-row stacks; input port buffers (committed flow),8.4,0.0,19.3,4471,,16088.9
+029,tm_slice,cts,run c,21.7,0.0,10.0,,,16434.0
+029,tm_slice,route,run c: router clean; 667 pins past a slew limit,21.0,0.0,10.1,3378,0,16625.3
+029,tm_slice,final,run c: flat chain loop +14.9 ps; flat hold +6.5 ps; clock spread 44.9 ps; 15 clock segments on M5,21.0,0.0,10.1,,0,16625.3
+031,tm_slice,signoff,whole sign-off of run 029 c: lvs; equiv; gatesim; coverage; mutants; grid; power pass; size open; drc; electrical and timing not reported by 00:10,,,,,,16625.3

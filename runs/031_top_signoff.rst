@@ -1,0 +1,66 @@
+==========================================
+031 Top sign-off with the release list
+==========================================
+
+1. Runs
+=======
+
+The sign-off command ran in full, with ``--record``, on the top of run 029 c
+(the committed flow, layout built from the files of commit 7504439, whose
+RTL is that of commit 8dabf30), in a work tree of its own with the bank of
+runs/026. It started at 21:26 with six cores. This record was written at
+00:10, when these checks had reported:
+
+::
+
+   PASS  lock         2 of 2 items passed
+   OPEN  size         1 of 2 items passed (74,676 cells, at most 51,000)
+   PASS  design       14 of 14 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  mutants      2 of 2 items passed (26 of 30 caught)
+   PASS  rtl          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  power        3 of 3 items passed
+
+The DRC deck had finished 259 of its 665 windows in 110 minutes, so drc,
+electrical, parasitics, slack, corners, clocks, sdc, constrained,
+exceptions, ir, routing, levels, goals, faults and record had not reported,
+and ``runs/signoff.csv`` has no top rows from this run. The bench, coverage,
+mutants and gate-level runs of this record used the bench of commit
+7504439. The two bench phases added later (commits 5663be1 and d54636c) ran
+in the bench, coverage and mutants checks on the RTL, and their gate-level
+runs passed on this layout in a run of the gatesim check alone (24 of 24).
+
+An earlier whole run on the layout of runs/027 c, started at 19:40, was
+stopped by the kernel's out-of-memory handler at about 21:00, while two
+layout runs shared the machine. Its python process held 23 GB. It had
+passed design, structure, bench, coverage, crossings, equiv, gatesim,
+mutants, rtl and placement, with size open. Whole runs are now started with
+no layout run beside them.
+
+2. Findings
+===========
+
+* Grid: passes with the capped via stacks. Whether the M6.W.2 markers of
+  runs/028 are gone waits for the DRC deck.
+* Equivalence: passes, but not as a full proof. Two of 67,767 compare
+  points (run 027 c) and six of 68,883 (this run) rest on 20,000 random
+  cycles, among them the link check's error events and a read engine's
+  in-flight count.
+* Mutants: 26 of 30 caught. The survivors are an ECC correction bit that
+  injection at bits 0 and 1 of a lane cannot reach (2), bank 6's clock
+  enable held on (8), a same-cycle admission compare of stream 1 (12), and
+  the queue manager's live flag of an append link (29). Two more survivors
+  in the release list's new logic (96 and 97) were caught by the bench
+  phases of commits 5663be1 and d54636c, in a mutants run of their own with
+  the same draw (20 of 20 control mutants).
+* Size: the top counts 74,676 cells against 51,000, 2,389 more than in
+  runs/028, mostly the release list (R22).

@@ -17,21 +17,27 @@ target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 in full (SIGNOFF PASS, runs/026): +61.6 ps of setup at SS (estimate, the
 SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
 0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
-violation, filled, streamed to GDS and extracted (runs/027), and the sign-off
-command has run on it in full (runs/028, on the layout of run 027 b, built at
-commit a057ce7 and judged with the bench of commit 19bbd9a); its clock,
-constraint, power, drop and routing checks had not reported when this was
-written. The top meets
-setup and hold in both modes at every corner, the DRC deck finds one rule
-broken in the 665 windows that the command draws, and LVS, equivalence,
-gate-level simulation, coverage and mutants pass. Its sign-off stays open on three items: coupling lifts the slew
-of 54 pins over the 320 ps limit and 23 ports have no input buffer
-(electrical), the M6 pads of the M5-to-M8 supply via stacks break the 640 nm
-M6 width rule (drc), and the top synthesizes to 72,287 cells against 51,000
-(size). The committed flow (run 027 c, from commit 6a76a42) keeps 20 ps of
-setup in hand on extracted wires: sign-off's timing group alone reads +17.3 ps
-at SS on it, and +15.9 ps timed flat across the banks, but 463 pins over the
-slew limit. Every open item stands in `signoff/pending` with its figure.
+violation, filled, streamed to GDS and extracted by the committed flow
+(runs/029 c, commit 7504439), and a whole run of the sign-off command was
+started on it (runs/031). By 00:10 it had passed
+LVS, equivalence, gate-level simulation, coverage, mutants (26 of 30),
+crossings, the grid, the macros and power, with size open (74,676 cells
+against 51,000). Its DRC deck, electrical, timing, drop and routing checks
+had not reported, so the top's sign-off on this layout is not complete. The
+flow's own extraction reads +21.0 ps of setup at SS and +10.1 ps of hold at
+FF, and timed flat across the banks the chain loop meets by +14.9 ps
+(estimate). The open items are the size, slews under coupling (667 pins
+past the limit on the flow's own extraction), the M6 width rule whose fix
+(capped supply via stacks) the DRC deck has not yet judged, and 15 clock
+segments on M5 in the rule report. Every open item stands in `signoff/pending` with its
+figure.
+
+**RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
+whole sign-off (runs/026, whose bank RTL has not changed since) and of the
+top's layout and sign-off run (runs/029 c, runs/031, not complete). A later
+change to `rtl/` needs a reason from a report, a review finding or a failing
+test, named in its commit. Coverage of both levels runs in CI from the
+freeze on.
 
 ## Targets and results
 
@@ -43,24 +49,25 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +61.6 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/026 |
 | Hold at FF (bank) | 10 ps uncertainty | +10.5 ps | runs/026 |
-| Clock, setup and hold (top) | as above | run 027 b: +4.0 ps setup at SS, +8.0 ps hold at FF (both modes, every corner met); run 027 c: +17.3 ps and +9.0 ps. Banks by their Liberty views (SRAM views typical only: estimate) | runs/028 |
-| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +15.9 ps at SS, hold +3.0 ps at FF (estimate); signed-off layout: -5.7 ps at SS | runs/027 (c, b), `make flat-timing` |
-| Detailed route (top) | no violations | 0 router violations, 0 shorts or opens (`check_wiring`) | runs/027 (b, c) |
+| Clock, setup and hold (top) | as above | committed flow (run 029 c): +21.0 ps setup at SS, +10.1 ps hold at FF on the flow's extraction; sign-off's timing on it had not reported. Run 027 b: +4.0 ps and +8.0 ps (sign-off, both modes, every corner met); run 027 c: +17.3 ps and +9.0 ps. Banks by their Liberty views (SRAM views typical only: estimate) | runs/029, runs/028 |
+| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +14.9 ps at SS, hold +6.5 ps at FF (estimate) | runs/029 (c), `make flat-timing` |
+| Detailed route (top) | no violations | 0 router violations, 0 opens or shorts (`check_wiring`) | runs/029 (c) |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
-| Setup at placement (top) | no worse than -62 ps | +2.6 ps after the placement's repair (estimated wires) | runs/027 (b) |
-| Global route overflow (top) | none before detailed routing | 2,631 tracks at placement, 2,461 at the route stage; the router cleared them | runs/027 (b) |
+| Setup at placement (top) | no worse than -62 ps | +8.4 ps after the placement's repair (estimated wires) | runs/029 (c) |
+| Global route overflow (top) | none before detailed routing | 4,471 tracks at placement, 3,378 at the route stage; the router cleared them | runs/029 (c) |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions); 43.07 Gb/s of collision slots in `test=collision` | bench on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
-| SLVT share | at most 25% of cells | 3.54% of 222,041 cells, both levels routed | runs/027 (c), `make slvt` |
+| Ingress while trimming | two cells per cycle (inN_ready high) | 200 of 200 cycles high behind a busy walker (R22; was 59.3% with 132 cycles low before the release list) | bench `test=trim`, phase `walker_busy_ingress` |
+| SLVT share | at most 25% of cells | 3.90% of 223,610 cells, both levels routed | runs/029 (c), `make slvt` |
 | Partition utilization | 52% | 52.35% routed | runs/026 |
-| Channels between partitions | at most 12 um | 11.97 um | runs/027, `make utilization-top` |
-| Skew across partitions and top | 100 ps | 77.8 ps at SS, 55.2 ps at FF, flat over 37,920 register clock pins | runs/027 (b, c), `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.33%; top not reported: the sign-off run's drop analysis had not ended when this was written | runs/026, runs/028 |
-| Size | 1.5 x 34,000 top cells | 72,287 top cells (bank 9,701) | runs/028 |
-| Mutants caught | at least 26 of 30 | bank 26, top 26 | runs/026, runs/028 |
-| Manufacturability rule report | clean on every routed database | bank clean; top clean (0 shapes on reserved M7 tracks, 0 clock segments off M6-M7, padding on all 26,116 listed instances) | `make rules`, runs/027 (b, c) |
-| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/027 (b, c) |
+| Channels between partitions | at most 12 um | 11.97 um | runs/029 (c), `make utilization-top` |
+| Skew across partitions and top | 100 ps | 44.9 ps at SS, 33.5 ps at FF, flat over 38,292 register clock pins | runs/029 (c), `make skew` |
+| Static IR drop | 1% bank, 2% top | bank 0.33%; top not reported: the sign-off runs' drop analysis had not ended when this was written | runs/026, runs/031 |
+| Size | 1.5 x 34,000 top cells | 74,676 top cells (bank 9,701) | runs/031 |
+| Mutants caught | at least 26 of 30 | bank 26, top 26 (control logic 20 of 20 with the last bench phases) | runs/026, runs/031 |
+| Manufacturability rule report | clean on every routed database | bank clean; top: 0 shapes on reserved M7 tracks and padding on all 27,946 listed instances, but 15 segments of 3 clock nets above leaf level on M5 (open) | `make rules`, runs/029 (c) |
+| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/029 (c) |
 
 ## Using the repository
 
@@ -69,10 +76,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the four unit benches (`make unit`) and the function checks of both
-levels (`signoff run ... --only lock,design,bench,mutants`), then synthesis and
-layout of the bank through global placement, the equivalence proof of that
-netlist, the floorplan checks, and the early sign-off of both levels. It took
-24 minutes on commit 213b85e, on a machine shared with layout runs. Other targets:
+levels (`signoff run ... --only lock,design,bench,coverage,mutants`), then
+synthesis and layout of the bank through global placement, the equivalence
+proof of that netlist, the floorplan checks, and the early sign-off of both
+levels. It took 15 minutes on commit 5663be1 in a clean clone with an empty
+HOME, on a machine shared with a sign-off run. Other targets:
 
 | Target | What it builds or runs |
 |---|---|
