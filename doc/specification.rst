@@ -308,7 +308,7 @@ were applied to the SRAM on top of its 10% derate, its delay would grow by a
 further 12 ps.
 
 The loop's margin is the setup slack that flat timing reports on this path
-across both levels at SS: +15.9 ps on the routed slice of run 027 c, from
+across both levels at SS: +14.9 ps on the routed slice of run 029 c, from
 bank 3's link macro to the queue manager's head registers. Like every figure
 in Table 6 it rests on the SRAM's typical-only view and is an estimate.
 
@@ -747,27 +747,27 @@ Cell stream ports           625 ps input delay          Sign-off port budgets   
 Egress stream ports         450 ps output delay         Sign-off port budgets        Top pending
 AXI4-Lite ports             1,100 ps of 2.5 ns, each    Sign-off port budgets        Top pending
                             way
-Skew                        100 ps across partitions    Flat timing of the slice     77.8 ps at SS, 55.2 ps at FF (run
-                            and top                                                  027 c)
-SLVT cells                  At most 25% of cells        Count in each level's final  3.54% of 222,041 cells, both
-                                                        netlist                      levels routed (run 027 c)
+Skew                        100 ps across partitions    Flat timing of the slice     44.9 ps at SS, 33.5 ps at FF (run
+                            and top                                                  029 c)
+SLVT cells                  At most 25% of cells        Count in each level's final  3.90% of 223,610 cells, both
+                                                        netlist                      levels routed (run 029 c)
 Partition utilization       52%                         Floorplan check in CI, bank  52.35% routed (run 026)
                                                         placement
 Channels between partitions At most 12 um               Floorplan check in CI        11.97 um (run 024)
 Static IR drop              3% per rail, 1% bank and 2% Sign-off drop analysis at    Bank 0.33% (run 026); top pending
                             top                         each level
 Chain turnaround            At most 4 cycles, read to   ``test=alternate``, flat     4 cycles in ``test=alternate``;
-                            read                        timing of the chain loop     chain loop +15.9 ps flat at SS
-                                                                                     (run 027 c, estimate)
+                            read                        timing of the chain loop     chain loop +14.9 ps flat at SS
+                                                                                     (run 029 c, estimate)
 Throughput                  819.2 Gb/s each way, less   ``test=workload``            819.2 Gb/s in and out; 43.07 Gb/s
                             bank collisions                                          of collision slots in
                                                                                      ``test=collision``
-Size                        About 177,000 cells, 48     Sign-off size check, first   Bank 9,701 and top 72,317
-                            SRAM macros                 synthesis                    synthesized cells; the top is over
-                                                                                     its bar
+Size                        About 177,000 cells, 48     Sign-off size check, first   Bank 9,701 and top 74,676 cells
+                            SRAM macros                 synthesis                    (run 031); the top is over its
+                                                                                     bar
 Manufacturability rules     Zero shapes on reserved     Rule report of every routed  Bank clean (run 026's database);
-                            tracks, zero off-layer      database                     top clean (runs 027 b and c)
-                            clock trunk segments,
+                            tracks, zero off-layer      database                     top: 15 clock segments on M5
+                            clock trunk segments,                                    (run 029 c), else clean
                             padding on every listed
                             instance
 =========================== =========================== ============================ ==================================
