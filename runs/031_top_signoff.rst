@@ -9,7 +9,7 @@ The sign-off command ran in full, with ``--record``, on the top of run 029 c
 (the committed flow, layout built from the files of commit 7504439, whose
 RTL is that of commit 8dabf30), in a work tree of its own with the bank of
 runs/026. It started at 21:26 with six cores. This record was written at
-00:10, when these checks had reported:
+00:50, when these checks had reported:
 
 ::
 
@@ -29,10 +29,14 @@ runs/026. It started at 21:26 with six cores. This record was written at
    PASS  macros       7 of 7 items passed
    PASS  lvs          7 of 7 items passed
    PASS  power        3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed (slew in each mode and corner)
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
 
-The DRC deck had finished 259 of its 665 windows in 110 minutes, so drc,
-electrical, parasitics, slack, corners, clocks, sdc, constrained,
-exceptions, ir, routing, levels, goals, faults and record had not reported,
+The DRC deck had finished 378 of its 665 windows in 3 h 20 min, so drc,
+clocks, sdc, constrained, exceptions, ir, routing, levels, goals, faults and
+record had not reported,
 and ``runs/signoff.csv`` has no top rows from this run. The bench, coverage,
 mutants and gate-level runs of this record used the bench of commit
 7504439. The two bench phases added later (commits 5663be1 and d54636c) ran
@@ -46,9 +50,41 @@ passed design, structure, bench, coverage, crossings, equiv, gatesim,
 mutants, rtl and placement, with size open. Whole runs are now started with
 no layout run beside them.
 
-2. Findings
+2. Figures
+==========
+
+Table 1 gives the timing and electrical figures from the reports of the
+slack and electrical checks. Slack that rests on the SRAMs' typical-only
+views inside the banks is an estimate.
+
+============================= ================== ================== ============
+Figure                        Run 029 c (031)    Run 027 b (028)    Limit
+============================= ================== ================== ============
+Setup, func SS                +22.8 ps           +4.0 ps            0
+Setup, func TT / FF           +157.6 / +228.9 ps +122.2 ps (TT)     0
+Hold, func SS / TT            +23.0 / +15.2 ps   +23.9 / +16.8 ps   0
+Hold, func FF                 +9.7 ps            +8.0 ps            0
+Hold, shift FF                +9.7 ps            +8.0 ps            0
+Slew over 320 ps, SS          435 pins           54 pins            0
+Slew over 320 ps, TT / FF     75 / 49 pins       14 / 12 pins       0
+Worst slew, SS                495.5 ps           419.2 ps           320 ps
+Ports without a buffer        0                  23                 0
+Top cells                     74,676             72,287             51,000
+============================= ================== ================== ============
+
+3. Findings
 ===========
 
+* Slack: setup and hold are met in both modes at every corner, setup by
+  22.8 ps at SS and hold by 9.7 ps at FF.
+* Electrical: the port buffers pass. The slews that fail are those of
+  runs/029: the worst, ``_104184_/B2``, reads 529.6 ps on the flow's
+  extraction and 495.5 ps here. Runs 027 c and 029 c, which keep 20 ps of
+  setup in hand on extracted wires, both end with several hundred pins past
+  the limit, against 54 in run 027 b, which kept none. On run 027 c a probe
+  of the worst nets found ingress register outputs in the band routed 2.2
+  to 3.3 times their bounding box (136 um of wire over a 41.9 um box).
+  Run 029 c's nets were not probed.
 * Grid: passes with the capped via stacks. Whether the M6.W.2 markers of
   runs/028 are gone waits for the DRC deck.
 * Equivalence: passes, but not as a full proof. Two of 67,767 compare

@@ -19,17 +19,17 @@ SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
 0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
 violation, filled, streamed to GDS and extracted by the committed flow
 (runs/029 c, commit 7504439), and a whole run of the sign-off command was
-started on it (runs/031). By 00:10 it had passed
+started on it (runs/031). By 00:50 it had passed
 LVS, equivalence, gate-level simulation, coverage, mutants (26 of 30),
-crossings, the grid, the macros and power, with size open (74,676 cells
-against 51,000). Its DRC deck, electrical, timing, drop and routing checks
-had not reported, so the top's sign-off on this layout is not complete. The
-flow's own extraction reads +21.0 ps of setup at SS and +10.1 ps of hold at
-FF, and timed flat across the banks the chain loop meets by +14.9 ps
-(estimate). The open items are the size, slews under coupling (667 pins
-past the limit on the flow's own extraction), the M6 width rule whose fix
-(capped supply via stacks) the DRC deck has not yet judged, and 15 clock
-segments on M5 in the rule report. Every open item stands in `signoff/pending` with its
+crossings, the grid, the macros, power, parasitics, slack and corners:
+setup is met by +22.8 ps at SS and hold by +9.7 ps at FF, in both modes at
+every corner. Size (74,676 cells against 51,000) and electrical (435 pins
+over the 320 ps slew limit at SS under coupling, worst 495.5 ps; every port
+now buffered) are open. Its DRC deck, drop and routing checks had not
+reported, so the top's sign-off on this layout is not complete, and whether
+the capped supply via stacks clear the M6 width rule is not yet judged.
+Timed flat across the banks, the chain loop meets by +14.9 ps (estimate).
+The rule report finds 15 clock segments on M5. Every open item stands in `signoff/pending` with its
 figure.
 
 **RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
@@ -49,7 +49,7 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +61.6 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/026 |
 | Hold at FF (bank) | 10 ps uncertainty | +10.5 ps | runs/026 |
-| Clock, setup and hold (top) | as above | committed flow (run 029 c): +21.0 ps setup at SS, +10.1 ps hold at FF on the flow's extraction; sign-off's timing on it had not reported. Run 027 b: +4.0 ps and +8.0 ps (sign-off, both modes, every corner met); run 027 c: +17.3 ps and +9.0 ps. Banks by their Liberty views (SRAM views typical only: estimate) | runs/029, runs/028 |
+| Clock, setup and hold (top) | as above | committed flow (run 029 c): +22.8 ps setup at SS, +9.7 ps hold at FF, both modes, every corner met (flow's own extraction: +21.0 ps and +10.1 ps). Banks by their Liberty views (SRAM views typical only: estimate) | runs/031, runs/029 |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +14.9 ps at SS, hold +6.5 ps at FF (estimate) | runs/029 (c), `make flat-timing` |
 | Detailed route (top) | no violations | 0 router violations, 0 opens or shorts (`check_wiring`) | runs/029 (c) |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
