@@ -9,7 +9,7 @@ The sign-off command ran in full, with ``--record``, on the top of run 029 c
 (the committed flow, layout built from the files of commit 7504439, whose
 RTL is that of commit 8dabf30), in a work tree of its own with the bank of
 runs/026. It started at 21:26 with six cores. This record was written at
-00:50, when these checks had reported:
+02:15, when these checks had reported:
 
 ::
 
@@ -33,10 +33,12 @@ runs/026. It started at 21:26 with six cores. This record was written at
    PASS  parasitics   3 of 3 items passed
    PASS  slack        36 of 36 items passed
    PASS  corners      11 of 11 items passed
+   PASS  drc          3 of 4 items passed (the fourth is the pending row
+                      of M6.W.2, under which nothing fails any more)
 
-The DRC deck had finished 378 of its 665 windows in 3 h 20 min, so drc,
-clocks, sdc, constrained, exceptions, ir, routing, levels, goals, faults and
-record had not reported,
+The DRC deck took 4 h 35 min over its 665 windows. Clocks, sdc,
+constrained, exceptions, ir, routing, levels, goals, faults and record had
+not reported,
 and ``runs/signoff.csv`` has no top rows from this run. The bench, coverage,
 mutants and gate-level runs of this record used the bench of commit
 7504439. The two bench phases added later (commits 5663be1 and d54636c) ran
@@ -85,8 +87,11 @@ Top cells                     74,676             72,287             51,000
   of the worst nets found ingress register outputs in the band routed 2.2
   to 3.3 times their bounding box (136 um of wire over a 41.9 um box).
   Run 029 c's nets were not probed.
-* Grid: passes with the capped via stacks. Whether the M6.W.2 markers of
-  runs/028 are gone waits for the DRC deck.
+* Grid and DRC: the grid passes with the capped via stacks, and the deck
+  finds no marker of a judged rule in the 665 windows that it drew, so the
+  269 M6.W.2 markers of runs/028 are gone and that pending row is removed.
+  337,154 markers lie in 13 rules that stock blocks break too, which the
+  command does not judge.
 * Equivalence: passes, but not as a full proof. Two of 67,767 compare
   points (run 027 c) and six of 68,883 (this run) rest on 20,000 random
   cycles, among them the link check's error events and a read engine's

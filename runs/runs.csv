@@ -69,4 +69,4 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 029,tm_slice,cts,run c,21.7,0.0,10.0,,,16434.0
 029,tm_slice,route,run c: router clean; 667 pins past a slew limit,21.0,0.0,10.1,3378,0,16625.3
 029,tm_slice,final,run c: flat chain loop +14.9 ps; flat hold +6.5 ps; clock spread 44.9 ps; 15 clock segments on M5,21.0,0.0,10.1,,0,16625.3
-031,tm_slice,signoff,whole sign-off of run 029 c: slack met at every corner; electrical open (435 slews at SS); size open; drc not reported by 00:50,22.8,0.0,9.7,,,16625.3
+031,tm_slice,signoff,whole sign-off of run 029 c: slack met at every corner; drc clean on judged rules (M6.W.2 gone); electrical open (435 slews at SS); size open; ir and routing not reported by 02:15,22.8,0.0,9.7,,0,16625.3

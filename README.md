@@ -19,17 +19,17 @@ SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
 0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
 violation, filled, streamed to GDS and extracted by the committed flow
 (runs/029 c, commit 7504439), and a whole run of the sign-off command was
-started on it (runs/031). By 00:50 it had passed
-LVS, equivalence, gate-level simulation, coverage, mutants (26 of 30),
+started on it (runs/031). By 02:15 it had passed
+LVS, DRC (no marker of a judged rule in 665 windows, the M6 width rule now
+met), equivalence, gate-level simulation, coverage, mutants (26 of 30),
 crossings, the grid, the macros, power, parasitics, slack and corners:
 setup is met by +22.8 ps at SS and hold by +9.7 ps at FF, in both modes at
 every corner. Size (74,676 cells against 51,000) and electrical (435 pins
 over the 320 ps slew limit at SS under coupling, worst 495.5 ps; every port
-now buffered) are open. Its DRC deck, drop and routing checks had not
-reported, so the top's sign-off on this layout is not complete, and whether
-the capped supply via stacks clear the M6 width rule is not yet judged.
-Timed flat across the banks, the chain loop meets by +14.9 ps (estimate).
-The rule report finds 15 clock segments on M5. Every open item stands in `signoff/pending` with its
+now buffered) are open. Its drop, routing, clock and constraint checks had
+not reported, so the top's sign-off on this layout is not complete. Timed
+flat across the banks, the chain loop meets by +14.9 ps (estimate). The
+rule report finds 15 clock segments on M5. Every open item stands in `signoff/pending` with its
 figure.
 
 **RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
