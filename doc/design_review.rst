@@ -131,7 +131,10 @@ deferred link queue to all eight entries while port 0 reads that bank on
 every cycle, and then by aiming sixteen link writes at one bank (R20). The
 trim run holds the phases of R21, R22 and R25, cuts packets while a
 stream's builder link queue waits on a bank's credit, and ends by releasing
-four long packets through one walker before a fill to the admission bound. The protocol models pass at the sizes that
+four long packets through one walker before a fill to the admission bound. The full run ends with a cell from each
+stream arriving in one cycle at one cell below a queue's admission bound, of which only one may be stored. The link
+ECC run arms a one-bit link error over one-cell appends that meet their chains' tail reads, which write no link, so
+the error must be counted on the next link that is written. The protocol models pass at the sizes that
 model/protocol/README.rst gives, and each rule switched off gives the
 counterexample of its finding (R1 in the two-queue run of ``tm_pipeline.m``,
 R2 with the quarter-busy rule off, R3 with the tail discard, same-cycle tail or

@@ -1425,6 +1425,50 @@ module tm_slice_tb;
 
     blocked_port(32'h33333333);
     blocked_port(32'h66666666);
+    pair_at_bound();
+  endtask
+
+  // Queue 6 alone holds 227 cells at alpha 1/8 with 1,821 free, one cell
+  // below its bound of 228. A one-cell packet of queue 6 then arrives on
+  // each stream in the same cycle. With the counts settled, whichever cell
+  // is checked second counts the first as held and fails, so the queue ends
+  // at its bound and the other packet leaves as a trimmed header.
+  task automatic pair_at_bound();
+    int          bound;
+    tm_packet    pair [2];
+    logic [31:0] held;
+    logic [31:0] headers;
+
+    core_reset();
+    write_register(REG_ALPHA_LO, 32'h30333333);
+    load_credits(0, 32);
+
+    bound = tm_reference_model::fill_bound(TOTAL, 0);
+    for (int index = 0; index < bound - 1; index++) begin
+      send(index % 2, 6, 1, EXPECT_INTACT);
+    end
+    wait_sources(400);
+    tick(32);
+    expect_register(REG_QUEUE_DEPTH + 12'(4 * 6), bound - 1);
+    expect_register(REG_FREE_CELLS, TOTAL - bound + 1);
+
+    pair[0] = model.create(6, 1, EXPECT_ANY);
+    pair[1] = model.create(6, 1, EXPECT_ANY);
+    source_0.push(pair[0], 0, 0);
+    source_1.push(pair[1], 0, 0);
+    wait_sources(100);
+    tick(32);
+    require(pair[0].start_cycle == pair[1].start_cycle, "the pair of cells was not accepted in one cycle");
+    read_register(REG_QUEUE_DEPTH + 12'(4 * 6), held);
+    read_register(REG_QUEUE_DEPTH + 12'(4 * TRIM_QUEUE_0), headers);
+    $display("pair_at_bound: bound %0d, queue 6 holds %0d, trimmed headers %0d", bound, held, headers);
+    require(int'(held) == bound && int'(headers) == 1,
+            $sformatf("queue 6 holds %0d cells against its bound of %0d, with %0d trimmed headers", held, bound,
+                      headers));
+
+    load_credits(32, 32);
+    drain(2000);
+    account(1'b0);
   endtask
 
   // Port 0 gets no credit while both streams send one-cell packets to its
@@ -1717,6 +1761,7 @@ module tm_slice_tb;
     wait_delivered(400);
     expect_register(REG_ECC_INJECT, 32'h0);
     expect_register(REG_ECC_CORRECTED, 1);
+    link_error_over_direct_appends();
 
     // two bits: the packet ends with an error cell and queue 5 stops
     write_register(REG_ECC_INJECT, 32'h8);
@@ -1772,6 +1817,31 @@ module tm_slice_tb;
     end
     drain(2000);
     account(1'b0);
+  endtask
+
+  // Port 0 starts reading a stream of one-cell packets of queue 3 a few
+  // cycles after it begins, and then reads them as fast as they arrive.
+  // Depending on that delay, an append finds its chain empty, finds the
+  // chain's tail read issued in the same cycle, or links behind the tail.
+  // Only the last writes a link, so a one-bit link error armed before the
+  // stream lands on such a link or on the first link of the eight-cell
+  // packet after it, and must be counted once either way.
+  task automatic link_error_over_direct_appends();
+    for (int delay = 0; delay <= 5; delay++) begin
+      load_credits(0, 32);
+      write_register(REG_ECC_INJECT, 32'h4);
+      model.arm_link(1);
+      for (int index = 0; index < 64; index++) begin
+        send(0, 3, 1, EXPECT_INTACT);
+      end
+      tick(delay);
+      load_credits(32, 32);
+      wait_sources(400);
+      send(1, 6, 8, EXPECT_INTACT);
+      wait_delivered(400);
+      expect_register(REG_ECC_INJECT, 32'h0);
+      expect_register(REG_ECC_CORRECTED, model.expected_corrected);
+    end
   endtask
 
   // A core reset leaves every chain empty and the queue's first cell on
