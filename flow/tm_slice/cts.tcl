@@ -51,7 +51,7 @@ run_hook net_layers
 puts "cts: [llength $pass_names] scan pass-through nets kept to $trunk_layers"
 
 # ---------------------------------------------------------------- repair
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -95,7 +95,7 @@ buffer_ports -inputs
 
 # ---------------------------------------------------------------- repair and legalization
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 detailed_placement

@@ -273,11 +273,22 @@ proc clock_trunk_nets {} {
 set setup_margin  20            ;# ps
 set hold_margin   10            ;# ps
 
+# Before routing, repair_design keeps part of each slew and load limit in
+# hand for what routing adds. With none, placement ended with 275 nets that
+# met their limits too narrowly for routing (RSZ-9914), and the routed top of
+# run 029 c had 435 pins over the 320 ps slew limit at SS, most on long nets
+# that the crowded band pushed onto M2 and M3 (net30812: 88 um wide, 79 um
+# of M2 and 87 um of M3, 495.5 ps at _104184_/B2).
+set place_slew_margin 30        ;# percent of each slew limit
+set place_cap_margin  20        ;# percent of each capacitance limit
+
 # ---------------------------------------------------------------- routing run
 # Past about its seventh round the router's count of violations stopped
-# falling and swung between 500 and 1,000 (runs/025), so it is stopped at
-# half an hour.
-set route_time_limit 1800       ;# s, a route that has not closed by then is stopped
+# falling and swung between 500 and 1,000 (runs/025). The limit holds for
+# every detailed route of the stage together, the repair rounds on extracted
+# wires included, and in run 029 c those rounds ended with 667 pins past
+# their limits "since their time is up" (RCX-0970): they get 45 minutes.
+set route_time_limit 2700       ;# s, a route that has not closed by then is stopped
 set route_iterations 100
 set routed_setup_margin 0      ;# ps, on extracted wires
 
