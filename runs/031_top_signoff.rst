@@ -45,6 +45,14 @@ mutants and gate-level runs of this record used the bench of commit
 in the bench, coverage and mutants checks on the RTL, and their gate-level
 runs passed on this layout in a run of the gatesim check alone (24 of 24).
 
+The run did not finish. Its log ends with the drc check at 02:01, and the
+run was stopped later, while the ir and routing checks still waited for
+cores behind the deck's windows. The routing check then ran alone on the
+same layout (``--only routing``, two cores, 4,294 s) and passed, 6 of 6 items: no marker of the
+router's checker once the markers at its tiles' edges are left out, and no
+open, short or wire outside the die. The top's whole run was made again on
+the layout of runs/032 a (runs/033).
+
 An earlier whole run on the layout of runs/027 c, started at 19:40, was
 stopped by the kernel's out-of-memory handler at about 21:00, while two
 layout runs shared the machine. Its python process held 23 GB. It had

@@ -70,3 +70,10 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 029,tm_slice,route,run c: router clean; 667 pins past a slew limit,21.0,0.0,10.1,3378,0,16625.3
 029,tm_slice,final,run c: flat chain loop +14.9 ps; flat hold +6.5 ps; clock spread 44.9 ps; 15 clock segments on M5,21.0,0.0,10.1,,0,16625.3
 031,tm_slice,signoff,whole sign-off of run 029 c: slack met at every corner; drc clean on judged rules (M6.W.2 gone); electrical open (435 slews at SS); size open; ir and routing not reported by 02:15,22.8,0.0,9.7,,0,16625.3
+032,tm_slice,place,run a: repair_design keeps 30% of slew and 20% of load limits,6.4,0.0,17.7,,,16065.7
+032,tm_slice,cts,run a,39.2,0.0,10.0,,,16368.7
+032,tm_slice,route,run a: routes get 2700 s; 45 pins past a limit,20.7,0.0,10.2,3638,0,17555.9
+032,tm_slice,final,run a: flat chain loop +16.9 ps; flat hold +6.6 ps; clock spread 52.1 ps; rule report clean,20.7,0.0,10.2,,0,17555.9
+032,tm_slice,place,run b: slew margin 50%,13.0,0.0,19.3,,,16619.8
+032,tm_slice,cts,run b,49.7,0.0,10.0,,,16969.7
+032,tm_slice,route,run b: stopped after the first extraction (-182.1 ps),,,,4955,,
