@@ -18,23 +18,25 @@ in full (SIGNOFF PASS, runs/026): +61.6 ps of setup at SS (estimate, the
 SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
 0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
 violation, filled, streamed to GDS and extracted by the committed flow
-(runs/029 c, commit 7504439), and a whole run of the sign-off command was
-started on it (runs/031). By 02:15 it had passed
-LVS, DRC (no marker of a judged rule in 665 windows, the M6 width rule now
-met), equivalence, gate-level simulation, coverage, mutants (26 of 30),
-crossings, the grid, the macros, power, parasitics, slack and corners:
-setup is met by +22.8 ps at SS and hold by +9.7 ps at FF, in both modes at
-every corner. Size (74,676 cells against 51,000) and electrical (435 pins
-over the 320 ps slew limit at SS under coupling, worst 495.5 ps; every port
-now buffered) are open. Its drop, routing, clock and constraint checks had
-not reported, so the top's sign-off on this layout is not complete. Timed
-flat across the banks, the chain loop meets by +14.9 ps (estimate). The
-rule report finds 15 clock segments on M5. Every open item stands in `signoff/pending` with its
-figure.
+(run 032 a, commit 79de1cd), and a whole run of the sign-off command was
+started on it (runs/033). Its static drop analysis, the first to reach
+the top, finds 39.0% on VDD and 29.8% on VSS against 2%: each bank's
+current enters through 48 via stacks on 8 of its 25 supply pins, and the
+top's own cells drop up to 14.7%. The grid must be rebuilt. LVS, DRC,
+equivalence, gate-level simulation, coverage, mutants (28 of 30),
+crossings, the grid, the macros, power, parasitics, slack and corners pass:
+setup is met by +22.1 ps at SS and hold by +8.1 ps at FF, in both modes at
+every corner. Size (74,676 cells against 51,000) and electrical
+(47 pins over the 320 ps slew limit at SS, worst 402.1 ps on the
+scan-enable tree, against 435 on run 029 c) are open. Timed flat across the
+banks, the chain loop meets by +16.9 ps (estimate), and the rule report is
+clean on both levels. Every open item stands in `signoff/pending` with its
+figure. The run's clock, constraint, routing and level checks had not
+reported when this was written.
 
 **RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
 whole sign-off (runs/026, whose bank RTL has not changed since) and of the
-top's layout and sign-off run (runs/029 c, runs/031, not complete). A later
+top's layout and whole sign-off run (run 032 a, runs/033). A later
 change to `rtl/` needs a reason from a report, a review finding or a failing
 test, named in its commit. Coverage of both levels runs in CI from the
 freeze on.
@@ -49,25 +51,26 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +61.6 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/026 |
 | Hold at FF (bank) | 10 ps uncertainty | +10.5 ps | runs/026 |
-| Clock, setup and hold (top) | as above | committed flow (run 029 c): +22.8 ps setup at SS, +9.7 ps hold at FF, both modes, every corner met (flow's own extraction: +21.0 ps and +10.1 ps). Banks by their Liberty views (SRAM views typical only: estimate) | runs/031, runs/029 |
-| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +14.9 ps at SS, hold +6.5 ps at FF (estimate) | runs/029 (c), `make flat-timing` |
-| Detailed route (top) | no violations | 0 router violations, 0 opens or shorts (`check_wiring`) | runs/029 (c) |
+| Clock, setup and hold (top) | as above | committed flow (run 032 a): +22.1 ps setup at SS, +8.1 ps hold at FF, both modes, every corner met (flow's own extraction: +20.7 ps and +10.2 ps). Banks by their Liberty views (SRAM views typical only: estimate) | runs/033, runs/032 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 47 pins over at SS (worst 402.1 ps, on the scan-enable tree), 1 at TT and FF (435 at SS on run 029 c); every port buffered | runs/033 |
+| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +16.9 ps at SS, hold +26.2 ps at SS and +6.6 ps at FF (estimate) | runs/032 (a), `make flat-timing` |
+| Detailed route (top) | no violations | 0 router violations, 0 opens or shorts (`check_wiring`) | runs/032 (a) |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
-| Setup at placement (top) | no worse than -62 ps | +8.4 ps after the placement's repair (estimated wires) | runs/029 (c) |
-| Global route overflow (top) | none before detailed routing | 4,471 tracks at placement, 3,378 at the route stage; the router cleared them | runs/029 (c) |
+| Setup at placement (top) | no worse than -62 ps | +6.4 ps after the placement's repair (estimated wires) | runs/032 (a) |
+| Global route overflow (top) | none before detailed routing | not met: 3,638 tracks at the route stage (at most 8 on an edge), which the detailed router cleared | runs/032 (a) |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions); 43.07 Gb/s of collision slots in `test=collision` | bench on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
 | Ingress while trimming | two cells per cycle (inN_ready high) | 200 of 200 cycles high behind a busy walker (R22; was 59.3% with 132 cycles low before the release list) | bench `test=trim`, phase `walker_busy_ingress` |
-| SLVT share | at most 25% of cells | 3.90% of 223,610 cells, both levels routed | runs/029 (c), `make slvt` |
+| SLVT share | at most 25% of cells | 3.97% of 231,701 cells, both levels routed | runs/032 (a), `make slvt` |
 | Partition utilization | 52% | 52.35% routed | runs/026 |
-| Channels between partitions | at most 12 um | 11.97 um | runs/029 (c), `make utilization-top` |
-| Skew across partitions and top | 100 ps | 44.9 ps at SS, 33.5 ps at FF, flat over 38,292 register clock pins | runs/029 (c), `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.33%; top not reported: the sign-off runs' drop analysis had not ended when this was written | runs/026, runs/031 |
-| Size | 1.5 x 34,000 top cells | 74,676 top cells (bank 9,701) | runs/031 |
-| Mutants caught | at least 26 of 30 | bank 26, top 26 (control logic 20 of 20 with the last bench phases) | runs/026, runs/031 |
-| Manufacturability rule report | clean on every routed database | bank clean; top: 0 shapes on reserved M7 tracks and padding on all 27,946 listed instances, but 15 segments of 3 clock nets above leaf level on M5 (open) | `make rules`, runs/029 (c) |
-| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/029 (c) |
+| Channels between partitions | at most 12 um | 11.97 um | runs/032 (a), `make utilization-top` |
+| Skew across partitions and top | 100 ps | 52.1 ps at SS, 34.1 ps at FF, flat over 38,292 register clock pins | runs/032 (a), `make skew` |
+| Static IR drop | 1% bank, 2% top | bank 0.33%; top not met: 39.0% on VDD and 29.8% on VSS, worst at the banks (open) | runs/026, runs/033 |
+| Size | 1.5 x 34,000 top cells | not met: 74,676 top cells (bank 9,701) | runs/033 |
+| Mutants caught | at least 26 of 30 | bank 26, top 28 (control logic 20 of 20) | runs/026, runs/033 |
+| Manufacturability rule report | clean on every routed database | bank and top clean: 0 shapes on reserved M7 tracks, padding on all 27,958 listed top instances, 0 clock segments above leaf level off M6 and M7 (run 029 c had 15 on M5) | `make rules`, runs/032 (a) |
+| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/032 (a) |
 
 ## Using the repository
 
