@@ -10,7 +10,8 @@ of run 032 a (the committed flow of commit 79de1cd, whose RTL is that of
 commit 8dabf30 and whose bench is that of commit 4e981fe), in a work tree
 of its own with the bank of runs/026. It started at 04:38. Nothing else
 heavy shared the machine; the project's own checks and a CI run at the
-lowest priority ran beside it. The checks reported:
+lowest priority ran beside it. By 08:40, when this record was written, the
+checks below had reported:
 
 ::
 
@@ -40,8 +41,9 @@ lowest priority ran beside it. The checks reported:
    PASS  corners      11 of 11 items passed
    PASS  macros       7 of 7 items passed
 
-   (clocks, sdc, constrained, exceptions, routing, levels, goals, faults
-   and record had not reported when this was written)
+The run had not completed. Clocks, sdc, constrained, exceptions, routing,
+levels, goals, faults and record had not reported, and ``runs/signoff.csv``
+has no top rows from it. Section 4 gives the run's phases.
 
 2. Figures
 ==========
@@ -97,3 +99,27 @@ Top cells                     74,676             74,676             51,000
 * DRC: no marker of a judged rule in the 665 windows drawn; 317,273
   markers lie in 13 rules that stock blocks break too, which the command
   does not judge.
+
+4. Run time
+===========
+
+The command ran its checks in this order on the 13 cores that it was
+given. The table gives when each phase began and ended.
+
+=============================== ============== ==================================
+Phase                           Time           Note
+=============================== ============== ==================================
+Function checks, export         04:38 to 05:03 bench to rtl, 25 minutes
+Power, extraction, first timing 04:49 to 05:51 beside the function checks
+DRC deck, 665 windows           05:36 to 07:21 on all cores; other checks waited
+Drop analysis, VDD and VSS      06:38 to 07:31 10 minutes for each rail
+Timing, last corners            07:05 to 08:09 one corner at a time
+Constraint audit, shift SS      08:11 on       one core, about 15 ports a
+                                               minute of 2,339
+Routing check                   07:45 on       4 of its strips by 08:40; it
+                                               waits while the audit runs
+=============================== ============== ==================================
+
+At that rate the audit alone ends near 10:50, and the routing check's
+strips follow it, so a whole run of the top takes about seven hours on
+this machine. On run 029 c the routing check alone took 4,294 s (runs/031).
