@@ -32,8 +32,9 @@ scan-enable tree, against 435 on run 029 c) are open. Timed flat across the
 banks, the chain loop meets by +16.9 ps (estimate), and the rule report is
 clean on both levels. Every open item stands in `signoff/pending` with its
 figure. The run's clock, constraint, routing and level checks had not
-reported when this was written: its constraint audit takes about 15 ports
-a minute of 2,339, so a whole run of the top takes about seven hours. The
+reported when this was written: its constraint audit checks 15 to 40 of
+the 2,339 ports a minute, so a whole run of the top takes about five and a
+half hours. The
 routing check passed alone on the layout of run 029 c (runs/031).
 
 **RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
