@@ -10,7 +10,7 @@ of run 032 a (the committed flow of commit 79de1cd, whose RTL is that of
 commit 8dabf30 and whose bench is that of commit 4e981fe), in a work tree
 of its own with the bank of runs/026. It started at 04:38. Nothing else
 heavy shared the machine; the project's own checks and a CI run at the
-lowest priority ran beside it. By 08:44, when this record was written, the
+lowest priority ran beside it. By 09:07, when this record was written, the
 checks below had reported:
 
 ::
@@ -114,13 +114,14 @@ Power, extraction, first timing 04:49 to 05:51 beside the function checks
 DRC deck, 665 windows           05:36 to 07:21 on all cores; other checks waited
 Drop analysis, VDD and VSS      06:38 to 07:31 10 minutes for each rail
 Timing, last corners            07:05 to 08:09 one corner at a time
-Constraint audit, shift SS      08:11 on       one core, 696 of 2,339 ports
-                                               by 08:44
+Constraint audit, shift SS      08:11 on       one core; a first pass over
+                                               the 2,339 ports ended near 09:02,
+                                               a second had 397 by 09:07
 Routing check                   07:45 on       4 of its strips by 08:40; it
                                                waits while the audit runs
 =============================== ============== ==================================
 
-The audit took 15 ports a minute at first and 40 later. At the later rate
-it ends near 09:25, and the routing check's strips follow it, so a whole
-run of the top takes about five and a half hours on this machine, with
-nothing else running beside it. On run 029 c the routing check alone took 4,294 s (runs/031).
+The audit's second pass went at about 80 ports a minute, so it ends near
+09:35, and the routing check's 12 remaining strips follow it. A whole run
+of the top therefore takes about five and a half to six hours on this
+machine, with nothing else running beside it. On run 029 c the routing check alone took 4,294 s (runs/031).

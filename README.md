@@ -32,9 +32,9 @@ scan-enable tree, against 435 on run 029 c) are open. Timed flat across the
 banks, the chain loop meets by +16.9 ps (estimate), and the rule report is
 clean on both levels. Every open item stands in `signoff/pending` with its
 figure. The run's clock, constraint, routing and level checks had not
-reported when this was written: its constraint audit checks 15 to 40 of
-the 2,339 ports a minute, so a whole run of the top takes about five and a
-half hours. The
+reported when this was written: its constraint audit passes twice over
+the 2,339 ports on one core, and the routing check waits behind it, so a
+whole run of the top takes about five and a half to six hours. The
 routing check passed alone on the layout of run 029 c (runs/031).
 
 **RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
