@@ -8,12 +8,43 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# ---------------------------------------------------------------- reserved-track gaps
+# Every fourth M7 track is reserved over the whole die (floorplan.tcl), and
+# the grid may put no shape there. A via stack from M5 to M8 has an M7 pad
+# 0.12 um wide, which fits only in the gap between two reserved tracks:
+# pdngen drops every stack whose pad would touch one. The first top grid put
+# its M5 straps and the banks' pins on a 10.8 or 5.4 um pitch, which drifts
+# across the 0.256 um period of the reserved tracks, so that most crossings
+# lost their stack: 48 stacks on 8 of a bank's 25 supply pins, and the
+# static drop analysis read 39% (runs/033). Every M7 shape of the grid is
+# therefore centred in a gap, and everything is placed on that period.
+set m7_layer   [[ord::get_db_tech] findLayer $reserved_layer]
+lassign [[[ord::get_db_block] findTrackGrid $m7_layer] getGridPatternX 0] m7_origin m7_count m7_step
+set gap_period [expr {$reserved_every * $m7_step}]          ;# dbu
+set gap_first  [expr {$m7_origin + $gap_period / 2}]        ;# dbu, a gap's centre
+
+# The first gap centre at or after x (dbu).
+proc gap_centre_from {x} {
+  global gap_first gap_period
+  return [expr {$gap_first + int(ceil(double($x - $gap_first) / $gap_period)) * $gap_period}]
+}
+
+# pdngen measures a stripe's offset from its grid's lower left corner (the
+# core's, or a macro's outline without its halo) to the centre of its first
+# stripe, which is the ground net's.
+set core_box  [[ord::get_db_block] getCoreArea]
+set gap_um    [expr {$gap_period / 1000.0}]
+set strap_gap_pitch [expr {round($rail_strap_pitch / $gap_um) * $gap_um}]
+set core_m5_offset [um [expr {[gap_centre_from [expr {[$core_box xMin] + [dbu [expr {$rail_strap_pitch / 2}]]}]] - [$core_box xMin]}]]
+
 # ---------------------------------------------------------------- top cells and mesh
 # Rails of the top's own rows rise to M5 straps in the band, the strip and
 # the channels. The M8 and M9 mesh spans the die and is the block's supply
 # pins. M9 pairs repeat at the bump pitch, so that each strap runs under a
 # column of its rail's bumps. Via arrays above M5 get a cut pitch that
 # keeps the spacing of V6 to V8, which pdngen's default arrays break.
+# Each M5 pair is one gap apart and repeats on a whole number of gaps, so
+# that every M5 strap meets every M8 strap of its net with a stack.
 set m9_width 1.600
 
 # The M6 and M7 pads of a stack from M5 to M8 take the height of its cut
@@ -23,8 +54,8 @@ set stack_rows 6
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $rail_strap_pitch \
-  -offset [expr {$rail_strap_pitch / 2}]
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing [expr {$gap_um - 0.120}] \
+  -pitch $strap_gap_pitch -offset $core_m5_offset
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $mesh_pitch \
   -offset [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
@@ -35,12 +66,122 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $sta
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # ---------------------------------------------------------------- banks
-# Each bank's M5 straps are its supply pins. The mesh drops onto them.
-define_pdn_grid -name banks -macro -cells [list $bank_master] -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $stack_rows
+# Each bank's M5 straps are its supply pins, 5.4 um apart for each net,
+# which no gap period follows. Each bank gets M6 straps under the M8 mesh,
+# which cross all 25 pins of each net, and M7 straps centred in gaps, which
+# take the M6 straps up to the mesh. Every pin is then fed under every M8
+# strap of its net. The offsets follow each bank's place, so each bank has
+# a grid of its own.
+set bank_m6_width 0.544                              ;# the widest M6 of the width table
+# An M7 strap of the least width sits on the gap's middle track, one track
+# in all: 0.096 um from each reserved track's edge, more than the 0.072 um
+# that a wide neighbour needs, so that the chip's routes on the reserved
+# tracks keep their spacing. Its vias rise straight from the M6 strap to
+# the M8 strap above it, so the thin strap carries no current along itself.
+set bank_m7_width 0.032
+set bank_m7_pitch [expr {$strap_gap_pitch / 2}]     ;# for each net, 21 gaps
+set bank_m7_pair  [expr {10 * $gap_um}]               ;# VSS to VDD
+set m8_ground_first [expr {[$core_box yMin] + [dbu [expr {$mesh_pitch / 2}]]}]   ;# dbu, the first VSS M8 centre
+foreach bank $banks {
+  set box [$bank getBBox]
+  set name [$bank getName]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set pitch [dbu $mesh_pitch]
+  set m6_offset [um [expr {$m8_ground_first + int(ceil(double($y0 - $m8_ground_first) / $pitch)) * $pitch - $y0}]]
+  set m7_offset [um [expr {[gap_centre_from [expr {$x0 + [dbu 1.0]}]] - $x0}]]
+  define_pdn_grid -name bank_$name -macro -instances [list $name] -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid bank_$name -layer M6 -width $bank_m6_width -spacing [expr {2.6 - $bank_m6_width}] \
+    -pitch $mesh_pitch -offset $m6_offset
+  add_pdn_stripe -grid bank_$name -layer M7 -width $bank_m7_width \
+    -spacing [expr {$bank_m7_pair - $bank_m7_width}] -pitch $bank_m7_pitch -offset $m7_offset
+  add_pdn_connect -grid bank_$name -layers {M5 M6} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid bank_$name -layers {M6 M7} -cut_pitch {0.08 0.08}
+  add_pdn_connect -grid bank_$name -layers {M7 M8} -cut_pitch {0.08 0.08}
+}
 
 pdngen
+
+# ---------------------------------------------------------------- stacks
+# Every M5 strap of the top must meet every M8 strap of its net that it
+# crosses with a stack, and every supply pin of a bank every M6 strap of its
+# net over that bank. A crossing without its via stops the stage.
+proc supply_shapes {net} {
+  set shapes {}
+  set vias {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [expr {[$wire getBlockVia] ne "NULL" ? [[$wire getBlockVia] getName] : [[$wire getTechVia] getName]}]
+        if {[string match -nocase VIA56* $via]} {
+          set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+          dict lappend vias [expr {$x / 100}] [list $x [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+        }
+        continue
+      }
+      dict lappend shapes [[$wire getTechLayer] getName] [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+  return [list $shapes $vias]
+}
+
+proc has_via {vias x y1 y2} {
+  for {set key [expr {($x - 60) / 100}]} {$key <= ($x + 60) / 100} {incr key} {
+    if {![dict exists $vias $key]} continue
+    foreach via [dict get $vias $key] {
+      lassign $via vx vy
+      if {abs($vx - $x) <= 60 && $vy >= $y1 && $vy <= $y2} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc count_missing_stacks {} {
+  set missing 0
+  set crossings 0
+  foreach net {VDD VSS} {
+    lassign [supply_shapes $net] shapes vias
+    # The top's M5 straps under its M8 straps.
+    foreach m5 [dict get $shapes M5] {
+      lassign $m5 ax1 ay1 ax2 ay2
+      foreach m8 [dict get $shapes M8] {
+        lassign $m8 bx1 by1 bx2 by2
+        if {$ax1 >= $bx1 && $ax2 <= $bx2 && $by1 >= $ay1 && $by2 <= $ay2} {
+          incr crossings
+          incr missing [expr {![has_via $vias [expr {($ax1 + $ax2) / 2}] $by1 $by2]}]
+        }
+      }
+    }
+    # Each bank's supply pins under the M6 straps over it.
+    foreach bank [macros_of $::bank_master] {
+      set transform [$bank getTransform]
+      foreach mterm [[$bank getMaster] getMTerms] {
+        if {[$mterm getName] ne $net} continue
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M5"} continue
+            set rect [$box getBox]
+            $transform apply $rect
+            foreach m6 [dict get $shapes M6] {
+              lassign $m6 bx1 by1 bx2 by2
+              if {$bx2 - $bx1 < 10000} continue
+              if {[$rect xMin] >= $bx1 && [$rect xMax] <= $bx2 && $by1 >= [$rect yMin] && $by2 <= [$rect yMax]} {
+                incr crossings
+                incr missing [expr {![has_via $vias [expr {([$rect xMin] + [$rect xMax]) / 2}] $by1 $by2]}]
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "pdn: $crossings supply crossings from M5 up, $missing without a stack"
+  return $missing
+}
+if {[count_missing_stacks]} {
+  error "pdn: supply crossings without a stack"
+}
 
 # ---------------------------------------------------------------- bumps
 # Bumps sit on the M9 straps, one rail's rows half a pitch above the other's,

@@ -86,6 +86,18 @@ foreach {group region} $groups {
 # ---------------------------------------------------------------- scan chains
 stitch_scan_chains $lockup_latch $stitch_band
 buffer_scan_enable scan_en $scan_enable_buffer $scan_enable_fanout $stitch_band $scan_enable_span
+# Above the first level the enable's buffers drive spans of 40 um and more
+# (164 um of wire under one buffer in run 032 a, whose input slew was 402 ps
+# at SS): they take a stronger buffer, and no repair resizes any of them.
+set trunk_master [[ord::get_db] findMaster $scan_enable_trunk_buffer]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^scan_enable_([0-9]+)_[0-9]+$} [$inst getName] -> level]} {
+    if {$level >= 1} {
+      $inst swapMaster $trunk_master
+    }
+    $inst setDoNotTouch 1
+  }
+}
 global_connect
 
 # ---------------------------------------------------------------- input buffers

@@ -200,6 +200,7 @@ set stitch_band        10.8
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
 set scan_enable_span   20.0     ;# um along a band for one enable buffer
+set scan_enable_trunk_buffer BUFx8_ASAP7_75t_R   ;# levels above the first
 
 # ---------------------------------------------------------------- sizing
 # The top has no utilization target of its own. Its cells must fit the
