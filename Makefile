@@ -174,12 +174,13 @@ $(BANK)/views/tm_bank_%.lib: $(BANK)/views/tm_bank.lef ;
 # Top level
 # ============================================================================
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top
 synth-top:     $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 place-top:     $(TOP)/place.odb
 cts-top:       $(TOP)/cts.odb
 route-top:     $(TOP)/route.odb
+eco-top:       $(TOP)/eco.odb
 final-top:     $(TOP)/final.odb
 
 BANK_VIEWS := $(BANK)/views/tm_bank.lef $(BANK)/views/tm_bank_ss.lib
@@ -220,8 +221,8 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 TOP_SDC        := constraints/tm_slice_func.sdc constraints/tm_slice_shift.sdc
 TOP_BANK_VIEWS := $(BANK_VIEWS) $(BANK)/views/tm_bank_ff.lib
 
-$(TOP)/cts.odb $(TOP)/route.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES)
-$(TOP)/route.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES) $(PNR_ALLOW_ROUTE) $(PNR_ALLOW_SHORTS)
+$(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES)
+$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES) $(PNR_ALLOW_ROUTE) $(PNR_ALLOW_SHORTS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/place.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
@@ -239,8 +240,16 @@ $(TOP)/route.stamp: $(TOP)/cts.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(call run_layout,$(TOP),tm_slice,route)
 
-$(TOP)/final.stamp: $(TOP)/route.odb $(BANK)/final.odb FORCE
-	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/route.odb $(BANK)/final.gds $(TOP_BANK_VIEWS) \
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/route.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
+	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/eco.tcl tools/hooks/net_layers.tcl \
+	  tools/hooks/eco.tcl tools/hooks/top_eco.tcl)
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call run_layout,$(TOP),tm_slice,eco)
+
+$(TOP)/final.stamp: $(TOP)/eco.odb $(BANK)/final.odb FORCE
+	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/eco.odb $(BANK)/final.gds $(TOP_BANK_VIEWS) \
 	  $(TOP_SDC) $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/final.tcl tools/hooks/top_stream.tcl \
 	  tools/hooks/top_final.tcl)
 

@@ -659,11 +659,35 @@ the clock and reset pins sit at the foot of the channel between columns 1 and
 15. Power grid
 ==============
 
-Supply enters the slice on M8 and M9, which carry supply only. Their straps
-cover the whole outline and reach the top's rows and the banks' M5 pins through
-via stacks, which take M6 and M7 tracks. In the bank, M5 straps are the supply
-pins. They feed the standard-cell rails on M1 and M2 and the macros' supply
-bars, which run on M4 across each macro.
+Supply enters the slice on M8 and M9, which carry supply only. Each rail's
+bumps stand on M9 straps 1.6 um wide, 50.4 um apart, and the M8 mesh below
+them has a 1.6 um strap of each rail every 21.6 um across the whole outline.
+The top's rows have rails on M1 and M2 and M5 straps 0.12 um wide, which rise
+to the mesh through via stacks. In the bank, M5 straps are the supply pins,
+25 for each rail, 5.4 um apart. They feed the standard-cell rails on M1 and M2
+and the macros' supply bars, which run on M4 across each macro.
+
+Every fourth M7 track is reserved (section 18), so a grid shape on M7 must lie
+in the 0.224 um gap between two reserved tracks, and a stack whose M7 pad
+would touch one is dropped. The grid is therefore laid out on the 0.256 um
+period of the reserved tracks:
+
+* The top's M5 straps come in pairs one period apart and repeat every
+  10.752 um (42 periods), centred in gaps, so every M5 strap meets every M8
+  strap of its rail with a stack.
+* The banks' pins follow no such period. Each bank gets an M6 strap
+  0.544 um wide under each M8 strap, which meets all 25 pins of its rail with
+  a via, and M7 straps one track wide on the middle track of a gap, every
+  5.376 um for each rail, which join the M6 straps to the M8 straps above
+  them. Each pin is then fed under every M8 strap that crosses it, 150 feeds
+  a bank and rail. The thin M7 strap keeps 0.096 um from each reserved track,
+  which leaves the chip's wires there their wide-metal spacing.
+
+The floorplan stage counts every crossing of the top's M5 and M8 straps and
+of the banks' pins and M6 straps, and stops if any lacks its via. The first
+grid of the top stacked M5 straight onto M8 on a 10.8 um pitch, which drifts
+across the reserved period: it kept 48 stacks on 8 of each bank's 25 pins and
+about half of the top's crossings, and its static drop was 39% (runs/033).
 
 Static IR drop is held to 1% of the supply in the bank and 2% at the top
 (section 13.2). Sign-off takes the macros' power as fixed estimates, 6 mW per

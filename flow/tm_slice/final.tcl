@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_top_scenes $::env(LEVEL_DIR)/route.odb $modes
+read_top_scenes $::env(LEVEL_DIR)/eco.odb $modes
 set ::clock_tree_built 1
 read_mode_constraints
 

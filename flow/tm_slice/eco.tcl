@@ -1,0 +1,147 @@
+# ============================================================================
+# eco.tcl : top clock trunk repair on the routed database
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_top_scenes $::env(LEVEL_DIR)/route.odb $modes
+set ::clock_tree_built 1
+read_mode_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_wire_rc -clock -layer $clock_layer
+set layer_range $trunk_layers
+set layer_nets [clock_trunk_nets]
+run_hook net_layers
+
+pad_wide_cells
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# ---------------------------------------------------------------- clock trunk layers
+# The router may step a trunk net down to M4 or M5 for a few tenths of a um
+# to pass signal wires on M6, away from any pin (run 034: 18 such segments
+# in the band's crowded rows). Each such step is cleared by routing again
+# the trunk net and every net with wire on M6 or M7 within 0.5 um of it,
+# so that the trunk finds its track among them.
+proc off_layer_steps {nets layers reach} {
+  set steps {}
+  set shape [odb::dbShape]
+  foreach net [lmap net $nets {[ord::get_db_block] findNet [get_full_name $net]}] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] in $layers} continue
+      set near 0
+      foreach pin $pins {
+        if {[$shape xMin] >= [$pin xMin] - $reach && [$shape xMax] <= [$pin xMax] + $reach
+            && [$shape yMin] >= [$pin yMin] - $reach && [$shape yMax] <= [$pin yMax] + $reach} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend steps [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $steps
+}
+
+proc nets_near {boxes margin} {
+  set found [dict create]
+  set shape [odb::dbShape]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::trunk_layer_names} continue
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$shape xMax] >= $x1 - $margin && [$shape xMin] <= $x2 + $margin
+            && [$shape yMax] >= $y1 - $margin && [$shape yMin] <= $y2 + $margin} {
+          dict set found [$net getName] $net
+          break
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set trunk_reroutes 3
+set trunk_layer_names [split $trunk_layers -]
+set pin_reach [dbu 3.0]
+set clear_margin [dbu 0.5]
+for {set round 1} {$round <= $trunk_reroutes} {incr round} {
+  set steps [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]
+  set trunks [lsort -unique [lmap step $steps {[lindex $step 0] getName}]]
+  puts "eco: round $round, [llength $steps] trunk segments off $trunk_layers on [llength $trunks] nets: $trunks"
+  if {![llength $steps]} break
+  set cleared [nets_near [lmap step $steps {lrange $step 1 4}] $clear_margin]
+  puts "eco: routing [llength $cleared] nets again around them"
+  global_route -start_incremental
+  foreach net $cleared {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+}
+if {[llength [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]]} {
+  error "eco: trunk nets still leave $trunk_layers"
+}
+
+# ---------------------------------------------------------------- timing repair
+# The nets routed again can lose a few ps (run 036: one end at -6.1 ps).
+# The repair keeps the route stage's margins, and cells that it adds or
+# changes have their nets routed again.
+extract_parasitics -ext_model_file $rules -for_timing
+set eco_setup_margin 20        ;# ps, as routed_setup_margin in route.tcl
+set eco_hold_margin  $hold_margin
+if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: timing repair changed $changed cells"
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+  if {[llength [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]]} {
+    error "eco: trunk nets leave $trunk_layers after the timing repair"
+  }
+}
+
+run_hook eco
+save_stage eco
+
+# ---------------------------------------------------------------- timing
+extract_parasitics -ext_model_file $rules -for_timing
+report_stage eco
+report_scenes eco
+
+check_stage_rules
+
+run_hook top_eco

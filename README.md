@@ -91,7 +91,7 @@ HOME, on a machine shared with a sign-off run. Other targets:
 | Target | What it builds or runs |
 |---|---|
 | `make final-bank views-bank` | the bank from RTL to a routed, filled database, GDS, SPEF and LEF/Liberty views |
-| `make place-top`, `make route-top`, `make final-top` | the top through placement, routing, or fill, GDS and SPEF, on the bank's views |
+| `make place-top`, `make route-top`, `make eco-top`, `make final-top` | the top through placement, routing, the routed ECO (clock trunk layers and timing), or fill, GDS and SPEF, on the bank's views |
 | `make power-sources` | rewrites `signoff/tm_slice_power.toml`, the top's bump feed points, from the floorplan |
 | `make own-checks` | the project's own checks (rule report, utilization, SLVT share, flat timing, skew, four-state and scan simulations) |
 | `make model` | the Murphi models of the pointer protocol (outside CI; needs the rumur package) |
