@@ -77,3 +77,9 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 032,tm_slice,place,run b: slew margin 50%,13.0,0.0,19.3,,,16619.8
 032,tm_slice,cts,run b,49.7,0.0,10.0,,,16969.7
 032,tm_slice,route,run b: stopped after the first extraction (-182.1 ps),,,,4955,,
+034,tm_slice,place,grid on the reserved-track period (commit 5267a14),13.4,0.0,17.7,3658,,16074.3
+034,tm_slice,cts,run 034,40.7,0.0,10.1,,,16348.9
+034,tm_slice,route,run 034: 29 pins past a slew limit,21.3,0.0,10.1,3026,0,17377.5
+034,tm_slice,final,run 034: flat chain loop +12.7 ps; 18 trunk segments off M6-M7,21.3,0.0,10.1,,0,17377.5
+036,tm_slice,eco,routed ECO: trunk nets routed again in three rounds; 1855 cells changed by the timing repair; 27 pins past a slew limit,19.1,0.0,12.3,,0,17503.5
+036,tm_slice,final,run 036: flat chain loop +9.8 ps; rule report clean,19.1,0.0,12.3,,0,17503.5
