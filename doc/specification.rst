@@ -308,7 +308,7 @@ were applied to the SRAM on top of its 10% derate, its delay would grow by a
 further 12 ps.
 
 The loop's margin is the setup slack that flat timing reports on this path
-across both levels at SS: +16.9 ps on the routed slice of run 032 a, from
+across both levels at SS: +9.8 ps on the routed slice of run 036, from
 bank 3's link macro to the queue manager's head registers. Like every figure
 in Table 6 it rests on the SRAM's typical-only view and is an estimate.
 
@@ -772,19 +772,19 @@ Cell stream ports           625 ps input delay          Sign-off port budgets   
 Egress stream ports         450 ps output delay         Sign-off port budgets        Top pending
 AXI4-Lite ports             1,100 ps of 2.5 ns, each    Sign-off port budgets        Top pending
                             way
-Skew                        100 ps across partitions    Flat timing of the slice     52.1 ps at SS, 34.1 ps at FF (run
-                            and top                                                  032 a)
-SLVT cells                  At most 25% of cells        Count in each level's final  3.97% of 231,701 cells, both
-                                                        netlist                      levels routed (run 032 a)
+Skew                        100 ps across partitions    Flat timing of the slice     37.2 ps at SS, 26.5 ps at FF (run
+                            and top                                                  036)
+SLVT cells                  At most 25% of cells        Count in each level's final  4.49% of 236,043 cells, both
+                                                        netlist                      levels routed (run 036)
 Partition utilization       52%                         Floorplan check in CI, bank  52.35% routed (run 026)
                                                         placement
 Channels between partitions At most 12 um               Floorplan check in CI        11.97 um (run 024)
-Static IR drop              3% per rail, 1% bank and 2% Sign-off drop analysis at    Bank 0.33% (run 026); top 39.0%
-                            top                         each level                   on VDD and 29.8% on VSS (run 033),
-                                                                                     over its limit
+Static IR drop              3% per rail, 1% bank and 2% Sign-off drop analysis at    Bank 0.33% (run 026); top 16.7%
+                            top                         each level                   on VDD (run 035; 39.0% in run
+                                                                                     033), over its limit
 Chain turnaround            At most 4 cycles, read to   ``test=alternate``, flat     4 cycles in ``test=alternate``;
-                            read                        timing of the chain loop     chain loop +16.9 ps flat at SS
-                                                                                     (run 032 a, estimate)
+                            read                        timing of the chain loop     chain loop +9.8 ps flat at SS
+                                                                                     (run 036, estimate)
 Throughput                  819.2 Gb/s each way, less   ``test=workload``            819.2 Gb/s in and out; 43.07 Gb/s
                             bank collisions                                          of collision slots in
                                                                                      ``test=collision``
@@ -792,8 +792,8 @@ Size                        About 177,000 cells, 48     Sign-off size check, fir
                             SRAM macros                 synthesis                    (run 031); the top is over its
                                                                                      bar
 Manufacturability rules     Zero shapes on reserved     Rule report of every routed  Bank clean (run 026's database);
-                            tracks, zero off-layer      database                     top clean (run 032 a)
-                            clock trunk segments,
+                            tracks, zero off-layer      database                     top clean (run 036; run 034 had
+                            clock trunk segments,                                    18 trunk segments off M6-M7)
                             padding on every listed
                             instance
 =========================== =========================== ============================ ==================================
