@@ -12,7 +12,7 @@ bank's own whole run on that rebuild, just before, ended SIGNOFF PASS with
 the checks of runs/026 (it was not recorded again). The top's run started at
 13:04. Beside it ran the ECO runs of run 036, the project's own checks at
 two threads, a CI run at the lowest priority, and a run of ``--only
-slack,electrical`` on the database of run 036. By 16:45, when this
+slack,electrical`` on the database of run 036. By 16:55, when this
 record was written, the checks below had reported:
 
 ::
@@ -35,18 +35,22 @@ record was written, the checks below had reported:
    PASS  crossings    2 of 2 items passed, 10041 s
    PASS  lvs          7 of 7 items passed, 10748 s
    PASS  power        3 of 3 items passed, 12077 s
+   OPEN  electrical   7 of 13 items passed, 13642 s
+   PASS  parasitics   3 of 3 items passed, 13680 s
+   PASS  slack        36 of 36 items passed, 13688 s
+   PASS  corners      11 of 11 items passed, 13691 s
 
-The run had not completed. Grid, ir, macros, parasitics, slack, corners, electrical, clocks, sdc,
-constrained, exceptions, routing, levels, goals, faults and record had not
-reported, and
+The run had not completed. Grid, ir, macros, clocks, sdc, constrained, exceptions, routing, levels,
+goals, faults and record had not reported, and
 ``runs/signoff.csv`` has no top rows from it.
 
 2. Figures
 ==========
 
 The drop analysis of VDD had finished (``ir/VDD.log`` of the run) while the
-ir check had not yet judged it and VSS had not started. Table 1 compares it
-with runs/033.
+ir check had not yet judged it and VSS had not started. Table 1 compares the
+run's figures with runs/033. Setup and hold come from the run's timing
+reports of each mode and corner.
 
 ============================= ================== ================== ============
 Figure                        Run 034 (035)      Run 032 a (033)    Limit
@@ -57,6 +61,13 @@ Average drop, VDD             16.2 mV (2.3%)     not recorded
 Worst top cell, VDD           49.8 mV (7.1%)     102.9 mV (14.7%)
 Median top cell, VDD          15.5 mV (2.2%)     not recorded
 Bank power (each, own run)    48.81 mW           48.89 mW
+Setup, func SS                +32.9 ps           +22.1 ps           0
+Setup, func TT / FF           +190.8 / +262.8 ps +190.9 / +275.6 ps 0
+Hold, func SS / TT            +26.5 / +16.6 ps   +26.2 / +17.2 ps   0
+Hold, func and shift FF       +9.3 ps            +9.7 / +8.1 ps     0
+Slew over 320 ps, SS          17 pins            47 pins            0
+Slew over 320 ps, TT / FF     1 / 1 pins         1 / 1 pins         0
+Worst slew, SS                389.0 ps           402.1 ps           320 ps
 Top cells                     74,676             74,676             51,000
 DRC markers not judged        331,150 in 13      317,273 in 13      none
                               rules              rules              judged
@@ -77,8 +88,14 @@ DRC markers not judged        331,150 in 13      317,273 in 13      none
   fed by M5 straps 10.752 um apart, twice the bank's pitch. The next grid
   needs supply straps across each bank's middle and a denser M5 pitch at the
   top; a new layout and drop analysis are needed to judge it.
-* Slews: not yet reported. The flow's own report has 29 pins over 320 ps
-  at SS on run 034 and none on the scan-enable tree.
+* Slews: 17 pins at SS in each mode, against 47 on run 032 a, worst
+  ``load_slew69461/A`` (389.0 ps at SS, and the one pin over at TT and FF).
+  None is on the scan-enable tree, whose upper buffers are now ``BUFx8``.
+  The rest lie on long nets in the band.
+* Slack: 36 of 36 items pass; setup +32.9 ps at SS and hold +9.3 ps at FF
+  in both modes (read from the run's setup and hold reports of each mode and
+  corner). Slack inside the banks rests on their Liberty views and the
+  SRAMs' typical-only views, and is an estimate.
 * Size: 74,676 top cells against 51,000, as in runs/031 and runs/033.
 * Equivalence: the rtl check's comparison rests 5 of 68,883 compare
   points on 20,000 random cycles and is not a full proof (13 in runs/033).

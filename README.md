@@ -26,14 +26,16 @@ the rule report is clean on both levels, the chain loop meets by +9.8 ps
 flat across the banks (estimate) and skew is 37.2 ps. A whole run of the
 sign-off command on run 034 (runs/035) had passed lock, design, structure,
 bench, coverage, equivalence, gate-level simulation, mutants (28 of 30),
-rtl, placement, DRC, crossings, LVS and power when this was written, and
-size is open (74,676 top cells against 51,000). Its drop analysis reads
-16.7% on VDD against 2% (39.0% in runs/033): the banks' current enters at
-the middle of their supply pins, 10 um from the nearest strap, and the
-top's rails are fed every 10.752 um. The grid must be changed again. The
-run's timing, electrical, clock, constraint, routing and level checks had
-not reported, since a whole run of the top takes about six hours, and no
-whole run of the top has completed. Every open item stands in
+rtl, placement, DRC, crossings, LVS, power, parasitics, slack (+32.9 ps
+setup at SS, +9.3 ps hold at FF, both modes) and corners when this was
+written. Size is open (74,676 top cells against 51,000), and so is
+electrical (17 pins over the 320 ps slew limit at SS, against 47). Its
+drop analysis reads 16.7% on VDD against 2% (39.0% in runs/033): the
+banks' current enters at the middle of their supply pins, 10 um from the
+nearest strap, and the top's rails are fed every 10.752 um. The grid must
+be changed again. The run's grid, clock, constraint, routing and level
+checks had not reported, since a whole run of the top takes about six
+hours, and no whole run of the top has completed. Every open item stands in
 `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
@@ -53,8 +55,8 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +61.6 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/026 |
 | Hold at FF (bank) | 10 ps uncertainty | +10.5 ps | runs/026 |
-| Clock, setup and hold (top) | as above | sign-off on run 032 a: +22.1 ps setup at SS, +8.1 ps hold at FF, both modes, every corner met; committed flow (run 036), flow's own extraction: +19.1 ps and +12.3 ps, not yet judged by sign-off. Banks by their Liberty views (SRAM views typical only: estimate) | runs/033, runs/036 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 27 pins over at SS in the flow's own report (worst 406.3 ps, none on the scan-enable tree); sign-off on run 032 a: 47 pins at SS; every port buffered | runs/036, runs/033 |
+| Clock, setup and hold (top) | as above | sign-off on run 034: +32.9 ps setup at SS, +9.3 ps hold at FF, both modes, every corner met; committed flow (run 036), flow's own extraction: +19.1 ps and +12.3 ps, not yet judged by sign-off. Banks by their Liberty views (SRAM views typical only: estimate) | runs/035, runs/036 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 17 pins over at SS on run 034 (worst 389.0 ps, none on the scan-enable tree), 1 at TT and FF (47 at SS on run 032 a); the flow's own report on run 036 has 27; every port buffered | runs/035, runs/036 |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +9.8 ps at SS, hold +29.2 ps at SS and +12.2 ps at FF (estimate) | runs/036, `make flat-timing` |
 | Detailed route (top) | no violations | 0 router violations, 0 opens or shorts (`check_wiring`), after the ECO too | runs/034, runs/036 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
