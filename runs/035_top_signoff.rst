@@ -12,7 +12,7 @@ bank's own whole run on that rebuild, just before, ended SIGNOFF PASS with
 the checks of runs/026 (it was not recorded again). The top's run started at
 13:04. Beside it ran the ECO runs of run 036, the project's own checks at
 two threads, a CI run at the lowest priority, and a run of ``--only
-slack,electrical`` on the database of run 036. By 16:55, when this
+slack,electrical`` on the database of run 036. By 17:02, when this
 record was written, the checks below had reported:
 
 ::
@@ -39,9 +39,11 @@ record was written, the checks below had reported:
    PASS  parasitics   3 of 3 items passed, 13680 s
    PASS  slack        36 of 36 items passed, 13688 s
    PASS  corners      11 of 11 items passed, 13691 s
+   PASS  grid         7 of 7 items passed, 13961 s
+   PASS  macros       7 of 7 items passed, 14126 s
 
-The run had not completed. Grid, ir, macros, clocks, sdc, constrained, exceptions, routing, levels,
-goals, faults and record had not reported, and
+The run had not completed. Ir, clocks, sdc, constrained, exceptions, routing, levels, goals, faults
+and record had not reported, and
 ``runs/signoff.csv`` has no top rows from it.
 
 2. Figures

@@ -27,14 +27,14 @@ flat across the banks (estimate) and skew is 37.2 ps. A whole run of the
 sign-off command on run 034 (runs/035) had passed lock, design, structure,
 bench, coverage, equivalence, gate-level simulation, mutants (28 of 30),
 rtl, placement, DRC, crossings, LVS, power, parasitics, slack (+32.9 ps
-setup at SS, +9.3 ps hold at FF, both modes) and corners when this was
-written. Size is open (74,676 top cells against 51,000), and so is
+setup at SS, +9.3 ps hold at FF, both modes), corners, the grid and the
+macros when this was written. Size is open (74,676 top cells against 51,000), and so is
 electrical (17 pins over the 320 ps slew limit at SS, against 47). Its
 drop analysis reads 16.7% on VDD against 2% (39.0% in runs/033): the
 banks' current enters at the middle of their supply pins, 10 um from the
 nearest strap, and the top's rails are fed every 10.752 um. The grid must
-be changed again. The run's grid, clock, constraint, routing and level
-checks had not reported, since a whole run of the top takes about six
+be changed again. The run's drop verdict, clock, constraint, routing and
+level checks had not reported, since a whole run of the top takes about six
 hours, and no whole run of the top has completed. Every open item stands in
 `signoff/pending` with its figure.
 
