@@ -285,9 +285,12 @@ equivalence-bank: $(BANK)/place.odb
 # The top's sign-off feeds its grid at the bumps that the floorplan lists.
 # The feed points are committed, so this is rerun by hand after a change of
 # the die or the grid.
+# The bumps' pad length, bump_size in flow/tm_slice/setup.tcl.
+BUMP_SIZE := 16.0
+
 .PHONY: power-sources
 power-sources: $(TOP)/floorplan.odb
-	tclsh flow/bump_sources.tcl $(TOP)/reports/bumps.txt signoff/tm_slice_power.toml
+	tclsh flow/bump_sources.tcl $(TOP)/reports/bumps.txt signoff/tm_slice_power.toml $(BUMP_SIZE)
 
 # The early sign-off of each level reads the DEF that it placed.
 early: early-bank early-top

@@ -683,6 +683,10 @@ period of the reserved tracks:
   a bank and rail. The thin M7 strap keeps 0.096 um from each reserved track,
   which leaves the chip's wires there their wide-metal spacing.
 
+The drop analysis feeds each rail at its bumps. A bump's 16 um pad lies along
+its M9 strap, so each bump is given as nine feed points 2 um apart along the
+pad (``signoff/tm_slice_power.toml``, written by ``make power-sources``).
+
 The floorplan stage counts every crossing of the top's M5 and M8 straps and
 of the banks' pins and M6 straps, and stops if any lacks its via. The first
 grid of the top stacked M5 straight onto M8 on a 10.8 um pitch, which drifts
