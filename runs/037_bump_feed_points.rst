@@ -9,7 +9,7 @@ The drop analysis of runs/035 fed each rail at one point in the middle of
 each bump, a 1.6 um square on the M9 strap. A bump's pad is 16 um long and
 lies along its strap over that whole length, so the strap is fed along
 16 um. M9 has 0.401 ohm a square in the analysis, and a 1.6 um strap
-carries each bump's current (about 8 mA) for up to 25 um.
+carries each bump's current (about 7 mA) for up to 25 um.
 
 2. Change
 =========
