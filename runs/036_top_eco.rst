@@ -76,3 +76,32 @@ The whole sign-off run of runs/035 was on run 034, before this stage. The
 stage changes no supply shape, so that run's drop analysis stands for the
 grid of this database too; its slack, slew and DRC figures were not
 measured on this database by the sign-off command.
+
+4. Sign-off slack and slews
+===========================
+
+The sign-off command ran ``--only slack,electrical`` on the final database
+of this run, in its own work tree and output folder, beside the whole run of
+runs/035 (16:06 to 17:57). It reported:
+
+::
+
+   OPEN  electrical   7 of 13 items passed, 6632 s
+   PASS  slack        36 of 36 items passed, 6637 s
+
+=============================== ================== ==================
+Figure                          Run 036            Run 034 (035)
+=============================== ================== ==================
+Setup, func SS                  +35.8 ps           +32.9 ps
+Setup, func TT / FF             +190.1 / +267.4 ps +190.8 / +262.8 ps
+Hold, func SS / TT              +29.2 / +19.5 ps   +26.5 / +16.6 ps
+Hold, func and shift FF         +11.9 ps           +9.3 ps
+Slew over 320 ps, SS            15 pins            17 pins
+Slew over 320 ps, TT / FF       2 / 1 pins         1 / 1 pins
+Worst slew, SS                  393.5 ps           389.0 ps
+=============================== ================== ==================
+
+Setup and hold come from the run's timing reports of each mode and corner.
+Slack inside the banks rests on their Liberty views and the SRAMs'
+typical-only views, and is an estimate. The worst slew is again
+``load_slew69461/A``.

@@ -21,7 +21,9 @@ violation, filled, streamed to GDS and extracted by the committed flow
 (run 036, commit 507aef4). Its power grid is now laid on the period of the
 reserved M7 tracks, so that every M5 strap and every bank supply pin meets
 the M8 mesh with a stack (run 034), and a routed ECO stage keeps the clock
-trunk on M6 and M7 (run 036). The project's own checks pass on run 036:
+trunk on M6 and M7 (run 036). On run 036 the sign-off command's slack
+check passes (+35.8 ps setup at SS, +11.9 ps hold at FF) and 15 pins
+remain over the slew limit, and the project's own checks pass:
 the rule report is clean on both levels, the chain loop meets by +9.8 ps
 flat across the banks (estimate) and skew is 37.2 ps. A whole run of the
 sign-off command on run 034 (runs/035) had passed lock, design, structure,
@@ -33,7 +35,8 @@ electrical (17 pins over the 320 ps slew limit at SS, against 47). Its
 drop analysis reads 16.7% on VDD against 2% (39.0% in runs/033): the
 banks' current enters at the middle of their supply pins, 10 um from the
 nearest strap, and the top's rails are fed every 10.752 um. The grid must
-be changed again. The run's drop verdict, clock, constraint, routing and
+be changed again. The drop analysis now feeds each bump along its 16 um
+pad (runs/037); no sign-off drop analysis has run with those points. The run's drop verdict, clock, constraint, routing and
 level checks had not reported, since a whole run of the top takes about six
 hours, and no whole run of the top has completed. Every open item stands in
 `signoff/pending` with its figure.
@@ -55,8 +58,8 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +61.6 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/026 |
 | Hold at FF (bank) | 10 ps uncertainty | +10.5 ps | runs/026 |
-| Clock, setup and hold (top) | as above | sign-off on run 034: +32.9 ps setup at SS, +9.3 ps hold at FF, both modes, every corner met; committed flow (run 036), flow's own extraction: +19.1 ps and +12.3 ps, not yet judged by sign-off. Banks by their Liberty views (SRAM views typical only: estimate) | runs/035, runs/036 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 17 pins over at SS on run 034 (worst 389.0 ps, none on the scan-enable tree), 1 at TT and FF (47 at SS on run 032 a); the flow's own report on run 036 has 27; every port buffered | runs/035, runs/036 |
+| Clock, setup and hold (top) | as above | committed flow (run 036): +35.8 ps setup at SS, +11.9 ps hold at FF, both modes, every corner met (sign-off `--only slack`); run 034 in the whole run: +32.9 ps and +9.3 ps. Banks by their Liberty views (SRAM views typical only: estimate) | runs/036, runs/035 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 15 pins over at SS on run 036 (worst 393.5 ps, none on the scan-enable tree), 2 at TT and 1 at FF; 17 at SS on run 034, 47 on run 032 a; every port buffered | runs/036, runs/035 |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +9.8 ps at SS, hold +29.2 ps at SS and +12.2 ps at FF (estimate) | runs/036, `make flat-timing` |
 | Detailed route (top) | no violations | 0 router violations, 0 opens or shorts (`check_wiring`), after the ECO too | runs/034, runs/036 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
