@@ -112,5 +112,5 @@ The function checks took 29 minutes (rtl at 13:33). The DRC windows ran
 from about 13:45 to 15:43, and power reported at 16:25, 3 h 21 min into the
 run, against 1 h 24 min in runs/033: the ECO, CI and own-check runs beside
 it took cores from the power and DRC phases. From 15:45 on, the run used
-one or two cores at a time. At that pace the whole run could not end inside
-the session, and the record stops here.
+one or two cores at a time. At that pace the whole run could not end in the
+time that was left, and the record stops here.
