@@ -77,7 +77,8 @@ if {![dict exists $clock_layers $design]} {
 
 # ---------------------------------------------------------------- signal pins from the LEF
 # Pins are counted from the cell LEF text, not from the database, and the
-# two counts must agree. A pin without USE is a signal pin, as LEF has it.
+# two counts must agree. A signal pin is any pin that is neither power nor
+# ground (clock pins count); a pin without USE is a signal pin, as LEF has it.
 set lef_signal_pins [dict create]
 set unparsed {}
 foreach lef $::env(CELL_LEF) {
@@ -109,7 +110,7 @@ foreach lef $::env(CELL_LEF) {
       }
       END {
         if {$pin ne "" && [lindex $words 1] eq $pin} {
-          if {$use eq "SIGNAL"} {
+          if {$use ni {POWER GROUND}} {
             dict incr lef_signal_pins $macro
           }
           set pin ""
@@ -143,7 +144,7 @@ foreach inst [$block getInsts] {
   set count [dict get $lef_signal_pins $name]
   set in_database 0
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL"} {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
       incr in_database
     }
   }

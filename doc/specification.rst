@@ -746,9 +746,12 @@ Clock layers       Clock nets above leaf level on  Layer range of the non-leaf  
                    and M5 in the bank
 Padding            One site beside every cell      Placement padding of one site  Padding on every listed
                    whose master has five or more   on each side. Masters are      instance, with the list of
-                   signal pins                     picked by their count of USE   padded masters
-                                                   SIGNAL pins in the LEF. SDFH
-                                                   has four and is not padded.
+                   signal pins                     picked by their count of LEF   padded masters
+                                                   pins that are neither power
+                                                   nor ground, clock pins
+                                                   included. SDFH has five (D,
+                                                   SE, SI, CLK, QN) and is
+                                                   padded.
 Reserved M7        Every fourth M7 track kept for  A routing blockage on every    Zero shapes on reserved
                    the chip's routes over the      fourth M7 track over the whole tracks
                    block                           die

@@ -2,14 +2,15 @@
 # padding.tcl : one site beside cells with many signal pins
 # ============================================================================
 
-# Masters in use with at least this many LEF pins of USE SIGNAL get one free
-# site on each side. Clock and supply pins do not count, so SDFH has four.
+# Masters with at least this many signal pins get one free site on each side.
+# A signal pin is any pin that is neither power nor ground, clock pins
+# included, so SDFH (D, SE, SI, CLK and QN) has five and is padded.
 set padding_pin_count 5
 
 proc signal_pin_count {master} {
   set count 0
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL"} {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
       incr count
     }
   }

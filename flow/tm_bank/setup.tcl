@@ -28,6 +28,9 @@ set stack_gap_open 1.0        ;# part of the gap left open at the pin edge
 set bottom_strip  8.640         ;# rows under the macros, the rest goes to the band above
 set macro_halo    1.0
 set pair_channel  {19.5 21.0}   ;# least and most, held after placement
+set mouth_depth   6.0           ;# into each pair channel from the macros' top
+set mouth_height  4.0           ;# and above it, at mouth_density %
+set mouth_density 60
 set pin_channel   $stack_channel
 set placed_growth 6.0           ;# points of utilization that placement may add
 
@@ -88,7 +91,6 @@ set clock_layer   M5
 set setup_margin        20      ;# ps
 set routed_setup_margin 0       ;# ps, on extracted wires
 set hold_margin         10      ;# ps
-set hold_buffer_percent 50
 
 # ---------------------------------------------------------------- global and detailed route
 set route_iterations 100
