@@ -27,9 +27,7 @@ report_scenes cts_tree
 # ---------------------------------------------------------------- repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# Every input register misses hold against the budget's zero minimum input
-# delay, so the hold repair is allowed more buffers than its default share.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
