@@ -101,19 +101,6 @@ foreach macro [concat $data_macros $stack_macros] {
   $macro setPlacementStatus FIRM
 }
 
-# Each pair channel's mouth turns a lane's wires towards its pins over the
-# macro, and the router ran one track short at the corner of the east macro
-# of the pair. Global placement holds cells there to half density, and the
-# blockage is soft, so that the taps and legalization may stand in it.
-set data_top [expr {$macro_y + [um [[[lindex $data_macros 0] getMaster] getHeight]]}]
-foreach pair [list $west_pair $east_pair] {
-  set x0 [expr {$pair + $data_width}]
-  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu [expr {$data_top - $mouth_depth}]] \
-    [dbu [expr {$x0 + $channel}]] [dbu [expr {$data_top + $mouth_height}]]]
-  $blockage setMaxDensity $mouth_density
-  $blockage setSoft
-}
-
 # ---------------------------------------------------------------- rows and taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

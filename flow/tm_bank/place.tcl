@@ -14,8 +14,31 @@ foreach {layer adjustment} $route_adjustments {
 # ---------------------------------------------------------------- padding
 pad_wide_cells
 
+# ---------------------------------------------------------------- pair channel mouths
+# Each pair channel's mouth turns a lane's wires towards its pins over the
+# macro, and the router ran one track short at its corners. Global placement
+# holds cells there to a lower density. The blockages are soft, so that taps
+# and legalization may stand in them, and are removed after global
+# placement, since a DEF reader refuses a soft blockage with a density.
+set data_boxes [lsort -integer -index 0 [lmap macro [macros_of fakeram_256x128] {
+  set box [$macro getBBox]
+  list [$box xMin] [$box xMax] [$box yMax]
+}]]
+set mouths {}
+foreach {west east} $data_boxes {
+  set top [lindex $west 2]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [lindex $west 1] [expr {$top - [dbu $mouth_depth]}] \
+    [lindex $east 0] [expr {$top + [dbu $mouth_height]}]]
+  $blockage setMaxDensity $mouth_density
+  $blockage setSoft
+  lappend mouths $blockage
+}
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+foreach blockage $mouths {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ---------------------------------------------------------------- scan chains
 stitch_scan_chains $lockup_latch $stitch_band
