@@ -4,17 +4,17 @@ tm_bank,bench_collision_out_gbps,775.31
 tm_bank,bench_cycles,10004
 tm_bank,bench_in_gbps,819.2
 tm_bank,bench_out_gbps,819.2
-tm_bank,bench_window_end_ns,13572.5
-tm_bank,bench_window_start_ns,1067.5
-tm_bank,cell_area_um2,2150.17
+tm_bank,bench_window_end_ns,13580
+tm_bank,bench_window_start_ns,1075
+tm_bank,cell_area_um2,2108.53
 tm_bank,core_area_um2,17671
 tm_bank,die_area_um2,18317.8
 tm_bank,excepted_endpoints,0
 tm_bank,exceptions,2
-tm_bank,hold_slack_ns,0.010503
+tm_bank,hold_slack_ns,0.014296
 tm_bank,period_ns,1.25
-tm_bank,power_mw,48.8905
-tm_bank,setup_slack_ns,0.061612
+tm_bank,power_mw,48.6958
+tm_bank,setup_slack_ns,0.04842
 tm_bank,synth_cells,9701
 tm_bank,timed_endpoints,11970
-tm_bank,wire_length_um,177154
+tm_bank,wire_length_um,172982
