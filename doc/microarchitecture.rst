@@ -257,7 +257,9 @@ Packet builder:
 * A trimmed packet is appended as its first cell alone, to queue 16 or 17 by
   header bit 3, with ``app_trim`` high and ``app_len`` 1.
 * A data append is presented on ``app_valid`` only while the append order
-  flag ``app_clear`` of its stream is set. Trimmed headers do not wait for it.
+  flag ``app_clear`` of its stream is set, or on stream 1 while ``app_pair``
+  is set and stream 0 presents a data append to the same queue. Trimmed
+  headers do not wait for either flag.
 
 Append order:
 
@@ -288,9 +290,14 @@ Append order:
   no older live entry has the queue of stream s's oldest live entry. It is
   formed for the next cycle, and the accepts of the cycle only choose between
   prepared versions.
-* With the lists, two data appends to one queue are never presented in one
-  cycle. A data append waits only for older appends to its own queue and for
-  the appends ahead of it on its own stream.
+* The registered flag ``app_pair`` is set when the only older live entry
+  with the queue of stream 1's oldest live entry is stream 0's first live
+  entry of the next cycle. Stream 1's append can then go together with that
+  entry, which is the data append that stream 0 presents next, and the queue
+  manager takes stream 0's append of the cycle first (3.2).
+* Two data appends to one queue are therefore presented in one cycle only
+  when stream 0's is the older. A data append waits only for older appends to
+  its own queue and for the appends ahead of it on its own stream.
 
 Trim and release walker:
 
@@ -371,12 +378,20 @@ The append-link queue slots are taken before the issue of the same cycle is
 known. A link whose tail issues in that cycle is therefore written into its
 slot dead, and the link writer drops it (3.5).
 
+Both streams can append to one queue in the same cycle, so that two
+streams of one-cell packets to one queue, or to one trimmed-header queue, are
+taken at two packets per cycle. Stream 0's packet is appended first, as
+above. Stream 1's packet then starts at chain ``w + n0``, where n0 is the
+length of stream 0's packet. Where stream 0's packet also took a chain, stream
+1's cell on it is linked from stream 0's last cell on that chain and never
+sets the head. The tails become stream 1's last cells where it took a chain,
+and w advances by (n0 + n1) mod 4.
+
 ``app_ready[s]`` is high while stream s's append-link queue holds four entries
 or fewer, so that it can take the four links of one append, and it is low
 during a core reset. ``app_ready[1]`` is also low while stream 0 presents an
-append to the same queue, so two appends for one queue in one cycle go stream
-0 first. For data queues the append order of 3.1 already rules this out, so
-the rule acts on the trimmed-header queues.
+append to the same queue that it cannot take, so stream 1's append never
+goes ahead of stream 0's.
 
 The counts take an append from registered copies one cycle after it is
 accepted, and an issue at its issue edge. A packet appended in cycle t is

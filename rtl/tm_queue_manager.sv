@@ -74,11 +74,15 @@ module tm_queue_manager
   // Acceptance
   // ==========================================================================
 
-  // Two appends to one queue in one cycle go one at a time, stream 0 first.
+  // Two appends to one queue in one cycle are both taken, stream 0's first.
+  // Stream 1's is never taken without stream 0's, which the write path
+  // presents first where the two are for one data queue.
   logic [1:0] accept;
+  logic       pair;
 
+  assign pair         = app_valid[0] & (app_queue[0] == app_queue[1]);
   assign app_ready[0] = core_rst_n & push_space[0];
-  assign app_ready[1] = core_rst_n & push_space[1] & ~(app_valid[0] & (app_queue[0] == app_queue[1]));
+  assign app_ready[1] = core_rst_n & push_space[1] & ~(pair & ~push_space[0]);
   assign accept       = app_valid & app_ready;
 
   // ==========================================================================
@@ -86,7 +90,8 @@ module tm_queue_manager
   // ==========================================================================
 
   // Each stream's packet is turned to queue chains once, at the write chain
-  // of its target queue. The queues then only pick a stream.
+  // of its target queue. The queues then only pick a stream. The target is
+  // found from the queue number alone, and the accept gates the results.
   logic  [1:0][1:0][8:0]                   hit;
   logic  [1:0][8:0][CHAINS-1:0]            head_leaving;
   logic  [1:0][8:0][CHAINS-1:0]            tail_leaving;
@@ -106,11 +111,14 @@ module tm_queue_manager
 
     for (int s = 0; s < 2; s++) begin
       logic [CHAINS-1:0]                chain_base;
+      logic [1:0]                       chain_offset;
       logic [CHAINS-1:0]                target_empty;
       logic [CHAINS-1:0]                target_leaving;
       logic [CHAINS-1:0][PTR_BITS-1:0]  target_tail;
       logic [CHAINS-1:0]                longer;
       logic [CHAINS-1:0]                ending;
+      logic [CHAINS-1:0]                behind;
+      logic [CHAINS-1:0][PTR_BITS-1:0]  behind_from;
 
       chain_base     = '0;
       target_empty   = '0;
@@ -118,12 +126,14 @@ module tm_queue_manager
       target_tail    = '0;
       for (int p = 0; p < 2; p++) begin
         for (int l = 0; l < 9; l++) begin
-          hit[s][p][l]   = accept[s] & (app_queue[s] == queue_number(p, l));
-          chain_base     = chain_base | ({CHAINS{hit[s][p][l]}} & write_chain[p][l]);
-          target_empty   = target_empty | ({CHAINS{hit[s][p][l]}} & chain_empty[p][l]);
-          target_leaving = target_leaving | ({CHAINS{hit[s][p][l]}} & tail_leaving[p][l]);
+          logic found;
+          found          = (app_queue[s] == queue_number(p, l));
+          hit[s][p][l]   = accept[s] & found;
+          chain_base     = chain_base | ({CHAINS{found}} & write_chain[p][l]);
+          target_empty   = target_empty | ({CHAINS{found}} & chain_empty[p][l]);
+          target_leaving = target_leaving | ({CHAINS{found}} & tail_leaving[p][l]);
           for (int c = 0; c < CHAINS; c++) begin
-            target_tail[c] = target_tail[c] | ({PTR_BITS{hit[s][p][l]}} & tail[p][l][c]);
+            target_tail[c] = target_tail[c] | ({PTR_BITS{found}} & tail[p][l][c]);
           end
         end
       end
@@ -132,19 +142,40 @@ module tm_queue_manager
         ending[i] = (app_len[s] == LEN_BITS'(i + 1));
       end
 
+      // Behind stream 0's packet in the same queue, stream 1 starts at the
+      // chain after that packet's last cell. Its packet chain i then lands
+      // on stream 0's packet chain (len + i) mod 4, which stream 0 took when
+      // len + i reaches 4, and links from stream 0's last cell there.
+      chain_offset = (s == 1 && pair) ? app_len[0][1:0] : 2'd0;
+      case (chain_offset)
+        2'd1:    chain_base = {chain_base[2:0], chain_base[3]};
+        2'd2:    chain_base = {chain_base[1:0], chain_base[3:2]};
+        2'd3:    chain_base = {chain_base[0], chain_base[3:1]};
+        default: chain_base = chain_base;
+      endcase
+      for (int i = 0; i < CHAINS; i++) begin
+        behind[i]      = (s == 1) && pair && (app_len[0] >= LEN_BITS'(CHAINS - i));
+        behind_from[i] = app_last[0][2'(app_len[0][1:0] + 2'(i))];
+      end
+
       // queue chain c takes packet chain i when the write chain is c - i
       for (int c = 0; c < CHAINS; c++) begin
-        logic [CHAINS-1:0] take;
+        logic [CHAINS-1:0]   take;
+        logic                linked;
+        logic [PTR_BITS-1:0] linked_from;
         for (int i = 0; i < CHAINS; i++) begin
           take[i] = chain_base[(c - i) & 3];
         end
         covered[s][c]          = |(take & longer);
         stream_head[s][c].ptr  = '0;
         stream_tail[s][c]      = '0;
+        linked_from            = '0;
         for (int i = 0; i < CHAINS; i++) begin
           stream_head[s][c].ptr = stream_head[s][c].ptr | ({PTR_BITS{take[i]}} & app_first[s][i]);
           stream_tail[s][c]     = stream_tail[s][c] | ({PTR_BITS{take[i]}} & app_last[s][i]);
+          linked_from           = linked_from | ({PTR_BITS{take[i]}} & behind_from[i]);
         end
+        linked                 = |(take & behind);
         stream_head[s][c].sop  = take[0];
         stream_head[s][c].eop  = |(take & ending);
         stream_head[s][c].trim = app_trim[s];
@@ -152,9 +183,9 @@ module tm_queue_manager
 
         // The slot is taken before the issue is known. A link whose tail
         // leaves in this cycle is written dead and dropped by the writer.
-        push_slot[s][c] = accept[s] & covered[s][c] & ~target_empty[c];
-        push_live[s][c] = push_slot[s][c] & ~target_leaving[c];
-        push_from[s][c] = target_tail[c];
+        push_slot[s][c] = accept[s] & covered[s][c] & (linked | ~target_empty[c]);
+        push_live[s][c] = push_slot[s][c] & (linked | ~target_leaving[c]);
+        push_from[s][c] = linked ? linked_from : target_tail[c];
         push_link[s][c] = stream_head[s][c];
       end
     end
@@ -172,9 +203,11 @@ module tm_queue_manager
         append_hit[p][l] = hit[0][p][l] | hit[1][p][l];
         for (int c = 0; c < CHAINS; c++) begin
           for (int s = 0; s < 2; s++) begin
-            stream_set[s][p][l][c]    = hit[s][p][l] & covered[s][c];
-            stream_direct[s][p][l][c] = stream_set[s][p][l][c] & (chain_empty[p][l][c] | tail_leaving[p][l][c]);
+            stream_set[s][p][l][c] = hit[s][p][l] & covered[s][c];
           end
+          stream_direct[0][p][l][c] = stream_set[0][p][l][c] & (chain_empty[p][l][c] | tail_leaving[p][l][c]);
+          stream_direct[1][p][l][c] = stream_set[1][p][l][c] & (chain_empty[p][l][c] | tail_leaving[p][l][c])
+                                    & ~stream_set[0][p][l][c];
           append_set[p][l][c]    = stream_set[0][p][l][c] | stream_set[1][p][l][c];
           append_direct[p][l][c] = stream_direct[0][p][l][c] | stream_direct[1][p][l][c];
         end
@@ -188,11 +221,12 @@ module tm_queue_manager
 
   // Appends are counted one cycle late from registered copies, so the
   // counters do not wait for the append decode. Issues count at once.
-  logic [1:0]                  counted_valid;
-  logic [1:0][QUEUE_BITS-1:0]  counted_queue;
-  logic [1:0][LEN_BITS-1:0]    counted_len;
-  logic [1:0][8:0]             counted_hit;
-  logic [1:0][8:0][LEN_BITS-1:0] counted_cells;
+  logic [1:0]                      counted_valid;
+  logic [1:0][QUEUE_BITS-1:0]      counted_queue;
+  logic [1:0][LEN_BITS-1:0]        counted_len;
+  logic [LEN_BITS:0]               counted_both;
+  logic [1:0][8:0][1:0]            counted_packets;
+  logic [1:0][8:0][LEN_BITS:0]     counted_cells;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -205,6 +239,7 @@ module tm_queue_manager
   always_ff @(posedge clk) begin
     counted_queue <= app_queue;
     counted_len   <= app_len;
+    counted_both  <= (LEN_BITS + 1)'(app_len[0]) + (LEN_BITS + 1)'(app_len[1]);
   end
 
   always_comb begin
@@ -214,8 +249,13 @@ module tm_queue_manager
         for (int s = 0; s < 2; s++) begin
           from[s] = counted_valid[s] & (counted_queue[s] == queue_number(p, l));
         end
-        counted_hit[p][l]   = |from;
-        counted_cells[p][l] = ({LEN_BITS{from[0]}} & counted_len[0]) | ({LEN_BITS{from[1]}} & counted_len[1]);
+        counted_packets[p][l] = 2'(from[0]) + 2'(from[1]);
+        case (from)
+          2'b01:   counted_cells[p][l] = (LEN_BITS + 1)'(counted_len[0]);
+          2'b10:   counted_cells[p][l] = (LEN_BITS + 1)'(counted_len[1]);
+          2'b11:   counted_cells[p][l] = counted_both;
+          default: counted_cells[p][l] = '0;
+        endcase
       end
     end
   end
@@ -223,6 +263,11 @@ module tm_queue_manager
   // ==========================================================================
   // Control registers
   // ==========================================================================
+
+  // write chain step of a queue that both streams append to, off the accept path
+  logic [1:0] both_advance;
+
+  assign both_advance = app_len[0][1:0] + app_len[1][1:0];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -266,7 +311,13 @@ module tm_queue_manager
             read_chain[p][l] <= {read_chain[p][l][CHAINS-2:0], read_chain[p][l][CHAINS-1]};
           end
           if (append_hit[p][l]) begin
-            case ((hit[0][p][l] ? app_len[0][1:0] : 2'b00) | (hit[1][p][l] ? app_len[1][1:0] : 2'b00))
+            logic [1:0] advance;
+            case ({hit[1][p][l], hit[0][p][l]})
+              2'b01:   advance = app_len[0][1:0];
+              2'b10:   advance = app_len[1][1:0];
+              default: advance = both_advance;
+            endcase
+            case (advance)
               2'd1:    write_chain[p][l] <= {write_chain[p][l][2:0], write_chain[p][l][3]};
               2'd2:    write_chain[p][l] <= {write_chain[p][l][1:0], write_chain[p][l][3:2]};
               2'd3:    write_chain[p][l] <= {write_chain[p][l][0], write_chain[p][l][3:1]};
@@ -279,7 +330,7 @@ module tm_queue_manager
             logic [COUNT_BITS-1:0] cells_added;
             logic [COUNT_BITS-1:0] packets_added;
             cells_added   = cells[p][l] + COUNT_BITS'(counted_cells[p][l]);
-            packets_added = packets[p][l] + COUNT_BITS'(counted_hit[p][l]);
+            packets_added = packets[p][l] + COUNT_BITS'(counted_packets[p][l]);
             cells[p][l]   <= issued ? cells_added - COUNT_BITS'(1) : cells_added;
             packets[p][l] <= (issued & issue_eop[p]) ? packets_added - COUNT_BITS'(1) : packets_added;
           end
@@ -297,7 +348,8 @@ module tm_queue_manager
 
   // The returned link is the last select before the head register, to keep
   // the path from the bank pins short. At most one source writes a head in
-  // a cycle, so the others form one AND-OR.
+  // a cycle, so the others form one AND-OR. Where both streams append to a
+  // chain, stream 1's cell is the new tail.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int l = 0; l < 9; l++) begin
@@ -312,7 +364,7 @@ module tm_queue_manager
                         | ({LINK_DATA_BITS{fix}} & check_link[p])
                         | ({LINK_DATA_BITS{hold}} & head[p][l][c]));
           head[p][l][c] <= return_write[p][l][c] ? link_t'(return_word[p]) : other;
-          tail[p][l][c] <= ({PTR_BITS{stream_set[0][p][l][c]}} & stream_tail[0][c])
+          tail[p][l][c] <= ({PTR_BITS{stream_set[0][p][l][c] & ~stream_set[1][p][l][c]}} & stream_tail[0][c])
                          | ({PTR_BITS{stream_set[1][p][l][c]}} & stream_tail[1][c])
                          | ({PTR_BITS{~append_set[p][l][c]}} & tail[p][l][c]);
         end

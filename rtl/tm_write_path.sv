@@ -212,7 +212,11 @@ module tm_write_path
   logic [1:0][ORDER_DEPTH-1:0][ORDER_BITS-1:0] order_older_next;
   logic [1:0]                                  clear_stay;
   logic [1:0]                                  clear_shift;
+  logic [1:0]                                  pair_stay;
+  logic [1:0]                                  pair_shift;
   logic [1:0]                                  app_clear;
+  logic                                        app_pair;
+  logic [1:0]                                  app_allowed;
 
   // registered decisions, so the list stays off the admission path
   always_ff @(posedge clk) begin
@@ -300,7 +304,12 @@ module tm_write_path
   // other stream is older than it when at most k of its own older entries
   // are listed. The other stream's first live entry is out when it is
   // accepted now, and the late accepts only choose between prepared terms.
+  // Stream 1 may also go together with stream 0's next data append when
+  // that is the only older one to its queue, because the queue manager takes
+  // stream 0's append of a cycle first.
   always_comb begin
+    pair_stay  = '0;
+    pair_shift = '0;
     for (int s = 0; s < 2; s++) begin
       logic                   stay_valid;
       logic [3:0]             stay_queue;
@@ -310,6 +319,7 @@ module tm_write_path
       logic [ORDER_BITS-1:0]  shift_bound;
       logic [ORDER_DEPTH-1:0] live;
       logic [ORDER_DEPTH-1:0] first;
+      logic [ORDER_DEPTH-1:0] second;
       logic [ORDER_DEPTH-1:0] ahead_stay;
       logic [ORDER_DEPTH-1:0] ahead_shift;
 
@@ -323,6 +333,7 @@ module tm_write_path
       for (int i = 0; i < ORDER_DEPTH; i++) begin
         live[i]        = order_valid[1 - s][i] && !(i == 0 && order_taken[1 - s]);
         first[i]       = (i == 0 && !order_taken[1 - s]) || (i == 1 && order_taken[1 - s]);
+        second[i]      = (i == 1 && !order_taken[1 - s]) || (i == 2 && order_taken[1 - s]);
         ahead_stay[i]  = live[i]
                       && order_older[1 - s][i] <= stay_bound
                       && order_queue[1 - s][i] == stay_queue;
@@ -337,18 +348,34 @@ module tm_write_path
       clear_shift[s] = shift_valid
                     && !(|(ahead_shift & ~first))
                     && !((|(ahead_shift & first)) && !order_pop[1 - s]);
+
+      // Stream 0's next live entry is its first, or its second when the
+      // first is accepted now. Index 1 of each pair term is for the latter.
+      if (s == 1) begin
+        pair_stay[0]  = stay_valid && !(|(ahead_stay & ~first));
+        pair_stay[1]  = stay_valid && !(|(ahead_stay & ~first & ~second));
+        pair_shift[0] = shift_valid && !(|(ahead_shift & ~first));
+        pair_shift[1] = shift_valid && !(|(ahead_shift & ~first & ~second));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       app_clear <= '0;
+      app_pair  <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         app_clear[s] <= order_pop[s] ? clear_shift[s] : clear_stay[s];
       end
+      app_pair <= order_pop[1] ? pair_shift[order_pop[0]] : pair_stay[order_pop[0]];
     end
   end
+
+  // stream 0's append presented now is its next live entry
+  assign app_allowed[0] = app_clear[0];
+  assign app_allowed[1] = app_clear[1]
+                       || (app_pair && app_valid[0] && !app_trim[0] && app_queue[0] == app_queue[1]);
 
   // ---------------------------------------------------------------- order list checks
   // Disabled until the reset has been seen, so that a random start does not
@@ -401,7 +428,7 @@ module tm_write_path
       .cell_ptr          (cell_ptr[s]),
       .app_valid         (app_valid[s]),
       .app_ready         (app_ready[s]),
-      .app_clear         (app_clear[s]),
+      .app_clear         (app_allowed[s]),
       .app_queue         (app_queue[s]),
       .app_len           (app_len[s]),
       .app_trim          (app_trim[s]),

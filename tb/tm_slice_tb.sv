@@ -898,7 +898,7 @@ module tm_slice_tb;
   task automatic run_trim();
     int intact_before;
 
-    cycle_limit = 40000;
+    cycle_limit = 48000;
     start_run();
     write_register(REG_ALPHA_LO, 32'h00000000);
     write_register(REG_ALPHA_HI, 32'h00000000);
@@ -929,6 +929,7 @@ module tm_slice_tb;
     trimmed_header_as_received();
     walker_busy_ingress();
     release_long_list();
+    trim_flood();
   endtask
 
   // The store is filled to 200 free cells with backlogs of queues 3 and 10
@@ -1294,6 +1295,65 @@ module tm_slice_tb;
     account(1'b0);
 
     fill_to_bound();
+  endtask
+
+  // Both streams offer a one-cell packet to a random queue of port 1 in
+  // every cycle, from an empty store with the default configuration, and
+  // port 1's editor returns each credit 1 to 8 cycles after its cell. Port
+  // 1's queues are at their bounds after about 2,000 cycles, and from then on
+  // every packet becomes a trimmed header of queue 17 or, once that queue
+  // holds FREE_CELLS cells, is dropped. Both streams must still be taken at
+  // one cell per cycle each.
+  task automatic trim_flood();
+    logic [31:0] free;
+    logic [31:0] drops;
+    logic [31:0] headers;
+    longint      trimmed_before [2];
+    longint      trimmed [2];
+
+    core_reset();
+    write_register(REG_ALPHA_LO, 32'h33333333);
+    write_register(REG_ALPHA_HI, 32'h33333333);
+    load_credits(32, 32);
+    editor_1.delay_max = 8;
+    generator.defaults();
+    generator.queue_mask[0] = 16'hFF00;
+    generator.queue_mask[1] = 16'hFF00;
+    generator.length_max = 1;
+    generator.depth = 8;
+    generator.port_expectation[1] = EXPECT_ANY;
+
+    generator.on = 1'b1;
+    open_ready_window();
+    tick(3000);
+    trimmed_before = '{0, 0};
+    foreach (model.packets[code]) begin
+      if (model.packets[code].state == PACKET_TRIMMED) begin
+        trimmed_before[model.packets[code].stream]++;
+      end
+    end
+    tick(2000);
+    read_register(REG_FREE_CELLS, free);
+    read_register(REG_DROP_CELLS, drops);
+    read_register(REG_QUEUE_DEPTH + 12'(4 * TRIM_QUEUE_1), headers);
+    close_ready_window("trim_flood");
+    generator.on = 1'b0;
+    trimmed = '{0, 0};
+    foreach (model.packets[code]) begin
+      if (model.packets[code].state == PACKET_TRIMMED) begin
+        trimmed[model.packets[code].stream]++;
+      end
+    end
+    $display("trim_flood: %0d cells free, QUEUE_DEPTH_17 %0d, %0d cells dropped", free, headers, drops);
+    $display("trim_flood: headers sent in the last 2,000 cycles, %0d from stream 0 and %0d from stream 1",
+             trimmed[0] - trimmed_before[0], trimmed[1] - trimmed_before[1]);
+    require(drops > 0, "no packet dropped, so the trimmed-header queue never reached its bound");
+    require(int'(headers) >= int'(free) - 16 && int'(headers) <= int'(free) + 16,
+            $sformatf("QUEUE_DEPTH_17 is %0d with %0d cells free", headers, free));
+
+    drain(6000);
+    account(1'b0);
+    editor_1.delay_max = 0;
   endtask
 
   // One-cell packets to every queue at alpha 8 with egress stopped. Once
@@ -2033,7 +2093,7 @@ module tm_slice_tb;
 
   // ---------------------------------------------------------------- trickle
   task automatic run_trickle();
-    cycle_limit = 8000;
+    cycle_limit = 12000;
     start_run();
 
     // packets trickle into queues 3 and 11 while their ports drain them
@@ -2062,6 +2122,42 @@ module tm_slice_tb;
     end
     drain(2000);
     account(1'b0);
+
+    one_queue();
+  endtask
+
+  // Both streams offer a one-cell packet to queue 9 in every cycle while
+  // port 1 sends one per cycle, so queue 9 takes two appends in most cycles.
+  // At alpha 8 it stays below its bound for the whole window. Packets of 1
+  // to 9 cells to queue 9 follow, so that the two packets appended in one
+  // cycle share chains, with the second linked behind the first.
+  task automatic one_queue();
+    logic [31:0] depth;
+
+    core_reset();
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    generator.defaults();
+    generator.queue_mask[0] = 16'h0200;
+    generator.queue_mask[1] = 16'h0200;
+    generator.length_max = 1;
+    generator.depth = 8;
+
+    generator.on = 1'b1;
+    open_ready_window();
+    tick(1200);
+    close_ready_window("one_queue");
+    generator.on = 1'b0;
+    read_register(REG_QUEUE_DEPTH + 12'(4 * 9), depth);
+    $display("one_queue: QUEUE_DEPTH_9 %0d after one-cell packets", depth);
+    drain(3000);
+    account(1'b0);
+
+    generator.length_max = 9;
+    editor_1.delay_max = 8;
+    run_traffic(1500);
+    drain(3000);
+    account(1'b0);
+    editor_1.delay_max = 0;
   endtask
 
   // ---------------------------------------------------------------- registers

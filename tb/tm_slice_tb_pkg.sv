@@ -94,12 +94,18 @@ package tm_slice_tb_pkg;
 
   // ---------------------------------------------------------------- packet editor
   // Holds the cells that a port sends and returns one credit for each cell
-  // it takes out, one cell every drain_every cycles (0 holds them all).
+  // it takes out, one cell every drain_every cycles (0 holds them all). With
+  // delay_max above 0 it returns each credit instead a random 1 to
+  // delay_max cycles after its cell, or later where credits fall due
+  // together, as the port carries one credit per cycle.
   class editor_model;
     int              port;
     int              occupancy;
     int              drain_every;
+    int              delay_max;
     int              phase;
+    longint          clock;
+    longint          due[$];
     bit              credit_out;
     tm_credit_ledger ledger;
 
@@ -107,7 +113,9 @@ package tm_slice_tb_pkg;
       this.port = port;
       this.occupancy = 0;
       this.drain_every = 1;
+      this.delay_max = 0;
       this.phase = 0;
+      this.clock = 0;
       this.credit_out = 1'b0;
       this.ledger = new(port, CREDIT_DEFAULT);
     endfunction
@@ -115,10 +123,29 @@ package tm_slice_tb_pkg;
     function void receive();
       occupancy++;
       ledger.cell_sent();
+      if (delay_max > 0) begin
+        due.push_back(clock + longint'($urandom_range(delay_max, 1)));
+      end
     endfunction
 
     function bit step();
       credit_out = 1'b0;
+      clock++;
+      if (delay_max > 0) begin
+        int earliest;
+        earliest = -1;
+        foreach (due[k]) begin
+          if (due[k] <= clock && (earliest < 0 || due[k] < due[earliest])) begin
+            earliest = k;
+          end
+        end
+        if (earliest >= 0) begin
+          due.delete(earliest);
+          occupancy--;
+          credit_out = 1'b1;
+        end
+        return credit_out;
+      end
       if (drain_every > 0 && occupancy > 0) begin
         phase++;
         if (phase >= drain_every) begin
