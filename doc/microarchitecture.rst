@@ -195,9 +195,11 @@ Admission:
   write, and incremented by port issues and walker reads. Every admitted cell
   thus has a free cell in some bank, and open packets cannot take the whole
   store between them.
-* Stream 1 counts stream 0's cell of the same cycle as one more cell in its
-  queue (same queue), one more in the trimmed-header queue (same port), and
-  one cell less free, so two cells never pass on one count.
+* When both streams have a cell under check, the stream checked second
+  counts the other's cell as one more cell in its queue (same queue), one
+  more in the trimmed-header queue (same port), and one cell less free, so
+  two cells never pass on one count. The stream checked first alternates in
+  each such cycle, so that at a bound neither stream always loses.
 * The decision is written into the slot as a tag: store, store as a trimmed
   header (a first cell that failed its data queue and passed the
   trimmed-header queue), drop, or fail (a later cell failed). A fail carries

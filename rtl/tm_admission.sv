@@ -59,9 +59,13 @@ module tm_admission
   end
 
   // ---------------------------------------------------------------- threshold checks
-  // Stream 1 counts stream 0's cell of the same cycle as held in its queue and
-  // as taken from the free cells whenever it could be, so that two cells never
-  // pass on one count or take one free cell.
+  // The stream checked second counts the other stream's cell of the same
+  // cycle as held in its queue and as taken from the free cells whenever it
+  // could be, so that two cells never pass on one count or take one free
+  // cell. The streams take turns at being checked first in the cycles where
+  // both have a cell, so that at a bound neither loses every time.
+  logic                              one_first;
+  logic [1:0]                        second;
   logic [1:0][COUNT_BITS-1:0]        free_seen;
   logic [1:0]                        same_data;
   logic [1:0]                        same_trim;
@@ -73,12 +77,24 @@ module tm_admission
   logic [1:0]                        trim_pass;
   logic [1:0]                        enabled;
 
-  assign same_data[0] = 1'b0;
-  assign same_trim[0] = 1'b0;
-  assign same_data[1] = check_valid[0] && queue[0] == queue[1];
-  assign same_trim[1] = check_valid[0] && port[0] == port[1];
-  assign free_seen[0] = free_count;
-  assign free_seen[1] = (check_valid[0] && free_count != '0) ? free_count - COUNT_BITS'(1) : free_count;
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      one_first <= 1'b0;
+    end else if (check_valid[0] && check_valid[1]) begin
+      one_first <= !one_first;
+    end
+  end
+
+  assign second[0] = one_first;
+  assign second[1] = !one_first;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      same_data[s] = second[s] && check_valid[1 - s] && queue[0] == queue[1];
+      same_trim[s] = second[s] && check_valid[1 - s] && port[0] == port[1];
+      free_seen[s] = (second[s] && check_valid[1 - s] && free_count != '0) ? free_count - COUNT_BITS'(1) : free_count;
+    end
+  end
 
   // counts one higher are prepared beside the counts, off the header path
   logic [QUEUES-1:0][COUNT_BITS-1:0] held_next_one;

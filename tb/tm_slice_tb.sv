@@ -1303,7 +1303,7 @@ module tm_slice_tb;
   // 1's queues are at their bounds after about 2,000 cycles, and from then on
   // every packet becomes a trimmed header of queue 17 or, once that queue
   // holds FREE_CELLS cells, is dropped. Both streams must still be taken at
-  // one cell per cycle each.
+  // one cell per cycle each, and both must have headers queued.
   task automatic trim_flood();
     logic [31:0] free;
     logic [31:0] drops;
@@ -1350,6 +1350,11 @@ module tm_slice_tb;
     require(drops > 0, "no packet dropped, so the trimmed-header queue never reached its bound");
     require(int'(headers) >= int'(free) - 16 && int'(headers) <= int'(free) + 16,
             $sformatf("QUEUE_DEPTH_17 is %0d with %0d cells free", headers, free));
+    for (int stream = 0; stream < 2; stream++) begin
+      require((trimmed[stream] - trimmed_before[stream]) * 4 >= 2000,
+              $sformatf("only %0d headers of stream %0d sent in 2,000 cycles", trimmed[stream] - trimmed_before[stream],
+                        stream));
+    end
 
     drain(6000);
     account(1'b0);
