@@ -513,9 +513,12 @@ a write. ``bl_ready[s]`` is high in a cycle in which the presented builder link
 is taken.
 
 Each bank has a credit of 8, spent for each link sent to it and regained for
-each ``lw_done``. A link waits while its bank has no credit. Stream 1 needs
-two credits for a bank that either link held by stream 0 names, so that it
-need not wait for stream 0's choice.
+each ``lw_done``. A link waits while its bank has no credit. The stream that
+goes second needs two credits for a bank that either link held by the other
+stream names, so that it need not wait for the other's choice. The streams
+swap places after a cycle in which this rule alone held the second stream
+back, so that they take turns at a bank whose credits come back one at a
+time.
 
 Entries are encoded with ``tm_pkg::link_encode``. ``ECC_INJECT[3:2]`` flips bit
 0 (01) or bits 0 and 1 (10) of the next entry sent, stream 0's when both

@@ -116,6 +116,19 @@ module tm_link_writer
   logic  [1:0]                 send;
   logic  [1:0][BANK_BITS-1:0]  send_bank;
 
+  // The stream that goes second needs a second credit where either link that
+  // the other stream holds names the same bank, so that it need not wait for
+  // the other's choice. The streams swap after a cycle in which that rule
+  // alone held the second stream back, so that neither waits for a bank's
+  // credits for as long as the other sends to it.
+  logic                        one_first;
+  logic  [1:0]                 second;
+  logic  [1:0][NUM_BANKS-1:0]  held_bank;
+  logic  [1:0]                 refused;
+
+  assign second[0] = one_first;
+  assign second[1] = ~one_first;
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       head_present[s] = (count[s] != 4'd0);
@@ -123,34 +136,27 @@ module tm_link_writer
       head_from[s]    = slot_from[s][read_pointer[s]];
       head_link[s]    = slot_link[s][read_pointer[s]];
       drop[s]         = head_present[s] & ~slot_valid[s][read_pointer[s]];
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        held_bank[s][b] = (bl_valid[s] & ~bl_dead[s] & (bl_from[s][PTR_BITS-1:INDEX_BITS] == BANK_BITS'(b)))
+                        | (head_live[s] & (head_from[s][PTR_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
+      end
     end
 
-    // stream 0
-    send_builder[0] = bl_valid[0] & ~bl_dead[0] & credit_one[bl_from[0][PTR_BITS-1:INDEX_BITS]];
-    send_append[0]  = ~send_builder[0] & head_live[0] & credit_one[head_from[0][PTR_BITS-1:INDEX_BITS]];
-    send[0]         = send_builder[0] | send_append[0];
-    send_bank[0]    = send_builder[0] ? bl_from[0][PTR_BITS-1:INDEX_BITS] : head_from[0][PTR_BITS-1:INDEX_BITS];
-
-    // Stream 1 needs a second credit where either link that stream 0 holds
-    // names the same bank, so it need not wait for stream 0's choice.
-    begin
+    for (int s = 0; s < 2; s++) begin
       logic [BANK_BITS-1:0] builder_bank;
       logic [BANK_BITS-1:0] append_bank;
-      logic [NUM_BANKS-1:0] taken;
       logic                 builder_ok;
       logic                 append_ok;
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        taken[b] = (bl_valid[0] & ~bl_dead[0] & (bl_from[0][PTR_BITS-1:INDEX_BITS] == BANK_BITS'(b)))
-                 | (head_live[0] & (head_from[0][PTR_BITS-1:INDEX_BITS] == BANK_BITS'(b)));
-      end
-      builder_bank    = bl_from[1][PTR_BITS-1:INDEX_BITS];
-      append_bank     = head_from[1][PTR_BITS-1:INDEX_BITS];
-      builder_ok      = taken[builder_bank] ? credit_two[builder_bank] : credit_one[builder_bank];
-      append_ok       = taken[append_bank] ? credit_two[append_bank] : credit_one[append_bank];
-      send_builder[1] = bl_valid[1] & ~bl_dead[1] & builder_ok;
-      send_append[1]  = ~send_builder[1] & head_live[1] & append_ok;
-      send[1]         = send_builder[1] | send_append[1];
-      send_bank[1]    = send_builder[1] ? builder_bank : append_bank;
+      builder_bank    = bl_from[s][PTR_BITS-1:INDEX_BITS];
+      append_bank     = head_from[s][PTR_BITS-1:INDEX_BITS];
+      builder_ok      = (second[s] & held_bank[1 - s][builder_bank]) ? credit_two[builder_bank] : credit_one[builder_bank];
+      append_ok       = (second[s] & held_bank[1 - s][append_bank]) ? credit_two[append_bank] : credit_one[append_bank];
+      send_builder[s] = bl_valid[s] & ~bl_dead[s] & builder_ok;
+      send_append[s]  = ~send_builder[s] & head_live[s] & append_ok;
+      send[s]         = send_builder[s] | send_append[s];
+      send_bank[s]    = send_builder[s] ? builder_bank : append_bank;
+      refused[s]      = (bl_valid[s] & ~bl_dead[s] & ~builder_ok & credit_one[builder_bank])
+                      | (head_live[s] & ~send_builder[s] & ~append_ok & credit_one[append_bank]);
     end
 
     // A dead builder link was read through the lookup and is taken without a write.
@@ -198,6 +204,7 @@ module tm_link_writer
       count         <= '0;
       bl_dead       <= '0;
       lw_valid      <= '0;
+      one_first     <= 1'b0;
       for (int b = 0; b < NUM_BANKS; b++) begin
         credit[b] <= 4'd8;
       end
@@ -224,6 +231,9 @@ module tm_link_writer
       end
 
       lw_valid <= send;
+      if (refused[0] | refused[1]) begin
+        one_first <= ~one_first;
+      end
       for (int b = 0; b < NUM_BANKS; b++) begin
         logic [3:0] returned;
         logic [1:0] spent;

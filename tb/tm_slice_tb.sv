@@ -746,7 +746,7 @@ module tm_slice_tb;
     real        out_gbps;
     real        collision_gbps;
 
-    cycle_limit = 12000;
+    cycle_limit = 20000;
     start_run();
     write_register(REG_ALPHA_LO, 32'h66666666);
     write_register(REG_ALPHA_HI, 32'h66666666);
@@ -805,6 +805,7 @@ module tm_slice_tb;
 
     held_link_writes();
     link_writes_beyond_credit();
+    link_credit_turns();
   endtask
 
   // From an empty store, cells that arrive four cycles apart go to the banks
@@ -892,6 +893,64 @@ module tm_slice_tb;
     load_credits(32, 32);
     drain(3000);
     account(1'b0);
+  endtask
+
+  // As above, one bank holds every eighth cell: 120 one-cell packets of
+  // queue 2, then the last four cells of each of queues 8 to 15, so that
+  // every chain of port 1's queues ends there. The other cells go to queues
+  // 9 to 15 first and to queue 3 last. Port 0 reads seven cells of queue 2
+  // for each one of queue 3, so that bank's link macro is free in one cycle
+  // of eight and its link credits come back one at a time. Both streams then
+  // send one-cell packets to port 1, stream 0 to queues 8 to 11 and stream 1
+  // to queues 12 to 15, so that the first sixteen appends of each link a
+  // tail in that bank. The streams must share those credits, and neither may
+  // wait for all of the other's links to that bank.
+  task automatic link_credit_turns();
+    int     queue;
+    int     slot;
+    longint start;
+
+    core_reset();
+    write_register(REG_QUANTUM_0, 32'h01071010);
+    load_credits(0, 0);
+
+    for (int index = 0; index < 8 * 152; index++) begin
+      slot = index / 8;
+      if (index % 8 == 0) begin
+        queue = (slot < 120) ? 2 : 8 + (slot - 120) / 4;
+      end else begin
+        queue = (slot < 120) ? 8 + index % 8 : 3;
+      end
+      source_0.push(model.create(queue, 1, EXPECT_INTACT), 3, 0);
+    end
+    wait_sources(5500);
+    tick(32);
+
+    start = port_cells[0];
+    load_credits(64, 0);
+    while (port_cells[0] < start + 16) begin
+      tick();
+    end
+    open_ready_window();
+    for (int index = 0; index < 48; index++) begin
+      send(0, 8 + index % 4, 1, EXPECT_INTACT);
+      send(1, 12 + index % 4, 1, EXPECT_INTACT);
+    end
+    wait_sources(1000);
+    ready_window = 1'b0;
+    $display("link_credit_turns: 48 packets per stream taken in %0d cycles, longest ready low runs %0d and %0d cycles",
+             ready_cycles, ready_longest[0], ready_longest[1]);
+    for (int stream = 0; stream < 2; stream++) begin
+      require(ready_longest[stream] <= 40,
+              $sformatf("in%0d_ready low for %0d cycles running while both streams wait for one bank's link credits",
+                        stream, ready_longest[stream]));
+    end
+
+    wait_port_quiet(0, 1000);
+    load_credits(64, 64);
+    drain(4000);
+    account(1'b0);
+    write_register(REG_QUANTUM_0, 32'h10101010);
   endtask
 
   // ---------------------------------------------------------------- trim
