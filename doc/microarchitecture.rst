@@ -480,6 +480,15 @@ where no queue has a positive deficit, the scheduler chooses as if a round were
 made, and makes it, so that one-cell packets lose no cycle. A queue that a
 trimmed header interrupted resumes after it while its deficit is positive.
 
+Where no queue would have a positive deficit even after that round, the
+scheduler does not wait for the further rounds, which are made one per cycle
+and would leave the port idle. The last data queue served keeps the port while
+it holds another packet, and resumes after a trimmed header while it holds one.
+Otherwise the next backlogged queue in round robin order takes the port, and
+its deficit restarts from zero. With every queue backlogged only the first case
+arises, and the queue that keeps the port is one that the further rounds would
+make positive first.
+
 The choice at a boundary is formed in the cycle of the last cell's issue. The
 choices are computed from registers, and the candidate's sop and eop flags and
 the issue select among them. The new queue's head is the candidate in the next

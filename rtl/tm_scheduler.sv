@@ -91,27 +91,36 @@ module tm_scheduler
 
   logic [7:0] next_plain;
   logic [7:0] next_round;
+  logic [7:0] next_active;
   logic [7:0] last_onehot;
   logic       last_eligible;
-  logic       last_eligible_round;
+  logic       last_active;
 
-  assign next_plain          = pick_after(eligible, last_data);
-  assign next_round          = pick_after(eligible_round, last_data);
-  assign last_onehot         = 8'(1) << last_data;
-  assign last_eligible       = |(eligible & last_onehot);
-  assign last_eligible_round = |(eligible_round & last_onehot);
+  assign next_plain    = pick_after(eligible, last_data);
+  assign next_round    = pick_after(eligible_round, last_data);
+  assign next_active   = pick_after(active, last_data);
+  assign last_onehot   = 8'(1) << last_data;
+  assign last_eligible = |(eligible & last_onehot);
+  assign last_active   = |(active & last_onehot);
 
   // ==========================================================================
   // Choices
   // ==========================================================================
 
+  // Where no queue would be positive after one round, the last data queue
+  // keeps the port while it has another packet waiting, and otherwise the
+  // next backlogged queue takes it with its deficit restarted from zero.
+  // Waiting for the missing rounds, one per cycle, would leave the port idle.
+
   // Free choice: nothing of the served queue is in progress.
   logic [8:0] free_served;
   logic       free_round;
+  logic       free_restart;
 
   always_comb begin
-    free_served = '0;
-    free_round  = 1'b0;
+    free_served  = '0;
+    free_round   = 1'b0;
+    free_restart = 1'b0;
     if (trim_waiting) begin
       free_served[8] = 1'b1;
     end else if (last_eligible) begin
@@ -121,19 +130,25 @@ module tm_scheduler
     end else if (|next_round) begin
       free_served[7:0] = next_round;
       free_round       = 1'b1;
-    end else if (last_eligible_round) begin
+    end else if (last_active) begin
       free_served[7:0] = last_onehot;
       free_round       = 1'b1;
+    end else if (|next_active) begin
+      free_served[7:0] = next_active;
+      free_round       = 1'b1;
+      free_restart     = 1'b1;
     end
   end
 
   // After the last trimmed header the data queues resume.
   logic [8:0] trim_served;
   logic       trim_round;
+  logic       trim_restart;
 
   always_comb begin
-    trim_served = '0;
-    trim_round  = 1'b0;
+    trim_served  = '0;
+    trim_round   = 1'b0;
+    trim_restart = 1'b0;
     if (trim_more) begin
       trim_served[8] = 1'b1;
     end else if (last_eligible) begin
@@ -143,9 +158,13 @@ module tm_scheduler
     end else if (|next_round) begin
       trim_served[7:0] = next_round;
       trim_round       = 1'b1;
-    end else if (last_eligible_round) begin
+    end else if (last_active) begin
       trim_served[7:0] = last_onehot;
       trim_round       = 1'b1;
+    end else if (|next_active) begin
+      trim_served[7:0] = next_active;
+      trim_round       = 1'b1;
+      trim_restart     = 1'b1;
     end
   end
 
@@ -153,17 +172,17 @@ module tm_scheduler
   // this same cycle, so it keeps the port only with a deficit above one.
   logic       current_more;
   logic       keep;
-  logic       keep_round;
   logic [8:0] data_served;
   logic       data_round;
+  logic       data_restart;
 
   assign current_more = |(queue_more[7:0] & ~queue_off[7:0] & last_onehot);
   assign keep         = current_more & (cell_sop ? |(above_one & last_onehot) : |(positive & last_onehot));
-  assign keep_round   = current_more & (cell_sop | |(positive_after_round & last_onehot));
 
   always_comb begin
-    data_served = '0;
-    data_round  = 1'b0;
+    data_served  = '0;
+    data_round   = 1'b0;
+    data_restart = 1'b0;
     if (trim_waiting) begin
       data_served[8] = 1'b1;
     end else if (keep) begin
@@ -173,9 +192,13 @@ module tm_scheduler
     end else if (|next_round) begin
       data_served[7:0] = next_round;
       data_round       = 1'b1;
-    end else if (keep_round) begin
+    end else if (current_more) begin
       data_served[7:0] = last_onehot;
       data_round       = 1'b1;
+    end else if (|next_active) begin
+      data_served[7:0] = next_active;
+      data_round       = 1'b1;
+      data_restart     = 1'b1;
     end
   end
 
@@ -191,6 +214,7 @@ module tm_scheduler
   logic       trim_end;
   logic [8:0] served_next;
   logic       round;
+  logic       restart;
   logic       background_round;
 
   assign current_data = |served[7:0];
@@ -210,15 +234,19 @@ module tm_scheduler
   always_comb begin
     served_next = served;
     round       = background_round;
+    restart     = 1'b0;
     if (data_end) begin
       served_next = data_served;
       round       = background_round | data_round;
+      restart     = data_restart;
     end else if (trim_end) begin
       served_next = trim_served;
       round       = background_round | trim_round;
+      restart     = trim_restart;
     end else if (error_issue | stop) begin
       served_next = free_served;
       round       = background_round | free_round;
+      restart     = free_restart;
     end
   end
 
@@ -282,7 +310,7 @@ module tm_scheduler
         end
       end
       for (int l = 0; l < 8; l++) begin
-        deficit[l] <= queue_nonempty[l] ? deficit_next[l] : '0;
+        deficit[l] <= (queue_nonempty[l] & ~(restart & next_active[l])) ? deficit_next[l] : '0;
       end
     end
   end

@@ -1917,7 +1917,7 @@ module tm_slice_tb;
     int     queues [$];
     int     quanta [$];
 
-    cycle_limit = 9000;
+    cycle_limit = 14000;
     start_run();
     load_credits(0, 0);
 
@@ -1972,6 +1972,121 @@ module tm_slice_tb;
     quanta = '{2, 4, 6};
     model.check_shares(1, 0, 600, queues, quanta, 2 + 4 + 6 + 2 * 4);
     drain(2000);
+    account(1'b0);
+    small_quanta();
+  endtask
+
+  // Port 0 sends the cells stored for it once its credits are loaded, and
+  // each cell must leave in the cycle after the one before it.
+  task automatic send_stored(string name, int cells);
+    longint start;
+    longint first;
+    longint span;
+    int     waited;
+
+    start = port_cells[0];
+    first = -1;
+    waited = 0;
+    load_credits(CREDIT_DEFAULT, CREDIT_DEFAULT);
+    while (port_cells[0] < start + cells && waited < 4 * cells + 200) begin
+      tick();
+      waited++;
+      if (first < 0 && port_cells[0] > start) begin
+        first = cycle;
+      end
+    end
+    span = cycle - first + 1;
+    $display("small_quanta: %s: %0d cells in %0d cycles, %0.3f cells per cycle", name, port_cells[0] - start, span,
+             real'(port_cells[0] - start) / real'(span));
+    require(port_cells[0] - start == cells && span == cells,
+            $sformatf("%s: port 0 sent %0d of %0d cells in %0d cycles", name, port_cells[0] - start, cells, span));
+    drain(1000);
+    load_credits(0, 0);
+  endtask
+
+  // Every quantum is 1 (0 in the last case). Each backlog is stored before
+  // port 0 gets credits, and its cells must then leave at one per cycle,
+  // although the deficits lack more than one round at many packet
+  // boundaries.
+  task automatic small_quanta();
+    int queues [$];
+    int quanta [$];
+    int first;
+
+    write_register(REG_ALPHA_LO, 32'h66666666);
+    write_register(REG_ALPHA_HI, 32'h66666666);
+    write_register(REG_QUANTUM_0, 32'h01010101);
+    write_register(REG_QUANTUM_1, 32'h01010101);
+    write_register(REG_QUANTUM_2, 32'h01010101);
+    write_register(REG_QUANTUM_3, 32'h01010101);
+    load_credits(0, 0);
+
+    // Queue 1 is chosen first and sends a long packet while queue 0 waits
+    // with a positive deficit. Queue 0's only packet then ends with queue 1
+    // many rounds below zero.
+    send(0, 1, 16, EXPECT_INTACT);
+    send(0, 0, 1, EXPECT_INTACT);
+    for (int index = 0; index < 9; index++) begin
+      send(0, 1, 16, EXPECT_INTACT);
+    end
+    wait_sources(400);
+    tick(20);
+    send_stored("last packet of a queue, quantum 1", 161);
+
+    // one queue, quantum 1, two-cell packets
+    for (int index = 0; index < 150; index++) begin
+      send(index % 2, 0, 2, EXPECT_INTACT);
+    end
+    wait_sources(400);
+    tick(20);
+    send_stored("two-cell packets, quantum 1", 300);
+
+    // one queue, 16-cell packets
+    for (int index = 0; index < 20; index++) begin
+      send(index % 2, 0, 16, EXPECT_INTACT);
+    end
+    wait_sources(400);
+    tick(20);
+    send_stored("16-cell packets, quantum 1", 320);
+
+    // two queues with packets of 2 and 3 cells
+    for (int index = 0; index < 100; index++) begin
+      send(0, 0, 2, EXPECT_INTACT);
+      send(1, 1, 3, EXPECT_INTACT);
+    end
+    wait_sources(600);
+    tick(20);
+    first = model.log_size(0);
+    send_stored("two queues, 2 and 3 cells, quantum 1", 500);
+    queues = '{0, 1};
+    quanta = '{1, 1};
+    model.check_shares(0, first, 300, queues, quanta, 1 + 1 + 2 * 3);
+
+    // eight queues with packets of 1 to 24 cells, 100 cells each
+    for (int index = 0; index < 4; index++) begin
+      for (int queue = 0; queue < 8; queue++) begin
+        int length;
+        length = 1 + (3 * queue + 7 * index) % 24;
+        send(queue % 2, queue, length, EXPECT_INTACT);
+        send((queue + 1) % 2, queue, 25 - length, EXPECT_INTACT);
+      end
+    end
+    wait_sources(800);
+    tick(20);
+    first = model.log_size(0);
+    send_stored("eight queues, 1 to 24 cells, quantum 1", 800);
+    queues = '{0, 1, 2, 3, 4, 5, 6, 7};
+    quanta = '{1, 1, 1, 1, 1, 1, 1, 1};
+    model.check_shares(0, first, 640, queues, quanta, 8 + 2 * 24);
+
+    // a quantum of 0 acts as 1
+    write_register(REG_QUANTUM_0, 32'h00000000);
+    for (int index = 0; index < 100; index++) begin
+      send(index % 2, 0, 3, EXPECT_INTACT);
+    end
+    wait_sources(400);
+    tick(20);
+    send_stored("three-cell packets, quantum 0", 300);
     account(1'b0);
   endtask
 
