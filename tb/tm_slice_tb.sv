@@ -161,6 +161,7 @@ module tm_slice_tb;
   int          ready_low_run [2]  = '{0, 0};
   int          ready_longest [2]  = '{0, 0};
   longint      ready_low_end [2]  = '{0, 0};
+  longint      ready_first_low [2] = '{-1, -1};
 
   // egress cells kept for checks of their flags and header
   typedef struct {
@@ -255,6 +256,9 @@ module tm_slice_tb;
           ready_high[stream]++;
           ready_low_run[stream] = 0;
         end else begin
+          if (ready_first_low[stream] < 0) begin
+            ready_first_low[stream] = cycle;
+          end
           ready_low_run[stream]++;
           if (ready_low_run[stream] > ready_longest[stream]) begin
             ready_longest[stream] = ready_low_run[stream];
@@ -613,6 +617,7 @@ module tm_slice_tb;
     ready_high = '{0, 0};
     ready_low_run = '{0, 0};
     ready_longest = '{0, 0};
+    ready_first_low = '{-1, -1};
     ready_window = 1'b1;
   endtask
 
@@ -630,6 +635,18 @@ module tm_slice_tb;
       require(ready_high[stream] * 100 >= 97 * ready_cycles,
               $sformatf("%s: in%0d_ready high in only %0d of %0d cycles", name, stream, ready_high[stream],
                         ready_cycles));
+    end
+  endtask
+
+  // inN_ready high in every cycle of the window
+  task automatic close_ready_held(string name);
+    ready_window = 1'b0;
+    for (int stream = 0; stream < 2; stream++) begin
+      $display("%s: in%0d_ready high in %0d of %0d cycles%s", name, stream, ready_high[stream], ready_cycles,
+               (ready_first_low[stream] >= 0) ? $sformatf(", first low at cycle %0d", ready_first_low[stream]) : "");
+      require(ready_high[stream] == ready_cycles,
+              $sformatf("%s: in%0d_ready low in %0d of %0d cycles, first at cycle %0d", name, stream,
+                        ready_cycles - ready_high[stream], ready_cycles, ready_first_low[stream]));
     end
   endtask
 
@@ -682,6 +699,9 @@ module tm_slice_tb;
   // ==========================================================================
 
   // ---------------------------------------------------------------- workload
+  // After the measured window the workload runs on in four spans with
+  // shorter packets, which bring the builders' append queues closer to full.
+  // inN_ready must stay high in the window and in every span.
   task automatic run_workload();
     axi_request first;
     axi_request last;
@@ -689,12 +709,15 @@ module tm_slice_tb;
     real        in_gbps;
     real        out_gbps;
     real        collision_gbps;
+    int         longest [4] = '{5, 6, 7, 8};
 
-    cycle_limit = 16000;
+    cycle_limit = 32000;
     start_run();
     write_register(REG_ALPHA_LO, 32'h66666666);
     write_register(REG_ALPHA_HI, 32'h66666666);
     load_credits(64, 64);
+    editor_0.delay_max = 16;
+    editor_1.delay_max = 16;
 
     generator.mirrored = 1'b1;
     generator.length_min = 1;
@@ -705,12 +728,13 @@ module tm_slice_tb;
 
     first = new(1'b0, REG_COLLISIONS, '0);
     access(first);
+    open_ready_window();
     while (cycle < first.accept_cycle + 10000) begin
       tick();
     end
     last = new(1'b0, REG_COLLISIONS, '0);
     access(last);
-    generator.on = 1'b0;
+    close_ready_held("workload");
 
     window = real'(last.accept_cycle - first.accept_cycle);
     in_gbps = real'(last.cells_in - first.cells_in) * 512.0 * 0.8 / window;
@@ -727,6 +751,15 @@ module tm_slice_tb;
     require(in_gbps >= 818.4, $sformatf("ingress at %0.2f Gb/s", in_gbps));
     require(out_gbps + collision_gbps >= 818.4,
             $sformatf("egress at %0.2f Gb/s with %0.2f Gb/s lost to collisions", out_gbps, collision_gbps));
+
+    // shorter packets
+    foreach (longest[k]) begin
+      generator.length_max = longest[k];
+      open_ready_window();
+      tick(4000);
+      close_ready_held($sformatf("workload, packets of 1 to %0d cells", longest[k]));
+    end
+    generator.on = 1'b0;
 
     drain(3000);
     account(1'b0);

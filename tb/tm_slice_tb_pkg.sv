@@ -94,12 +94,16 @@ package tm_slice_tb_pkg;
 
   // ---------------------------------------------------------------- packet editor
   // Holds the cells that a port sends and returns one credit for each cell
-  // it takes out, one cell every drain_every cycles (0 holds them all).
+  // it takes out, one cell every drain_every cycles (0 holds them all). With
+  // delay_max set, each cell goes out 1 to delay_max cycles after it came,
+  // at most one per cycle and the oldest due first.
   class editor_model;
     int              port;
     int              occupancy;
     int              drain_every;
     int              phase;
+    int              delay_max;
+    int              delay[$];
     bit              credit_out;
     tm_credit_ledger ledger;
 
@@ -108,6 +112,7 @@ package tm_slice_tb_pkg;
       this.occupancy = 0;
       this.drain_every = 1;
       this.phase = 0;
+      this.delay_max = 0;
       this.credit_out = 1'b0;
       this.ledger = new(port, CREDIT_DEFAULT);
     endfunction
@@ -115,11 +120,29 @@ package tm_slice_tb_pkg;
     function void receive();
       occupancy++;
       ledger.cell_sent();
+      if (delay_max > 0) begin
+        delay.push_back($urandom_range(delay_max, 1));
+      end
     endfunction
 
     function bit step();
+      int due;
+
       credit_out = 1'b0;
-      if (drain_every > 0 && occupancy > 0) begin
+      if (delay_max > 0) begin
+        due = -1;
+        foreach (delay[k]) begin
+          delay[k]--;
+          if (due < 0 && delay[k] <= 0) begin
+            due = k;
+          end
+        end
+        if (due >= 0) begin
+          delay.delete(due);
+          occupancy--;
+          credit_out = 1'b1;
+        end
+      end else if (drain_every > 0 && occupancy > 0) begin
         phase++;
         if (phase >= drain_every) begin
           phase = 0;
