@@ -98,8 +98,9 @@ The scan width is ``4 * (NUM_BANKS + 1)``, 36 with eight banks.
 A cell is accepted in a cycle in which ``inN_valid`` and ``inN_ready`` are both
 high. ``inN_ready`` does not depend on ``inN_valid`` in the same cycle. The
 slice keeps ``inN_ready`` high at two cells per cycle in total unless its
-internal queues are full, which the sustained workload of section 8 never
-causes. Every accepted cell is either stored, or counted in ``DROP_CELLS``.
+internal queues are full or fewer than two banks can take a cell, neither of
+which the sustained workload of section 8 causes. Every accepted cell is either
+stored, or counted in ``DROP_CELLS``.
 
 4.2 Admission and trimming
 --------------------------

@@ -246,8 +246,9 @@ Packet builder:
   ``app_*`` from registers. The link queue also carries the walker's joining
   links, up to four in the cycle after a failed cell is taken.
 * A decided cell leaves the skid buffer only while both queues have room,
-  counting the entries of the cell taken at the previous edge, and, for a
-  failed cell, while the link queue has room for four joining links.
+  counting the entries of the cell taken at the previous edge and not the
+  entry that leaves at this edge, and, for a failed cell, while the link queue
+  has room for four joining links.
   Otherwise the stream stalls for the few cycles that the link writer takes
   to drain it, never for the walker's work.
 * An append waits until every builder link queued before it has been

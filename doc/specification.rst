@@ -383,10 +383,20 @@ taking turns, and ``COLLISIONS`` counts the lost slot. If the cells of the two p
 independently over eight banks, about one cycle in eight would collide. This
 is an estimate, and the workload run measures the real count.
 
-Other stalls can also take slots that the target counts: a bank masked while
-its free indices are in flight, a full deferred link queue, and a correctable
-link error. The workload run (``test=workload``) measures the rate over at
-least 10,000 cycles at the ports. Accepted cells must reach 818.4 Gb/s, and
+Other stalls can also take slots that the target counts, though none does in
+the sustained workload of *ports and registers*, section 8, in which
+``inN_ready`` stays high in every cycle (section 4.1 there):
+
+* A write waits while fewer than two open banks are left once those that the
+  ports and walkers read are taken out. A bank takes at most one write per
+  cycle and a written quarter rests for three allocations, so a bank is masked
+  only while one of its quarters reports no free cell.
+* A full deferred link queue holds back the links to its bank. A stream waits
+  only once its builder's link or append queue is full as well.
+* A correctable link error costs its port one egress slot (section 6.1).
+
+The workload run (``test=workload``) measures the rate over at least 10,000
+cycles at the ports. Accepted cells must reach 818.4 Gb/s, and
 delivered cells plus the slots lost to collisions must reach 818.4 Gb/s.
 
 11. Clocks and modes

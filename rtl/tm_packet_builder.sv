@@ -108,13 +108,19 @@ module tm_packet_builder
   assign taken_trim_queue = taken_tag.data_queue[3] ? QUEUE_BITS'(TRIM_QUEUE_1) : QUEUE_BITS'(TRIM_QUEUE_0);
 
   // ---------------------------------------------------------------- room for the head cell
-  // Checked from registers only, counting the taken cell's own entries, so
-  // the allocator's late grant does not reach these counters. A failed cell
-  // adds up to four joining links in the cycle after it leaves, one per
-  // release chain, and the count allows for all four.
+  // Counted from registers with the taken cell's own entries, so the
+  // allocator's late grant does not reach these counters. An entry that
+  // leaves at this edge frees its place. The shifts come from the link
+  // writer and the queue manager late in the cycle, so they only choose
+  // between results prepared for both cases. A failed cell adds up to four
+  // joining links in the cycle after it leaves, one per release chain, and
+  // the count allows for all four.
   logic [LINK_COUNT_BITS-1:0] link_count;
   logic [DEPTH_BITS-1:0]      append_count;
   logic [3:0]                 link_used;
+  logic [2:0]                 append_used;
+  logic                       link_shift;
+  logic                       append_shift;
   logic                       need_link;
   logic                       need_append;
   logic                       link_room;
@@ -125,9 +131,10 @@ module tm_packet_builder
   assign need_link   = head_tag.store && !head_tag.header && head_tag.index >= LEN_BITS'(CHAINS);
   assign need_append = (head_tag.store && (head_tag.header || head_tag.eop)) || (head_tag.fail && head_tag.keep);
   assign link_used   = 4'(link_count) + (taken_fail ? 4'(CHAINS) : 4'(push_link));
-  assign link_room   = link_used < 4'(LINK_DEPTH);
-  assign join_room   = link_used <= 4'(LINK_DEPTH - CHAINS);
-  assign append_room = ({1'b0, append_count} + 3'(push_append)) < 3'(DEPTH);
+  assign append_used = {1'b0, append_count} + 3'(push_append);
+  assign link_room   = link_shift ? link_used <= 4'(LINK_DEPTH) : link_used < 4'(LINK_DEPTH);
+  assign join_room   = link_shift ? link_used <= 4'(LINK_DEPTH - CHAINS + 1) : link_used <= 4'(LINK_DEPTH - CHAINS);
+  assign append_room = append_shift ? append_used <= 3'(DEPTH) : append_used < 3'(DEPTH);
   assign allowed     = (!need_link || link_room) && (!need_append || append_room) && (!head_tag.fail || join_room);
 
   assign want     = head_valid && head_tag.store && allowed;
@@ -160,7 +167,6 @@ module tm_packet_builder
   logic [CHAINS-1:0]                         push_valid;
   logic [CHAINS-1:0][LINK_COUNT_BITS-1:0]    push_place;
   logic [LINK_COUNT_BITS-1:0]                push_total;
-  logic                                      link_shift;
   logic [LINK_COUNT_BITS-1:0]                link_count_hold;
   logic [LINK_COUNT_BITS-1:0]                link_count_next;
 
@@ -240,7 +246,6 @@ module tm_packet_builder
   append_t [DEPTH-1:0]                   append_entry;
   logic [DEPTH-1:0][LINK_COUNT_BITS-1:0] append_ahead;
   logic [DEPTH-1:0][LINK_COUNT_BITS-1:0] ahead_after;
-  logic                                append_shift;
   logic [DEPTH_BITS-1:0]               append_count_hold;
   append_t                             append_new;
 
