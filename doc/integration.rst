@@ -171,7 +171,9 @@ Their output registers stand together in the column between the slice's upper
 bank row and the notch. The editor's input registers are expected close to
 that edge, since its share of each egress path is 450 ps. The editor returns
 one credit per freed cell slot on ``outN_credit``, and the slice sends at full
-rate while each credit returns within ``CREDIT_INIT`` cycles.
+rate while each credit returns within ``CREDIT_INIT - 8`` cycles after the cell
+leaves. ``CREDIT_INIT`` must therefore exceed the editor's credit return time
+by 8 cycles for full rate.
 
 10. Status
 ==========

@@ -332,7 +332,30 @@ ports: it is the next link entry that the slice writes, whichever cell that is.
 =============
 
 With both streams offering a cell in every cycle, packets spread over the
-queues of both ports, egress credits returned within ``CREDIT_INIT`` cycles and
-no admission failure, each port accepts and sends one cell per cycle (819.2
-Gb/s each way in total), less one egress slot for each count of
-``COLLISIONS``.
+queues of both ports, each egress credit returned within ``CREDIT_INIT - 8``
+cycles after the cell leaves and no admission failure, each port accepts and
+sends one cell per cycle (819.2 Gb/s each way in total), less one egress slot
+for each count of ``COLLISIONS``. A port whose credits return d cycles after
+their cells, with d above ``CREDIT_INIT - 8``, sends ``CREDIT_INIT`` cells in
+every d + 8 cycles.
+
+At full input every collision leaves one more cell in the store, and the
+backlog grows until admission fails. Table 7 gives how long full input lasts
+from an empty store before the first admission failure, over five random
+traffic seeds. The packets are of 1 to 16 cells, sent to random queues of both
+ports with alpha code 6 on every queue, and ``CREDIT_INIT`` is 64 with each
+credit returned in the cycle after its cell.
+
+========= ==============================================
+Banks     Cycles before the first admission failure
+========= ==============================================
+6         8,700 to 9,100
+7         11,600 to 12,400
+8         14,500 to 15,600
+========= ==============================================
+
+Traffic in which the two streams send packets of equal length, in step, to
+the same queue number on opposite ports has no collision. In each cycle the
+two ports read two cells that were written in one cycle, and these lie in
+different banks. The backlog of such traffic stays within 48 cells, and it
+runs without admission failure for any length on six to eight banks.

@@ -360,8 +360,11 @@ input buffer. It is loaded from ``CREDIT_INIT`` (32 cells per port by default),
 debited at the output register for each cell sent, and credited in every cycle
 in which ``outN_credit`` is high. The read engine issues a cell only while the
 counter exceeds the cells in flight between issue and output, which a cell
-reaches five edges after its issue. A port runs at full rate while the editor
-returns each credit within ``CREDIT_INIT`` cycles.
+reaches five edges after its issue. A returned credit is registered before it
+is tested, so the slice adds 8 cycles to the editor's return time around the
+credit loop. A port therefore runs at full rate while the editor returns each
+credit within ``CREDIT_INIT - 8`` cycles after the cell leaves. The rate
+beyond that is given in *ports and registers*, section 8.
 
 A reset of one domain alone does not reload the counter (section 12).
 
@@ -379,15 +382,20 @@ the two writes, or two of six. The bank count therefore does not change the
 rate.
 
 When both ports' next cells lie in one bank, one port waits a cycle, the ports
-taking turns, and ``COLLISIONS`` counts the lost slot. If the cells of the two ports were spread evenly and
-independently over eight banks, about one cycle in eight would collide. This
-is an estimate, and the workload run measures the real count.
+taking turns, and ``COLLISIONS`` counts the lost slot. If the cells of the two
+ports were spread evenly and independently over eight banks, about one cycle
+in eight would collide. This is an estimate, and the collision run
+(``test=collision``) measures the real count.
 
 Other stalls can also take slots that the target counts: a bank masked while
 its free indices are in flight, a full deferred link queue, and a correctable
 link error. The workload run (``test=workload``) measures the rate over at
-least 10,000 cycles at the ports. Accepted cells must reach 818.4 Gb/s, and
-delivered cells plus the slots lost to collisions must reach 818.4 Gb/s.
+least 10,000 cycles at the ports. Its two streams send packets of equal length
+to the same queue number on opposite ports, a traffic that has no collision
+and no admission failure on any bank count. With independent streams every
+collision leaves a cell behind, and on six banks admission fails within such a
+run (*ports and registers*, section 8). Accepted cells must reach 818.4 Gb/s,
+and delivered cells plus the slots lost to collisions must reach 818.4 Gb/s.
 
 11. Clocks and modes
 ====================
