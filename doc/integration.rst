@@ -131,6 +131,13 @@ therefore assert both resets together only when the packet editor's input
 buffer is also reset, and software must write ``CREDIT_INIT`` only while that
 buffer is empty. ``CREDIT_INIT`` must not exceed the buffer's depth in cells.
 
+At power-up both resets must be sampled low together at one ``clk_axi`` edge.
+No other reset loads the credit counters. Without such an edge each counter
+keeps its power-up value, and a port may then never send, or may send up to
+511 cells into an editor buffer of 32. A core released before the first
+AXI4-Lite reset would also run traffic on the power-up values of the
+configuration registers.
+
 7. Scan
 =======
 

@@ -108,8 +108,8 @@ Each cell of data queue ``q`` is admitted while the cells held for ``q``
 (stored, or accepted and not yet appended) are fewer than
 ``alpha(q) * FREE_CELLS``, with ``alpha(q)`` from the ``ALPHA`` registers.
 The check is made per cell, a few cycles after acceptance, so a cell that
-arrives at the bound can fall either side of it. A queue filled at the full
-rate stops within 16 cells of the bound.
+arrives at the bound can fall either side of it. A queue filled at up to two
+cells per cycle, from one stream or both, stops within 16 cells of the bound.
 
 When a cell of a packet fails admission, the packet is trimmed:
 
@@ -131,9 +131,11 @@ is dropped and every one of its cells is counted in ``DROP_CELLS``. Such a
 packet is not counted in ``TRIM_PKTS``, which counts exactly the trimmed
 headers queued.
 
-A packet for a queue whose ``QUEUE_ENABLE`` bit is 0 when its first cell is
-checked, or that ``QUEUE_DISABLED`` marks, is dropped whole and counted in
-``DROP_CELLS``.
+A packet for a queue whose ``QUEUE_ENABLE`` bit is 0, or that
+``QUEUE_DISABLED`` marks, is dropped whole and counted in ``DROP_CELLS``. A
+write of ``QUEUE_ENABLE`` accepted at the ``clk_axi`` edge W governs every
+packet whose first cell is accepted at the last ``clk`` edge before W or at a
+later edge, and no packet whose first cell is accepted earlier.
 
 4.3 Egress
 ----------
@@ -149,9 +151,15 @@ Cells leave on the port given by header bit 3. On each port:
 
 * The cells of one packet leave in order, and no cell of another packet
   leaves between them.
-* The packets of one queue leave in the order in which they were completed
-  (their ``eop`` cells accepted). Two packets for one queue completed in the
-  same cycle leave stream 0's first.
+* The packets of one data queue leave in the order in which they were
+  completed (their ``eop`` cells accepted). Two packets for one queue
+  completed in the same cycle leave stream 0's first.
+* A trimmed header waits from at most 9 cycles after its failed cell is
+  accepted, whether or not its packet has ended. It can wait longer only while
+  link writes of its stream are held back by a bank whose link store is read
+  in every cycle, as by a port whose cells lie in that bank. Headers from one
+  stream leave in the order in which their packets failed, and the order
+  between the streams is free.
 * A waiting trimmed header leaves ahead of every data queue, at the next
   packet boundary. While a port has no credit, the packet that it sends next
   may already be chosen, and a trimmed header that arrives then leaves after
@@ -182,6 +190,22 @@ unaffected. A correctable link error is corrected and counted. The cells stay
 intact and in order, and the port can lose one slot while the corrected entry
 is read again.
 
+Uncorrectable errors in other link entries send no error cell:
+
+* In the link between two trimmed headers, the error disables the port's
+  trimmed-header queue until the next core reset (``QUEUE_DISABLED`` bit 16
+  or 17). The header that the link leads to never leaves, and its cell stays
+  allocated until that reset, as do the cells of any other header still
+  waiting in that queue. Every packet of that port trimmed later is dropped
+  whole (4.2).
+* In a link that a release walker reads, the error leaves every cell that
+  remains on that release chain allocated until the next core reset. A
+  release chain holds about a quarter of the cells of each trimmed packet
+  that waits for release. No queue is disabled, and packets trimmed later are
+  released normally.
+
+Each such error is counted once in ``ECC_UNCORRECTABLE``.
+
 5. Clocks and resets
 ====================
 
@@ -202,7 +226,9 @@ own that it generates with this relation, and checks that every rising edge of
 ``clk_axi`` falls on one of its own.
 
 ``rst_n`` is sampled on ``clk`` and ``s_axi_aresetn`` on ``clk_axi``. Each must
-be held low for at least 8 cycles of its clock.
+be held low for at least 8 cycles of its clock. At power-up both resets must
+be sampled low together at one ``clk_axi`` edge, because only such an edge or
+a write of ``CREDIT_INIT`` loads the credit counters.
 
 Table 3 gives the outcome of each reset.
 
@@ -233,20 +259,23 @@ cell held valid from the first cycle after the reset ends is accepted once
 The first AXI4-Lite access can be presented at the first ``clk_axi`` edge
 after ``s_axi_aresetn`` is sampled high.
 
-An AXI4-Lite access to a core-domain register (Table 5) while ``rst_n`` is low
-completes with SLVERR, and a write then has no effect. Configuration registers
-answer OKAY during a core reset.
+An access to a core-domain register (Table 5) that is accepted at a
+``clk_axi`` edge at which ``rst_n`` is sampled low completes with SLVERR, and a
+write then has no effect. Configuration registers answer OKAY during a core
+reset.
 
 6. AXI4-Lite slave
 ==================
 
 One write and one read can be in progress at a time. A write is accepted at
 an edge where ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high:
-``s_axi_awready`` and ``s_axi_wready`` are high together in that cycle, and
-``s_axi_bvalid`` rises at the next edge and holds until ``s_axi_bready``. A
-read is accepted with ``s_axi_arready``, and ``s_axi_rvalid`` rises at the next
-edge and holds until ``s_axi_rready``. A new address of either kind is not
-accepted while its response waits.
+``s_axi_awready`` and ``s_axi_wready`` are high together in that cycle. A
+read is accepted with ``s_axi_arready``. ``s_axi_bvalid`` is high from the
+accepting edge, so the master samples it at the next edge, and it holds until
+``s_axi_bready``. In the same way ``s_axi_rvalid`` is high from the edge that
+accepts the read and holds until ``s_axi_rready``. A new address of either
+kind is not accepted while its response waits. Address bits 1:0 are ignored,
+and an access reaches the word that holds its byte address.
 
 A write and a read of the same register accepted at the same edge return the
 value from before the write. Reads of counters return the value at the read's
@@ -297,12 +326,16 @@ Offset   Name               Access Fields
 0x040    FREE_CELLS         RO     [11:0] cells free
 0x044    DROP_CELLS         RO     Cells accepted and not stored (4.2)
 0x048    TRIM_PKTS          RO     Packets trimmed
-0x04C    ECC_CORRECTED      RO     Reads with a corrected error, data and link
+0x04C    ECC_CORRECTED      RO     Reads with a corrected error, data and link. A cell
+                                   read whose data and link entry are both corrected
+                                   counts two.
 0x050    ECC_UNCORRECTABLE  RO     Reads with an uncorrectable error, data and link
 0x054    COLLISIONS         RO     Egress slots lost to a bank collision
 0x058    QUEUE_DISABLED     RO     [17:0] queue disabled by an uncorrectable link error
 0x080+4q QUEUE_DEPTH_q      RO     [11:0] cells held in queue q, q = 0 to 17 (16 and 17
-                                   are the trimmed-header queues of ports 0 and 1)
+                                   are the trimmed-header queues of ports 0 and 1). A
+                                   queue disabled by a link error keeps counting its
+                                   cells that stay allocated.
 ======== ================== ====== =======================================================
 
 A data error from ``ECC_INJECT`` goes into the next cell that the slice stores
