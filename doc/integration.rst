@@ -21,25 +21,26 @@ specification*. These notes give what the chip must provide and what it gets.
 2. Views
 ========
 
-The hand-off holds one set of views of ``tm_slice``. Table 1 lists them. All of
-them are still to be built.
+The hand-off holds one set of views of ``tm_slice``. Table 1 lists them with
+their status. The GDS, netlist and SPEF are built from the routed top
+(runs/036). No LEF, Liberty or SDC view of ``tm_slice`` is built.
 
 ========== ==================================================== ==================== ===========
 View       Contents                                             Variants             Status
 ========== ==================================================== ==================== ===========
-GDS        Layout of the slice with the eight banks and the     One                  to be built
+GDS        Layout of the slice with the eight banks and the     One                  built
            SRAM macros merged
-LEF        Abstract with the L outline, pins and obstructions.  One                  to be built
+LEF        Abstract with the L outline, pins and obstructions.  One                  not built
            The M7 obstruction leaves the reserved tracks open
            (section 8).
-Liberty    Timing model at the ports                            SS 0.63 V 100 C,     to be built
+Liberty    Timing model at the ports                            SS 0.63 V 100 C,     not built
                                                                 TT 0.70 V 25 C,
                                                                 FF 0.77 V 0 C
-Netlist    Routed Verilog of ``tm_slice`` and ``tm_bank``,      One                  to be built
+Netlist    Routed Verilog of ``tm_slice`` and ``tm_bank``,      One                  built
            with scan stitched
-SPEF       Parasitics of the top and of the bank, extracted     One per level        to be built
+SPEF       Parasitics of the top and of the bank, extracted     One per level        built
            with the kit's rules
-SDC        Constraints of the slice                             ``func``, ``shift``  to be built
+SDC        Constraints of the slice                             ``func``, ``shift``  not built
 ========== ==================================================== ==================== ===========
 
 The SRAMs have a typical timing view only, derated by 10% at every corner. The
@@ -186,9 +187,9 @@ by 8 cycles for full rate.
 ==========
 
 The bank partition is routed and filled, and its GDS and timing views at three
-corners are built (runs/015). The top level is placed on the floorplan given
-here, but its clock tree and routing are not yet recorded (runs/024). Every
-view in Table 1 is therefore still to be built, and the power figures come
-from the plan. The pin layers above come from the placed floorplan. The chain
-lengths and measured power will be added when the views are built, by the
-Makefile from a clean checkout.
+corners are built (runs/015). The top level is routed, filled, streamed to GDS
+and extracted on the floorplan given here (runs/036). Its GDS, netlist and
+SPEF are built, and no LEF, Liberty or SDC view of ``tm_slice`` is built. The
+power figures come from the plan, and the pin layers above from the placed
+floorplan. The chain lengths and measured power will be added when the
+remaining views are built, by the Makefile from a clean checkout.

@@ -18,7 +18,8 @@ in full (SIGNOFF PASS, runs/026): +61.6 ps of setup at SS (estimate, the
 SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
 0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
 violation, filled, streamed to GDS and extracted by the committed flow
-(run 036, commit 507aef4). Its power grid is now laid on the period of the
+(run 036, commit 507aef4). The slice's LEF, Liberty and SDC views are not
+built. Its power grid is now laid on the period of the
 reserved M7 tracks, so that every M5 strap and every bank supply pin meets
 the M8 mesh with a stack (run 034), and a routed ECO stage keeps the clock
 trunk on M6 and M7 (run 036). On run 036 the sign-off command's slack
