@@ -21,25 +21,26 @@ specification*. These notes give what the chip must provide and what it gets.
 2. Views
 ========
 
-The hand-off holds one set of views of ``tm_slice``. Table 1 lists them. All of
-them are still to be built.
+The hand-off holds one set of views of ``tm_slice``. Table 1 lists them with
+their status. The GDS, netlist and SPEF are built from the routed top
+(runs/036). No LEF, Liberty or SDC view of ``tm_slice`` is built.
 
 ========== ==================================================== ==================== ===========
 View       Contents                                             Variants             Status
 ========== ==================================================== ==================== ===========
-GDS        Layout of the slice with the eight banks and the     One                  to be built
+GDS        Layout of the slice with the eight banks and the     One                  built
            SRAM macros merged
-LEF        Abstract with the L outline, pins and obstructions.  One                  to be built
+LEF        Abstract with the L outline, pins and obstructions.  One                  not built
            The M7 obstruction leaves the reserved tracks open
            (section 8).
-Liberty    Timing model at the ports                            SS 0.63 V 100 C,     to be built
+Liberty    Timing model at the ports                            SS 0.63 V 100 C,     not built
                                                                 TT 0.70 V 25 C,
                                                                 FF 0.77 V 0 C
-Netlist    Routed Verilog of ``tm_slice`` and ``tm_bank``,      One                  to be built
+Netlist    Routed Verilog of ``tm_slice`` and ``tm_bank``,      One                  built
            with scan stitched
-SPEF       Parasitics of the top and of the bank, extracted     One per level        to be built
+SPEF       Parasitics of the top and of the bank, extracted     One per level        built
            with the kit's rules
-SDC        Constraints of the slice                             ``func``, ``shift``  to be built
+SDC        Constraints of the slice                             ``func``, ``shift``  not built
 ========== ==================================================== ==================== ===========
 
 The SRAMs have a typical timing view only, derated by 10% at every corner. The
@@ -131,6 +132,13 @@ therefore assert both resets together only when the packet editor's input
 buffer is also reset, and software must write ``CREDIT_INIT`` only while that
 buffer is empty. ``CREDIT_INIT`` must not exceed the buffer's depth in cells.
 
+At power-up both resets must be sampled low together at one ``clk_axi`` edge.
+No other reset loads the credit counters. Without such an edge each counter
+keeps its power-up value, and a port may then never send, or may send up to
+511 cells into an editor buffer of 32. A core released before the first
+AXI4-Lite reset would also run traffic on the power-up values of the
+configuration registers.
+
 7. Scan
 =======
 
@@ -171,15 +179,17 @@ Their output registers stand together in the column between the slice's upper
 bank row and the notch. The editor's input registers are expected close to
 that edge, since its share of each egress path is 450 ps. The editor returns
 one credit per freed cell slot on ``outN_credit``, and the slice sends at full
-rate while each credit returns within ``CREDIT_INIT`` cycles.
+rate while each credit returns within ``CREDIT_INIT - 8`` cycles after the cell
+leaves. ``CREDIT_INIT`` must therefore exceed the editor's credit return time
+by 8 cycles for full rate.
 
 10. Status
 ==========
 
 The bank partition is routed and filled, and its GDS and timing views at three
-corners are built (runs/015). The top level is placed on the floorplan given
-here, but its clock tree and routing are not yet recorded (runs/024). Every
-view in Table 1 is therefore still to be built, and the power figures come
-from the plan. The pin layers above come from the placed floorplan. The chain
-lengths and measured power will be added when the views are built, by the
-Makefile from a clean checkout.
+corners are built (runs/015). The top level is routed, filled, streamed to GDS
+and extracted on the floorplan given here (runs/036). Its GDS, netlist and
+SPEF are built, and no LEF, Liberty or SDC view of ``tm_slice`` is built. The
+power figures come from the plan, and the pin layers above from the placed
+floorplan. The chain lengths and measured power will be added when the
+remaining views are built, by the Makefile from a clean checkout.
