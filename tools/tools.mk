@@ -17,10 +17,7 @@ endef
 
 # ---------------------------------------------------------------- layout
 # Under --no-guess a constraint that matches nothing, or anything else that
-# the tool would drop or guess, stops the stage. At the top, the bank's
-# timing view cannot tell that two of its inputs switch together (STA-3792),
-# which the stage accepts until the view comes from the routed bank.
-PNR_ALLOW_TOP := STA-3792
+# the tool would drop or guess, stops the stage.
 
 # Stages that time the slow and fast corners in one session read both sets of
 # cell libraries. Each scene times with its own set, so the notice that a
