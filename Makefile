@@ -184,7 +184,7 @@ eco-top:       $(TOP)/eco.odb
 final-top:     $(TOP)/final.odb
 
 BANK_VIEWS := $(BANK)/views/tm_bank.lef $(BANK)/views/tm_bank_ss.lib
-$(TOP)/%: PNR_ALLOW = $(PNR_ALLOW_TOP)
+$(TOP)/%: PNR_ALLOW =
 $(TOP)/%: MACRO_LIB = $(BANK)/views/tm_bank_ss.lib
 $(TOP)/%: MACRO_LEF = $(BANK)/views/tm_bank.lef
 
@@ -221,8 +221,8 @@ $(TOP)/place.odb: $(TOP)/place.stamp
 TOP_SDC        := constraints/tm_slice_func.sdc constraints/tm_slice_shift.sdc
 TOP_BANK_VIEWS := $(BANK_VIEWS) $(BANK)/views/tm_bank_ff.lib
 
-$(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES)
-$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_TOP) $(PNR_ALLOW_SCENES) $(PNR_ALLOW_ROUTE) $(PNR_ALLOW_SHORTS)
+$(TOP)/cts.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_SCENES)
+$(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb: PNR_ALLOW = $(PNR_ALLOW_SCENES) $(PNR_ALLOW_ROUTE) $(PNR_ALLOW_SHORTS)
 
 $(TOP)/cts.stamp: $(TOP)/place.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/place.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
