@@ -19,8 +19,9 @@ run_hook net_layers
 pad_wide_cells
 
 # ---------------------------------------------------------------- global route
-# Without -allow_congestion an overflow that the router cannot remove stops
-# the stage here, before detailed routing.
+# Unlike the bank's, this stage does not stop on an overflow that the router
+# leaves: detailed routing goes on, and its violations stop the stage below.
+# The overflow count stands in the pending list.
 set reports $::env(LEVEL_DIR)/reports
 set congestion $reports/route.congestion.rpt
 global_route -verbose -congestion_iterations $route_iterations -congestion_report_file $congestion
