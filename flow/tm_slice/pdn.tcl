@@ -60,6 +60,52 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $mesh_pit
   -offset [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
   -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+
+# The drop analysis feeds each bank's current in at the middle of its supply
+# pins, which the mesh misses by up to 10 um of 0.12 um M5 (3.9 ohm/um). An
+# extra M8 pair near each bank row's centre line, with an M6 pair under it
+# over each bank, takes that current up within about 1.3 um of where it
+# enters. pdngen drops an M8 strap that comes 1.42 um from a mesh strap, so
+# each pair moves off the centre line until it is 2 um clear of the mesh.
+set centre_pair_pitch 2.6                                     ;# VSS to VDD
+set centre_pair_clear 2.0
+set row_centres [lsort -unique -integer [lmap bank $banks {
+  expr {([[$bank getBBox] yMin] + [[$bank getBBox] yMax]) / 2}
+}]]
+set mesh_first [expr {[$core_box yMin] + [dbu [expr {$mesh_pitch / 2}]]}]   ;# dbu, a VSS centre
+
+proc mesh_clearance {centre} {
+  global mesh_first mesh_pitch centre_pair_pitch core_box
+  set low  [expr {$centre - [dbu [expr {$centre_pair_pitch / 2 + 0.8}]]}]
+  set high [expr {$centre + [dbu [expr {$centre_pair_pitch / 2 + 0.8}]]}]
+  set clear 1e9
+  for {set y $mesh_first} {$y < [$core_box yMax]} {incr y [dbu $mesh_pitch]} {
+    foreach strap [list $y [expr {$y + [dbu $centre_pair_pitch]}]] {
+      set gap [expr {max($low - ($strap + [dbu 0.8]), ($strap - [dbu 0.8]) - $high)}]
+      set clear [expr {min($clear, $gap)}]
+    }
+  }
+  return $clear
+}
+
+set pair_centres [dict create]
+foreach centre $row_centres {
+  set placed ""
+  for {set step 0} {$step <= 26} {incr step} {
+    foreach shift [list [expr {$step * 50}] [expr {-$step * 50}]] {
+      if {$placed eq "" && [mesh_clearance [expr {$centre + $shift}]] >= [dbu $centre_pair_clear]} {
+        set placed [expr {$centre + $shift}]
+      }
+    }
+  }
+  if {$placed eq ""} {
+    error "pdn: no place for a centre pair within 1.3 um of [um $centre] um"
+  }
+  dict set pair_centres $centre $placed
+  puts "pdn: centre pair at [um $placed] um for the bank row centred at [um $centre] um"
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch [um [$core_box dy]] \
+    -offset [um [expr {$placed - [dbu [expr {$centre_pair_pitch / 2}]] - [$core_box yMin]}]] -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $stack_rows
@@ -94,6 +140,9 @@ foreach bank $banks {
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
   add_pdn_stripe -grid bank_$name -layer M6 -width $bank_m6_width -spacing [expr {2.6 - $bank_m6_width}] \
     -pitch $mesh_pitch -offset $m6_offset
+  set centre [dict get $pair_centres [expr {($y0 + [$box yMax]) / 2}]]
+  add_pdn_stripe -grid bank_$name -layer M6 -width $bank_m6_width -spacing [expr {$centre_pair_pitch - $bank_m6_width}] \
+    -pitch [um [$box dy]] -offset [um [expr {$centre - [dbu [expr {$centre_pair_pitch / 2}]] - $y0}]] -starts_with POWER
   add_pdn_stripe -grid bank_$name -layer M7 -width $bank_m7_width \
     -spacing [expr {$bank_m7_pair - $bank_m7_width}] -pitch $bank_m7_pitch -offset $m7_offset
   add_pdn_connect -grid bank_$name -layers {M5 M6} -cut_pitch {0.08 0.08}
