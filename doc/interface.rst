@@ -384,9 +384,15 @@ credit returned in the cycle after its cell.
 Banks     Cycles before the first admission failure
 ========= ==============================================
 6         8,700 to 9,100
-7         11,600 to 12,400
+7         11,800 to 12,400
 8         14,500 to 15,600
 ========= ==============================================
+
+Shortly before the first failure, when fewer than about 150 cells are free,
+fewer than two banks can at times take a cell (section 4.1), and ``inN_ready``
+then falls for a single cycle. In the runs of Table 7 this happened one to
+four times in each run on six banks, once in the five runs on seven banks and
+never on eight banks.
 
 Traffic in which the two streams send packets of equal length, in step, to
 the same queue number on opposite ports has no collision. In each cycle the
