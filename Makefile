@@ -243,7 +243,7 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 $(TOP)/eco.stamp: $(TOP)/route.odb FORCE
 	$(call stamp,$(KIT_SETTINGS) $(LIB_FF), $(TOP)/route.odb $(TOP_BANK_VIEWS) $(TOP_SDC) \
 	  $(FLOW_COMMON) flow/tm_slice/setup.tcl flow/tm_slice/eco.tcl tools/hooks/net_layers.tcl \
-	  tools/hooks/eco.tcl tools/hooks/top_eco.tcl)
+	  tools/hooks/route_markers.tcl tools/hooks/eco.tcl tools/hooks/top_eco.tcl)
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call run_layout,$(TOP),tm_slice,eco)
