@@ -700,6 +700,13 @@ period of the reserved tracks:
   them. Each pin is then fed under every M8 strap that crosses it, 150 feeds
   a bank and rail. The thin M7 strap keeps 0.096 um from each reserved track,
   which leaves the chip's wires there their wide-metal spacing.
+* The drop analysis takes each bank's current in at the middle of its supply
+  pins, half way up the bank. An extra M8 pair of the two rails runs along
+  each bank row's centre line, 2.6 um from VDD to VSS, with an M6 pair under
+  it over each bank, so that the current meets a strap within about 1.3 um
+  of where it enters. The upper row's pair lies 0.6 um below that row's
+  centre line, to keep 2 um from the mesh, since an M8 strap 1.42 um from a
+  mesh strap is dropped.
 
 The drop analysis feeds each rail at its bumps. A bump's 16 um pad lies along
 its M9 strap, so each bump is given as nine feed points 2 um apart along the
