@@ -21,20 +21,17 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------- router violations
 # Beside the notch's corner, where both ports' buses turn into the column,
-# detailed routing can stop with a few spacing markers left. The nets that
-# each marker names, and every net with wire on the marker's layer within
-# 1 um of it, are routed again, for up to three rounds.
+# detailed routing can reach its time limit with a few spacing markers left.
+# A further call of the router goes on from the wires as they stand, for up
+# to three rounds. Routing again the nets within 1 um of each marker was
+# tried instead, and left more markers (18 before, 33 after one round).
 proc read_markers {file} {
   set markers {}
-  set names {}
   set channel [open $file]
   foreach line [split [read $channel] \n] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      set names [regexp -all -inline {net:(\S+)} $sources]
-      set names [lmap {match name} $names {set name}]
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
-      lappend markers [list $names $layer [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
-    } elseif {[string trim $line] ne "" && ![string match "violation type:*" $line]} {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      lappend markers [list $layer $x1 $y1 $x2 $y2]
+    } elseif {[string trim $line] ne "" && ![regexp {^\s*(violation type|srcs):} $line]} {
       error "eco: line not understood in $file: $line"
     }
   }
@@ -42,34 +39,9 @@ proc read_markers {file} {
   return $markers
 }
 
-proc nets_by_layer {boxes margin} {
-  set found [dict create]
-  set shape [odb::dbShape]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-      if {[$shape isVia]} continue
-      set layer [[$shape getTechLayer] getName]
-      foreach box $boxes {
-        lassign $box box_layer x1 y1 x2 y2
-        if {$layer eq $box_layer && [$shape xMax] >= $x1 - $margin && [$shape xMin] <= $x2 + $margin
-            && [$shape yMax] >= $y1 - $margin && [$shape yMin] <= $y2 + $margin} {
-          dict set found [$net getName] $net
-          break
-        }
-      }
-    }
-  }
-  return $found
-}
-
 set marker_report $::env(LEVEL_DIR)/reports/eco.markers.rpt
-set marker_reroutes 3
-set marker_margin [dbu 1.0]
+set marker_rounds 3
+set marker_time_limit 900      ;# s for each round
 for {set round 1} {1} {incr round} {
   file delete -force $marker_report
   run_hook route_markers
@@ -77,27 +49,12 @@ for {set round 1} {1} {incr round} {
     error "eco: the router wrote no marker report"
   }
   set markers [read_markers $marker_report]
-  puts "eco: round $round, [llength $markers] router markers"
-  if {![llength $markers] || $round > $marker_reroutes} break
-  set nets [nets_by_layer [lmap marker $markers {lrange $marker 1 5}] $marker_margin]
-  foreach marker $markers {
-    foreach name [lindex $marker 0] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        dict set nets $name $net
-      }
-    }
-  }
-  puts "eco: routing [dict size $nets] nets again around them"
-  global_route -start_incremental
-  foreach net [dict values $nets] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -droute_time_limit $route_time_limit
+  puts "eco: round $round, [llength $markers] router markers [lrange $markers 0 2]"
+  if {![llength $markers] || $round > $marker_rounds} break
+  detailed_route -droute_time_limit $marker_time_limit
 }
 if {[llength $markers]} {
-  error "eco: [llength $markers] router markers left after $marker_reroutes rounds"
+  error "eco: [llength $markers] router markers left after $marker_rounds rounds"
 }
 
 # ---------------------------------------------------------------- clock trunk layers
