@@ -72,8 +72,17 @@ foreach {name patterns anchor} $side_regions {
           [llength $cells] $name $width $height $x $y]
 }
 
+# ---------------------------------------------------------------- notch corner
+# The blockage is soft, so that the taps already in it stay legal, and is
+# removed after global placement, which alone fills the corner.
+set corner_blockage [odb::dbBlockage_create $block \
+  [dbu [expr {$notch_x - $corner_keep_x}]] [dbu [expr {$notch_y - $corner_keep_below}]] \
+  [dbu [expr {$notch_x + $corner_keep_x}]] [dbu $notch_y]]
+$corner_blockage setSoft
+
 # ---------------------------------------------------------------- global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+odb::dbBlockage_destroy $corner_blockage
 
 foreach {group region} $groups {
   foreach inst [$group getInsts] {

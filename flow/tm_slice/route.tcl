@@ -11,6 +11,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set corner_region [list [expr {$notch_x - $corner_route_x}] [expr {$notch_y - $corner_route_below}] \
+                       [expr {$notch_x + $corner_route_x}] [expr {$notch_y + $corner_route_above}]]
+foreach layer {M2 M3 M4} {
+  set_global_routing_region_adjustment $corner_region -layer $layer -adjustment $corner_route_cut
+}
 set_wire_rc -clock -layer $clock_layer
 set layer_range $trunk_layers
 set layer_nets [clock_trunk_nets]

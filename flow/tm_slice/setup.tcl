@@ -186,10 +186,23 @@ set side_regions {
   relaunch_east {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}
                 {span 0.3 {u_bank_6 u_bank_7}}
   merge_west    {u_read_path/u_merge_west/part_*} {span 0.6 {u_bank_0}}
-  merge_east    {u_read_path/u_merge_east/part_*} {span 0.7 {u_bank_6}}
+  merge_east    {u_read_path/u_merge_east/part_*} {span 0.5 {u_bank_6}}
   egress        {u_read_path/u_egress_*/out_*} corner
 }
 set span_inset       10.0       ;# um inside the banks' outer edges
+# Both ports' buses turn from the strip under the notch into the column
+# beside it at the notch's inner corner. With cells packed there, detailed
+# routing left about 1,000 markers (M2 and M4 end-of-line spacing, shorts)
+# within 8 um of the corner and 24 um below it. That area is kept free of
+# cells, and the east merge registers stand below it.
+set corner_keep_x     8.0       ;# um each side of the notch's west edge
+set corner_keep_below 24.0      ;# um below the notch
+# Global routing also leaves more of M2 to M4 free around the corner, for
+# the pins there and the wires that pass them.
+set corner_route_x     16.0     ;# um each side of the notch's west edge
+set corner_route_below 30.0     ;# um below the notch
+set corner_route_above 10.0     ;# um above it
+set corner_route_cut   0.6      ;# share of M2 to M4 capacity taken away there
 set span_height_min  6.0        ;# um
 set side_height      30.0       ;# um of the band's 128
 
