@@ -37,6 +37,21 @@ set gap_um    [expr {$gap_period / 1000.0}]
 set strap_gap_pitch [expr {round($rail_strap_pitch / $gap_um) * $gap_um}]
 set core_m5_offset [um [expr {[gap_centre_from [expr {[$core_box xMin] + [dbu [expr {$rail_strap_pitch / 2}]]}]] - [$core_box xMin]}]]
 
+# A pair that stood 1 um from the notch's west edge, with rail vias up to
+# it in every row, walled off M3 and M4 at the notch's inner corner, where
+# both ports' buses turn into the column: the router left about 60 markers
+# against it. The pairs move by half a pitch, a whole number of gaps, when
+# one would come within notch_strap_clear of that edge.
+set notch_strap_clear 4.0
+set pair_from_notch [expr {fmod([um [$core_box xMin]] + $core_m5_offset + $gap_um / 2 - $notch_x, $strap_gap_pitch)}]
+if {$pair_from_notch < 0} {
+  set pair_from_notch [expr {$pair_from_notch + $strap_gap_pitch}]
+}
+if {min($pair_from_notch, $strap_gap_pitch - $pair_from_notch) < $notch_strap_clear} {
+  set core_m5_offset [expr {fmod($core_m5_offset + 21 * $gap_um, $strap_gap_pitch)}]
+}
+puts [format "pdn: top M5 pairs from %.3f um, every %.3f um" [expr {[um [$core_box xMin]] + $core_m5_offset}] $strap_gap_pitch]
+
 # ---------------------------------------------------------------- top cells and mesh
 # Rails of the top's own rows rise to M5 straps in the band, the strip and
 # the channels. The M8 and M9 mesh spans the die and is the block's supply
