@@ -86,3 +86,4 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 035,tm_slice,signoff,whole sign-off of run 034 not completed by 16:55: slack met at every corner; electrical open (17 slews at SS); drop 16.7% on VDD (117 mV at u_bank_3); size open,32.9,0.0,9.3,,0,17377.5
 036,tm_slice,signoff,--only slack and electrical on run 036: slack met at every corner; 15 slews at SS,35.8,0.0,11.9,,0,17503.5
 038,tm_bank,signoff,scan flops padded; pair channel mouths at 60% in global placement; SIGNOFF PASS,48.4,0.0,14.3,0,0,2108.5
+039,tm_slice,route,padded scan flops and centre-line M8/M6 pairs on the older RTL; stopped in the routed repair,,,,5872,18,
