@@ -674,6 +674,14 @@ less, which leaves room for the clock and supply vias. The AXI4-Lite block and
 the clock and reset pins sit at the foot of the channel between columns 1 and
 2 (pins at x 287.4 to 311.4 um), on the south edge.
 
+Both ports' buses turn from the strip into the column at the notch's inner
+corner, which is the most crowded spot of the top. Global placement keeps
+cells out of the area within 8 um of the notch's west edge and 24 um below
+the corner, the east merge registers stand half way up the strip, global
+routing keeps 60% of M2 to M4 free within 16 um of the edge (30 um below and
+10 um above the corner), and no M5 supply pair stands within 4 um of the
+edge.
+
 15. Power grid
 ==============
 
