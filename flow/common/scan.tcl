@@ -280,7 +280,7 @@ proc collapse_repeaters {net} {
 # each driven by a buffer at its centre. The groups' buffers are grouped
 # again, in bands and spans twice as large at each level, until the port
 # drives few enough.
-proc buffer_scan_enable {port master fanout band span} {
+proc buffer_scan_enable {port master fanout band span {single_root 0}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set net [port_net $port]
@@ -295,7 +295,9 @@ proc buffer_scan_enable {port master fanout band span} {
 
   set level 0
   set buffers 0
-  while {[llength $loads] > $fanout} {
+  # With single_root the tree goes on to one buffer at its root, so that the
+  # port never drives the upper level's buffers across the die itself.
+  while {[llength $loads] > $fanout || ($single_root && [llength $loads] > 1)} {
     set scale [expr {1 << $level}]
     set keyed {}
     foreach iterm $loads {

@@ -94,7 +94,10 @@ foreach {group region} $groups {
 
 # ---------------------------------------------------------------- scan chains
 stitch_scan_chains $lockup_latch $stitch_band
-buffer_scan_enable scan_en $scan_enable_buffer $scan_enable_fanout $stitch_band $scan_enable_span
+# When the second level came to exactly 32 buffers, the port itself drove
+# them over 2,037 um of wire, and every scan flop's enable pin saw a slew of
+# up to 5.2 ns: the tree now always ends in one root buffer.
+buffer_scan_enable scan_en $scan_enable_buffer $scan_enable_fanout $stitch_band $scan_enable_span 1
 # Above the first level the enable's buffers drive spans of 40 um and more
 # (164 um of wire under one buffer in run 032 a, whose input slew was 402 ps
 # at SS): they take a stronger buffer, and no repair resizes any of them.
