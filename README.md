@@ -13,41 +13,40 @@ target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
 ![Routed top level with its eight bank partitions](doc/images/tm_slice_final.png)
 
-**Status: not signed off.** The bank partition passes the sign-off command
-in full (SIGNOFF PASS, runs/026): +61.6 ps of setup at SS (estimate, the
-SRAM views are typical only), +10.5 ps of hold at FF, 52.35% utilization and
-0.33% static drop. The top level (801.4 x 400.7 um) is routed with no router
-violation, filled, streamed to GDS and extracted by the committed flow
-(run 036, commit 507aef4). The slice's LEF, Liberty and SDC views are not
-built. Its power grid is now laid on the period of the
-reserved M7 tracks, so that every M5 strap and every bank supply pin meets
-the M8 mesh with a stack (run 034), and a routed ECO stage keeps the clock
-trunk on M6 and M7 (run 036). On run 036 the sign-off command's slack
-check passes (+35.8 ps setup at SS, +11.9 ps hold at FF) and 15 pins
-remain over the slew limit, and the project's own checks pass:
-the rule report is clean on both levels, the chain loop meets by +9.8 ps
-flat across the banks (estimate) and skew is 37.2 ps. A whole run of the
-sign-off command on run 034 (runs/035) had passed lock, design, structure,
-bench, coverage, equivalence, gate-level simulation, mutants (28 of 30),
-rtl, placement, DRC, crossings, LVS, power, parasitics, slack (+32.9 ps
-setup at SS, +9.3 ps hold at FF, both modes), corners, the grid and the
-macros when this was written. Size is open (74,676 top cells against 51,000), and so is
-electrical (17 pins over the 320 ps slew limit at SS, against 47). Its
-drop analysis reads 16.7% on VDD against 2% (39.0% in runs/033): the
-banks' current enters at the middle of their supply pins, 10 um from the
-nearest strap, and the top's rails are fed every 10.752 um. The grid must
-be changed again. The drop analysis now feeds each bump along its 16 um
-pad (runs/037); no sign-off drop analysis has run with those points. The run's drop verdict, clock, constraint, routing and
-level checks had not reported, since a whole run of the top takes about six
-hours, and no whole run of the top has completed. Every open item stands in
-`signoff/pending` with its figure.
+**Status: not signed off.** The RTL now carries three repairs, each with a
+testbench phase that failed before it: both streams are taken at two cells
+per cycle into one queue (trimmed-header queues included), a port no longer
+idles at packet boundaries at quantum 0 or 1, and the packet builder counts
+the entry that leaves in its room checks, so that `inN_ready` stays high in
+the sustained workload. The sign-off command's function checks pass on it
+(lock, design, bench, coverage and mutants, `--only`), as do the unit
+benches.
 
-**RTL freeze.** The RTL is frozen at commit 8dabf30, the RTL of the bank's
-whole sign-off (runs/026, whose bank RTL has not changed since) and of the
-top's layouts and sign-off runs since (runs 032 to 036). A later
-change to `rtl/` needs a reason from a report, a review finding or a failing
-test, named in its commit. Coverage of both levels runs in CI from the
-freeze on.
+Padding now counts clock pins, so every scan flop has a free site each
+side. The bank was laid out again with it and passes the sign-off command
+in full (SIGNOFF PASS, runs/038): +48.4 ps of setup at SS (estimate, the
+SRAM views are typical only), +14.3 ps of hold at FF, 52.11% utilization
+and 0.31% static drop.
+
+The top (801.4 x 400.7 um) has been laid out again from the repaired RTL
+(runs/040). Detailed routing now ends with no violation, after the notch's
+inner corner was kept for the buses that turn there and the M5 supply pair
+beside the notch's edge was moved, but this layout misses timing: the
+router's own extraction reads -312.8 ps of setup at SS on the select nets
+from the ingress to the east relaunch registers and about 1,150 pins over
+the slew limit, and no sign-off check of timing, drop, DRC or LVS has run
+on it. The last top that the sign-off command judged is run 036, from the
+RTL before the repairs (slack met, 15 slews over the limit, drop 16.7% on
+run 034). The grid now adds an M8 and M6 pair along each bank row's centre
+line, where the drop analysis takes the banks' current in; its effect has
+not been measured. The slice's LEF, Liberty and SDC views are not built.
+Every open item stands in `signoff/pending` with its figure.
+
+**RTL freeze.** The RTL is frozen at commit 2e4b642, the RTL of the
+repairs above and of runs/040. The bank's RTL has not changed since
+runs/026. A later change to `rtl/` needs a reason from a report, a review
+finding or a failing test, named in its commit. Coverage of both levels
+runs in CI.
 
 ## Targets and results
 
@@ -57,27 +56,27 @@ typical-only timing view are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +61.6 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/026 |
-| Hold at FF (bank) | 10 ps uncertainty | +10.5 ps | runs/026 |
-| Clock, setup and hold (top) | as above | committed flow (run 036): +35.8 ps setup at SS, +11.9 ps hold at FF, both modes, every corner met (sign-off `--only slack`); run 034 in the whole run: +32.9 ps and +9.3 ps. Banks by their Liberty views (SRAM views typical only: estimate) | runs/036, runs/035 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 15 pins over at SS on run 036 (worst 393.5 ps, none on the scan-enable tree), 2 at TT and 1 at FF; 17 at SS on run 034, 47 on run 032 a; every port buffered | runs/036, runs/035 |
-| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | committed flow: chain loop +9.8 ps at SS, hold +29.2 ps at SS and +12.2 ps at FF (estimate) | runs/036, `make flat-timing` |
-| Detailed route (top) | no violations | 0 router violations, 0 opens or shorts (`check_wiring`), after the ECO too | runs/034, runs/036 |
+| Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +48.4 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/038 |
+| Hold at FF (bank) | 10 ps uncertainty | +14.3 ps | runs/038 |
+| Clock, setup and hold (top) | as above | not met on the repaired RTL: -312.8 ps setup at SS by the router's extraction after detailed routing, before the routed repair (runs/040, no sign-off run); before the repairs, run 036 met by +35.8 ps setup at SS and +11.9 ps hold at FF (sign-off `--only slack`). Banks by their Liberty views (SRAM views typical only: estimate) | runs/040, runs/036 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: about 1,150 pins over the limit by the router's extraction on runs/040 (scan-enable tree's upper levels up to 1,010 ps, select nets to the east relaunch up to 786 ps); 15 at SS on run 036 by the sign-off command; every port buffered | runs/040, runs/036 |
+| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | run 036 (before the repairs): chain loop +9.8 ps at SS, hold +29.2 ps at SS and +12.2 ps at FF (estimate); not run on runs/040 | runs/036, `make flat-timing` |
+| Detailed route (top) | no violations | 0 router violations after the finishing pass on runs/040 (2,369 before the notch's corner was kept); run 036: 0, and 0 opens or shorts (`check_wiring`) | runs/040, runs/036 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
-| Setup at placement (top) | no worse than -62 ps | +13.4 ps after the placement's repair (estimated wires) | runs/034 |
-| Global route overflow (top) | none before detailed routing | not met: 3,026 tracks at the route stage (3,658 at placement, at most 8 on an edge), which the detailed router cleared | runs/034 |
-| Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s | bench `test=workload` on the RTL |
-| Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions); 43.07 Gb/s of collision slots in `test=collision` | bench on the RTL |
+| Setup at placement (top) | no worse than -62 ps | -44.6 ps after the placement's repair (estimated wires) | runs/040 |
+| Global route overflow (top) | none before detailed routing | not met: 58,649 tracks at the route stage on runs/040, most of it the M2 to M4 capacity taken away at the notch's corner (14,481 without that cut); 3,026 on run 034 | runs/040, runs/034 |
+| Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s, with `inN_ready` high in every cycle of the window and of four spans of short packets | bench `test=workload` on the RTL |
+| Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions) in `test=workload`; 767.19 Gb/s plus 52.01 Gb/s of collision slots in `test=collision`; one cell per cycle at quantum 0 and 1 (phase `small_quanta` of `test=alternate`) | bench on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
-| Ingress while trimming | two cells per cycle (inN_ready high) | 200 of 200 cycles high behind a busy walker (R22; was 59.3% with 132 cycles low before the release list) | bench `test=trim`, phase `walker_busy_ingress` |
+| Ingress while trimming | two cells per cycle (inN_ready high) | 200 of 200 cycles high behind a busy walker; both streams high in 5,024 of 5,024 cycles with trimmed headers of one port from both streams | bench `test=trim`, phases `walker_busy_ingress` and `trim_flood` |
 | SLVT share | at most 25% of cells | 4.49% of 236,043 cells, both levels routed | runs/036, `make slvt` |
-| Partition utilization | 52% | 52.35% routed | runs/026 |
+| Partition utilization | 52% | 52.11% routed | runs/038, `make utilization-bank` |
 | Channels between partitions | at most 12 um | 11.97 um | runs/036, `make utilization-top` |
 | Skew across partitions and top | 100 ps | 37.2 ps at SS, 26.5 ps at FF, flat over 38,292 register clock pins | runs/036, `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.33%; top not met: 16.7% on VDD on run 034 (39.0% on run 032 a), worst at the banks, top cells up to 7.1% | runs/026, runs/035, runs/033 |
-| Size | 1.5 x 34,000 top cells | not met: 74,676 top cells (bank 9,701) | runs/035 |
-| Mutants caught | at least 26 of 30 | bank 26, top 28 (control logic 20 of 20) | runs/026, runs/035 |
-| Manufacturability rule report | clean on every routed database | bank and top clean on run 036: 0 shapes on 3,131 reserved M7 tracks, padding on every listed instance, 0 clock segments above leaf level off M6 and M7 (18 on run 034 before the ECO) | `make rules`, runs/036 |
+| Static IR drop | 1% bank, 2% top | bank 0.31%; top not met: 16.7% on VDD on run 034, worst at the banks, top cells up to 7.1%; not measured with the centre-line pairs | runs/038, runs/035 |
+| Size | 1.5 x 34,000 top cells | not met: 75,493 top cells by the sign-off command's count (bank 9,701) | runs/040, runs/038 |
+| Mutants caught | at least 26 of 30 | bank 26, top 28 (control logic 20 of 20) | runs/038, sign-off `--only mutants` on the repaired RTL |
+| Manufacturability rule report | clean on every routed database | bank clean on run 038 with padding counted over every non-supply pin (5,235 instances, each with a free site, 0 shapes on the reserved M7 tracks, 0 clock segments off M4 and M5); top clean on run 036 under the earlier count, not run on runs/040 | `make rules`, runs/038, runs/036 |
 | Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/036 |
 
 ## Using the repository
@@ -90,8 +89,8 @@ It runs the four unit benches (`make unit`) and the function checks of both
 levels (`signoff run ... --only lock,design,bench,coverage,mutants`), then
 synthesis and layout of the bank through global placement, the equivalence
 proof of that netlist, the floorplan checks, and the early sign-off of both
-levels. It took 15 minutes on commit 5663be1 in a clean clone with an empty
-HOME, on a machine shared with a sign-off run. Other targets:
+levels. It took 11 minutes on commit bb5bb03 in a clean clone with an empty
+HOME, beside a layout run at eight threads. Other targets:
 
 | Target | What it builds or runs |
 |---|---|
