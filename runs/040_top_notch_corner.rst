@@ -101,3 +101,30 @@ was written; its result is given in section 4.
 4. Result and what was not run
 ==============================
 
+The route stage ended with 0 wiring faults after 38 rounds of its routed
+repair, at -213.1 ps of setup (total -18,734.6 ps) and +10.1 ps of hold by
+its own extraction (``route.summary``), 129,815 instances and 64.42%
+utilization. About 10,800 pins were still at or over a limit.
+
+The ECO stage found no router marker and moved one clock trunk net's four
+off-layer segments in one round. Its timing repair, on the incremental
+global route's estimate, found 823 failing endpoints and closed them by
+its estimate (+15.8 ps) with 5,217 buffers and 2,927 resized cells,
+15,069 changed cells in all. Routing their nets again left 981 router
+violations after 14 rounds and 56 opens, dead ends or rings, and the
+stage stopped:
+
+::
+
+   eco: timing repair changed 15069 cells
+   Error: eco.tcl, 175 wiring: 56 opens, dead ends or rings
+
+So the repaired RTL has no final top database, GDS or SPEF, and no
+sign-off check of the top's layout (slack, electrical, drop, DRC, LVS,
+grid, clocks or levels) has run on it. The rule report, flat timing,
+skew, SLVT count and scan simulation of the top were not run either. The
+centre-line grid pairs are therefore not yet judged by a drop analysis.
+The next layout must first meet timing before routing: the select nets
+from the ingress to the east relaunch registers and the scan-enable
+tree's upper levels (one BUFx8 over spans of 300 um and more) are the
+causes that the routed timer shows.

@@ -87,4 +87,5 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 036,tm_slice,signoff,--only slack and electrical on run 036: slack met at every corner; 15 slews at SS,35.8,0.0,11.9,,0,17503.5
 038,tm_bank,signoff,scan flops padded; pair channel mouths at 60% in global placement; SIGNOFF PASS,48.4,0.0,14.3,0,0,2108.5
 039,tm_slice,route,padded scan flops and centre-line M8/M6 pairs on the older RTL; stopped in the routed repair,,,,5872,18,
-040,tm_slice,route,repaired RTL; notch corner kept; M5 pairs off the notch edge; scan-enable root buffer: 0 router violations but -312.8 ps setup by the router's extraction,-312.8,-28577.2,1.3,58649,0,
+040,tm_slice,route,repaired RTL; notch corner kept; M5 pairs off the notch edge; scan-enable root buffer: 0 router violations; routed repair ends at -213.1 ps,-213.1,-18734.6,10.1,58649,0,17259.1
+040,tm_slice,eco,timing repair changed 15069 cells; 981 router violations and 56 opens left; stage stopped,,,,,981,

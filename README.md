@@ -11,7 +11,7 @@ cycle through a four-cycle chain loop. A packet that fails dynamic-threshold
 admission is cut to its first cell, which leaves ahead of the data queues. The
 target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
-![Routed top level with its eight bank partitions](doc/images/tm_slice_final.png)
+![Routed top level of run 036 (the RTL before the repairs) with its eight bank partitions](doc/images/tm_slice_final.png)
 
 **Status: not signed off.** The RTL now carries three repairs, each with a
 testbench phase that failed before it: both streams are taken at two cells
@@ -31,11 +31,14 @@ and 0.31% static drop.
 The top (801.4 x 400.7 um) has been laid out again from the repaired RTL
 (runs/040). Detailed routing now ends with no violation, after the notch's
 inner corner was kept for the buses that turn there and the M5 supply pair
-beside the notch's edge was moved, but this layout misses timing: the
-router's own extraction reads -312.8 ps of setup at SS on the select nets
-from the ingress to the east relaunch registers and about 1,150 pins over
-the slew limit, and no sign-off check of timing, drop, DRC or LVS has run
-on it. The last top that the sign-off command judged is run 036, from the
+beside the notch's edge was moved, but this layout misses timing: after
+the route stage's repair the router's own extraction reads -213.1 ps of
+setup at SS, on the select nets from the ingress to the east relaunch
+registers, with the scan-enable tree's upper levels over the slew limit.
+The routed ECO's timing repair then changed 15,069 cells, and routing them
+again left 981 violations and 56 opens, so the stage stopped. The repaired
+RTL therefore has no final top database, and no sign-off check of timing,
+drop, DRC or LVS has run on its top. The last top that the sign-off command judged is run 036, from the
 RTL before the repairs (slack met, 15 slews over the limit, drop 16.7% on
 run 034). The grid now adds an M8 and M6 pair along each bank row's centre
 line, where the drop analysis takes the banks' current in; its effect has
@@ -58,10 +61,10 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +48.4 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/038 |
 | Hold at FF (bank) | 10 ps uncertainty | +14.3 ps | runs/038 |
-| Clock, setup and hold (top) | as above | not met on the repaired RTL: -312.8 ps setup at SS by the router's extraction after detailed routing, before the routed repair (runs/040, no sign-off run); before the repairs, run 036 met by +35.8 ps setup at SS and +11.9 ps hold at FF (sign-off `--only slack`). Banks by their Liberty views (SRAM views typical only: estimate) | runs/040, runs/036 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: about 1,150 pins over the limit by the router's extraction on runs/040 (scan-enable tree's upper levels up to 1,010 ps, select nets to the east relaunch up to 786 ps); 15 at SS on run 036 by the sign-off command; every port buffered | runs/040, runs/036 |
+| Clock, setup and hold (top) | as above | not met on the repaired RTL: -213.1 ps setup at SS, +10.1 ps hold, by the router's extraction after the route stage's repair (runs/040; the routed ECO stopped, no sign-off run); before the repairs, run 036 met by +35.8 ps setup at SS and +11.9 ps hold at FF (sign-off `--only slack`). Banks by their Liberty views (SRAM views typical only: estimate) | runs/040, runs/036 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 1,153 pins over the limit by the timer on the routed database of runs/040 before its repair (scan-enable tree's upper levels up to 1,010 ps, select nets to the east relaunch up to 786 ps); 15 at SS on run 036 by the sign-off command; every port buffered | runs/040, runs/036 |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | run 036 (before the repairs): chain loop +9.8 ps at SS, hold +29.2 ps at SS and +12.2 ps at FF (estimate); not run on runs/040 | runs/036, `make flat-timing` |
-| Detailed route (top) | no violations | 0 router violations after the finishing pass on runs/040 (2,369 before the notch's corner was kept); run 036: 0, and 0 opens or shorts (`check_wiring`) | runs/040, runs/036 |
+| Detailed route (top) | no violations | route stage of runs/040: 0 router violations and 0 wiring faults (2,369 markers before the notch's corner was kept); its routed ECO left 981 violations and 56 opens and stopped; run 036: 0 | runs/040, runs/036 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
 | Setup at placement (top) | no worse than -62 ps | -44.6 ps after the placement's repair (estimated wires) | runs/040 |
 | Global route overflow (top) | none before detailed routing | not met: 58,649 tracks at the route stage on runs/040, most of it the M2 to M4 capacity taken away at the notch's corner (14,481 without that cut); 3,026 on run 034 | runs/040, runs/034 |
