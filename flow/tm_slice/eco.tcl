@@ -138,35 +138,22 @@ if {[llength [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]]} {
 
 # ---------------------------------------------------------------- timing repair
 # The nets routed again can lose a few ps (run 036: one end at -6.1 ps).
-# The repair keeps the route stage's margins, and cells that it adds or
-# changes have their nets routed again.
+# The repair keeps the route stage's margins and works on extracted wires,
+# routing what it changes and taking back a round that does not pay, as the
+# route stage's does. A repair on the incremental global route's estimate,
+# followed by one detailed route, changed 15,069 cells of run 040 and left
+# 981 router violations and 56 opens.
 extract_parasitics -ext_model_file $rules -for_timing
 set eco_setup_margin 20        ;# ps, as routed_setup_margin in route.tcl
 set eco_hold_margin  $hold_margin
 if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
-  set placed [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -droute_time_limit $route_time_limit]
+  set faults [check_wiring]
+  if {$faults} {
+    error "eco wiring: $faults opens, dead ends or rings after the timing repair"
   }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
-  detailed_placement
-  set changed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed [$inst getName]] && [dict get $placed [$inst getName]] eq $now} continue
-    incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "eco: timing repair changed $changed cells"
-  global_route -end_incremental
-  detailed_route -droute_time_limit $route_time_limit
   if {[llength [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]]} {
     error "eco: trunk nets leave $trunk_layers after the timing repair"
   }

@@ -6,6 +6,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_stage $::env(LEVEL_DIR)/floorplan.odb
 read_constraints $sdc_func
+forecast_wires
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

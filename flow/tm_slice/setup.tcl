@@ -239,6 +239,21 @@ proc read_top_scenes {odb modes} {
   set ::env(MACRO_LIB) ""
   set ::scene_corners {ss SCENE_LIB_SS ff SCENE_LIB_FF}
   read_scenes $odb $modes
+  forecast_wires
+}
+
+# ---------------------------------------------------------------- wire estimates
+# Estimates on placed and globally routed nets take the kit's extraction
+# rules, as the extraction after detailed routing does, in place of the
+# platform's single wire value. On the route stage's database of the run
+# before this setting, the worst east relaunch end read +59.2 ps on the
+# platform's value and -210.8 ps with the rules, and the extracted wires
+# gave -213.1 ps: the path's data net crosses about 260 um of the crowded
+# band, and its routed pieces between repeaters carried 27 to 37 fF over 83
+# to 87 um, against the platform's 0.17 fF/um. Placement and repair
+# therefore saw none of that path's loss until after routing.
+proc forecast_wires {} {
+  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
 
 # ---------------------------------------------------------------- clock tree
