@@ -180,11 +180,16 @@ set bump_size         16.0
 # ---------------------------------------------------------------- placement
 set place_density    0.45
 set place_seed       1
+# The east relaunch registers stand over bank 0's column, west of the
+# notch's inner corner, not over banks 6 and 7: with them under the notch,
+# the select and data nets from the ingress crossed about 400 um and the
+# corner in the same cycle, and missed setup by up to 278 ps once routed;
+# from bank 0's column each leg takes about half of that distance.
 set side_regions {
   relaunch_west {u_write_path/u_ingress_*/west_data* u_write_path/u_ingress_*/west_hdr*}
                 {span 0.4 {u_bank_3 u_bank_4 u_bank_0}}
   relaunch_east {u_write_path/u_ingress_*/east_data* u_write_path/u_ingress_*/east_hdr*}
-                {span 0.3 {u_bank_6 u_bank_7}}
+                {span 0.3 {u_bank_0}}
   merge_west    {u_read_path/u_merge_west/part_*} {span 0.6 {u_bank_0}}
   merge_east    {u_read_path/u_merge_east/part_*} {span 0.5 {u_bank_6}}
   egress        {u_read_path/u_egress_*/out_*} corner
