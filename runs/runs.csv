@@ -89,3 +89,4 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 039,tm_slice,route,padded scan flops and centre-line M8/M6 pairs on the older RTL; stopped in the routed repair,,,,5872,18,
 040,tm_slice,route,repaired RTL; notch corner kept; M5 pairs off the notch edge; scan-enable root buffer: 0 router violations; routed repair ends at -213.1 ps,-213.1,-18734.6,10.1,58649,0,17259.1
 040,tm_slice,eco,timing repair changed 15069 cells; 981 router violations and 56 opens left; stage stopped,,,,,981,
+041,tm_slice,final,east relaunch over bank 0; estimates by extraction rules; sign-off --only slack and electrical and ir,+21.0,0.0,+10.2,14087,0,

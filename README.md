@@ -11,7 +11,7 @@ cycle through a four-cycle chain loop. A packet that fails dynamic-threshold
 admission is cut to its first cell, which leaves ahead of the data queues. The
 target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
-![Routed top level of run 036 (the RTL before the repairs) with its eight bank partitions](doc/images/tm_slice_final.png)
+![Routed top level of run 041 with its eight bank partitions](doc/images/tm_slice_final.png)
 
 **Status: not signed off.** The RTL now carries three repairs, each with a
 testbench phase that failed before it: both streams are taken at two cells
@@ -28,22 +28,18 @@ in full (SIGNOFF PASS, runs/038): +48.4 ps of setup at SS (estimate, the
 SRAM views are typical only), +14.3 ps of hold at FF, 52.11% utilization
 and 0.31% static drop.
 
-The top (801.4 x 400.7 um) has been laid out again from the repaired RTL
-(runs/040). Detailed routing now ends with no violation, after the notch's
-inner corner was kept for the buses that turn there and the M5 supply pair
-beside the notch's edge was moved, but this layout misses timing: after
-the route stage's repair the router's own extraction reads -213.1 ps of
-setup at SS, on the select nets from the ingress to the east relaunch
-registers, with the scan-enable tree's upper levels over the slew limit.
-The routed ECO's timing repair then changed 15,069 cells, and routing them
-again left 981 violations and 56 opens, so the stage stopped. The repaired
-RTL therefore has no final top database, and no sign-off check of timing,
-drop, DRC or LVS has run on its top. The last top that the sign-off command judged is run 036, from the
-RTL before the repairs (slack met, 15 slews over the limit, drop 16.7% on
-run 034). The grid now adds an M8 and M6 pair along each bank row's centre
-line, where the drop analysis takes the banks' current in; its effect has
-not been measured. The slice's LEF, Liberty and SDC views are not built.
-Every open item stands in `signoff/pending` with its figure.
+The top (801.4 x 400.7 um) is laid out again from the repaired RTL
+(runs/041): every top stage now estimates wires by the kit's extraction
+rules, and the east relaunch registers stand over bank 0's column, west of
+the notch's inner corner. The final stage reads +21.0 ps setup at SS and
++10.2 ps hold by the flow's extraction, with 0 router violations. The
+sign-off command, `--only slack,electrical` and `--only power,ir` on that
+layout: slack met in every mode and corner (+21.0 ps setup, +8.3 ps hold;
+estimate, SRAM views typical only), every slew and load limit met but 17
+`scan_out` ports without a buffer, and static drop 6.38% on VDD and 8.73%
+on VSS against 2%. DRC, LVS and the other layout checks of a whole top run
+have not run on this layout. The picture above is of this layout. Every
+open item stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit 2e4b642, the RTL of the
 repairs above and of runs/040. The bank's RTL has not changed since
