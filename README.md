@@ -57,13 +57,13 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +48.4 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/038 |
 | Hold at FF (bank) | 10 ps uncertainty | +14.3 ps | runs/038 |
-| Clock, setup and hold (top) | as above | not met on the repaired RTL: -213.1 ps setup at SS, +10.1 ps hold, by the router's extraction after the route stage's repair (runs/040; the routed ECO stopped, no sign-off run); before the repairs, run 036 met by +35.8 ps setup at SS and +11.9 ps hold at FF (sign-off `--only slack`). Banks by their Liberty views (SRAM views typical only: estimate) | runs/040, runs/036 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 1,153 pins over the limit by the timer on the routed database of runs/040 before its repair (scan-enable tree's upper levels up to 1,010 ps, select nets to the east relaunch up to 786 ps); 15 at SS on run 036 by the sign-off command; every port buffered | runs/040, runs/036 |
+| Clock, setup and hold (top) | as above | +21.0 ps setup at SS, +8.3 ps hold at FF, every mode and corner, by the sign-off command (`--only slack`; banks by their Liberty views, SRAM views typical only: estimate) | runs/041 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | slews and loads met; not met: 17 `scan_out` ports without a buffer (sign-off `--only electrical`) | runs/041 |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | run 036 (before the repairs): chain loop +9.8 ps at SS, hold +29.2 ps at SS and +12.2 ps at FF (estimate); not run on runs/040 | runs/036, `make flat-timing` |
-| Detailed route (top) | no violations | route stage of runs/040: 0 router violations and 0 wiring faults (2,369 markers before the notch's corner was kept); its routed ECO left 981 violations and 56 opens and stopped; run 036: 0 | runs/040, runs/036 |
+| Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/041 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
-| Setup at placement (top) | no worse than -62 ps | -44.6 ps after the placement's repair (estimated wires) | runs/040 |
-| Global route overflow (top) | none before detailed routing | not met: 58,649 tracks at the route stage on runs/040, most of it the M2 to M4 capacity taken away at the notch's corner (14,481 without that cut); 3,026 on run 034 | runs/040, runs/034 |
+| Setup at placement (top) | no worse than -62 ps | -5.8 ps after the placement's repair (wires estimated by the extraction rules) | runs/041 |
+| Global route overflow (top) | none before detailed routing | not met: 14,087 tracks at the route stage (4,557 at placement); detailed routing ends with 0 violations | runs/041 |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s, with `inN_ready` high in every cycle of the window and of four spans of short packets | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions) in `test=workload`; 767.19 Gb/s plus 52.01 Gb/s of collision slots in `test=collision`; one cell per cycle at quantum 0 and 1 (phase `small_quanta` of `test=alternate`) | bench on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
@@ -72,7 +72,7 @@ typical-only timing view are estimates.
 | Partition utilization | 52% | 52.11% routed | runs/038, `make utilization-bank` |
 | Channels between partitions | at most 12 um | 11.97 um | runs/036, `make utilization-top` |
 | Skew across partitions and top | 100 ps | 37.2 ps at SS, 26.5 ps at FF, flat over 38,292 register clock pins | runs/036, `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.31%; top not met: 16.7% on VDD on run 034, worst at the banks, top cells up to 7.1%; not measured with the centre-line pairs | runs/038, runs/035 |
+| Static IR drop | 1% bank, 2% top | bank 0.31%; top not met: 6.38% on VDD, 8.73% on VSS (sign-off `--only power,ir`) | runs/038, runs/041 |
 | Size | 1.5 x 34,000 top cells | not met: 75,493 top cells by the sign-off command's count (bank 9,701) | runs/040, runs/038 |
 | Mutants caught | at least 26 of 30 | bank 26, top 28 (control logic 20 of 20) | runs/038, sign-off `--only mutants` on the repaired RTL |
 | Manufacturability rule report | clean on every routed database | bank clean on run 038 with padding counted over every non-supply pin (5,235 instances, each with a free site, 0 shapes on the reserved M7 tracks, 0 clock segments off M4 and M5); top clean on run 036 under the earlier count, not run on runs/040 | `make rules`, runs/038, runs/036 |
