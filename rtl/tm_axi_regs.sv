@@ -308,9 +308,12 @@ module tm_axi_regs
   logic [QUEUES-1:0]                 queue_disabled_q;
   logic [QUEUES-1:0][COUNT_BITS-1:0] queue_depth_q;
 
+  // Each copy resets to the value of a slice just out of a core reset, since a
+  // read accepted at the first edge at which rst_n is sampled high, or at the
+  // next clk edge, returns the copy while core_rst_n still holds it in reset.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      free_cells_q <= '0;
+      free_cells_q <= COUNT_BITS'(TOTAL_CELLS);
       queue_disabled_q <= '0;
       queue_depth_q <= '0;
     end else begin

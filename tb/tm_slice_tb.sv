@@ -2543,6 +2543,69 @@ module tm_slice_tb;
     editor_0.drain_every = 1;
     drain(500);
     account(1'b0);
+
+    reads_at_reset_end();
+  endtask
+
+  // A read of a core-domain register accepted at the first edge at which rst_n
+  // is sampled high after a core reset answers OKAY with the value that Table 3
+  // gives after a core reset: every cell free, counters, depths, disabled
+  // queues and ECC_INJECT at 0 (interface 5). The release moves by one clk
+  // cycle per reset, so that over sixteen resets of each register some read is
+  // accepted at that first edge.
+  task automatic reads_at_reset_end();
+    axi_request reads [$];
+    axi_request request;
+    longint     reset_start;
+    longint     end_edge;
+    int         at_end;
+    int         refused;
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic [11:0] others [5] = '{REG_DROP_CELLS, REG_TRIM_PKTS, REG_QUEUE_DISABLED, REG_ECC_INJECT, REG_QUEUE_DEPTH};
+
+    at_end = 0;
+    for (int shift = 0; shift < 32; shift++) begin
+      address = (shift < 16) ? REG_FREE_CELLS : others[shift % 5];
+      expected = (shift < 16) ? 32'(TOTAL) : 32'h0;
+      rst_request = 1'b0;
+      reset_start = cycle;
+      reads.delete();
+      tick(4);
+      fork
+        begin
+          tick(8 + shift % 16);
+          rst_request = 1'b1;
+        end
+        begin
+          while (cycle < reset_start + 40) begin
+            request = new(1'b0, address, '0);
+            reads.push_back(request);
+            access(request);
+          end
+        end
+      join
+      end_edge = rst_high_edge;
+      require(end_edge > reset_start, $sformatf("reset from %0d: no end seen", reset_start));
+      refused = 0;
+      foreach (reads[k]) begin
+        if (reads[k].accept_cycle < end_edge) begin
+          refused++;
+          require(reads[k].response == RESP_SLVERR,
+                  $sformatf("read of %03h accepted at %0d, rst_n sampled low, answered %02b", address,
+                            reads[k].accept_cycle, reads[k].response));
+        end else begin
+          at_end += int'(reads[k].accept_cycle == end_edge);
+          require(reads[k].response == RESP_OKAY && reads[k].read_data == expected,
+                  $sformatf("read of %03h accepted at %0d, %0d after the reset ended, answered %02b with %0d",
+                            address, reads[k].accept_cycle, reads[k].accept_cycle - end_edge, reads[k].response,
+                            reads[k].read_data));
+        end
+      end
+      require(refused > 0, $sformatf("reset from %0d: no read accepted during it", reset_start));
+    end
+    $display("reads_at_reset_end: %0d reads accepted at the first edge after a core reset", at_end);
+    require(at_end > 0, "no read accepted at the first edge after a core reset");
   endtask
 
   // ==========================================================================
