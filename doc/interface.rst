@@ -98,8 +98,12 @@ The scan width is ``4 * (NUM_BANKS + 1)``, 36 with eight banks.
 A cell is accepted in a cycle in which ``inN_valid`` and ``inN_ready`` are both
 high. ``inN_ready`` does not depend on ``inN_valid`` in the same cycle. The
 slice keeps ``inN_ready`` high at two cells per cycle in total unless its
-internal queues are full or fewer than two banks can take a cell, neither of
-which the sustained workload of section 8 causes. Every accepted cell is either
+internal queues are full or fewer than two banks can take a cell. The second
+can happen for single cycles while few cells are free: a bank takes no cell
+while each of its quarters that holds a free cell rests after a write, and
+that happens only once a quarter of it has no free cell left. The design
+keeps no fixed bound on ``FREE_CELLS`` for this; in the runs of section 8 it
+was seen only with fewer than 150 cells free. Every accepted cell is either
 stored, or counted in ``DROP_CELLS``.
 
 4.2 Admission and trimming
@@ -390,9 +394,9 @@ Banks     Cycles before the first admission failure
 
 Shortly before the first failure, when fewer than about 150 cells are free,
 fewer than two banks can at times take a cell (section 4.1), and ``inN_ready``
-then falls for a single cycle. In the runs of Table 7 this happened one to
-four times in each run on six banks, once in the five runs on seven banks and
-never on eight banks.
+then falls for a single cycle. This can happen on every bank count, most often
+on six banks, where there are fewest banks beside the four that the reads of a
+cycle can exclude. No cell is lost, and the rate of this section holds.
 
 Traffic in which the two streams send packets of equal length, in step, to
 the same queue number on opposite ports has no collision. In each cycle the

@@ -387,9 +387,11 @@ ports were spread evenly and independently over eight banks, about one cycle
 in eight would collide. This is an estimate, and the collision run
 (``test=collision``) measures the real count.
 
-Other stalls can also take slots that the target counts, though none does in
-the sustained workload of *ports and registers*, section 8, in which
-``inN_ready`` stays high in every cycle (section 4.1 there):
+Other stalls can also take slots that the target counts. None did in the
+traffic of the workload run below, in which ``inN_ready`` stayed high in every
+cycle. With independent streams, the first can lower ``inN_ready`` for single
+cycles shortly before the first admission failure, on every bank count (*ports
+and registers*, sections 4.1 and 8):
 
 * A write waits while fewer than two open banks are left once those that the
   ports and walkers read are taken out. A bank takes at most one write per
