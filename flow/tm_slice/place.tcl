@@ -118,6 +118,56 @@ global_connect
 # logic directly, the AXI4-Lite and reset inputs included.
 buffer_ports -inputs
 
+# ---------------------------------------------------------------- scan_out buffers
+# A chain of the top ends at its last flop's output, and a bank's chain at
+# the bank's scan_out pin; either then drove its scan_out port with no
+# buffer between (17 of 36 ports on runs/041, where repair had buffered the
+# rest). Each scan_out port whose net has another driver than a buffer of
+# its own gets one, placed at the port and kept from repair's removal.
+proc buffer_scan_outputs {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^scan_out\[([0-9]+)\]$} $name -> index]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "$name has no net"
+    }
+    set drivers [lmap iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $drivers] != 1} {
+      error "$name has [llength $drivers] drivers"
+    }
+    set driver [[lindex $drivers 0] getInst]
+    if {[string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    # The port's net keeps the port's name, as after buffer_ports.
+    $bterm disconnect
+    if {[$net getName] eq $name} {
+      $net rename [$block makeNewNetName]
+    }
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $net
+    set driven [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $driven
+    $bterm connect $driven
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr count
+  }
+  puts "place: $count scan_out ports given a buffer"
+}
+buffer_scan_outputs $scan_port_buffer
+global_connect
+
 # ---------------------------------------------------------------- repair and legalization
 estimate_parasitics -placement
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
