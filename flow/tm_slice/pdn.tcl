@@ -54,13 +54,46 @@ puts [format "pdn: top M5 pairs from %.3f um, every %.3f um" [expr {[um [$core_b
 
 # ---------------------------------------------------------------- top cells and mesh
 # Rails of the top's own rows rise to M5 straps in the band, the strip and
-# the channels. The M8 and M9 mesh spans the die and is the block's supply
-# pins. M9 pairs repeat at the bump pitch, so that each strap runs under a
-# column of its rail's bumps. Via arrays above M5 get a cut pitch that
-# keeps the spacing of V6 to V8, which pdngen's default arrays break.
-# Each M5 pair is one gap apart and repeats on a whole number of gaps, so
-# that every M5 strap meets every M8 strap of its net with a stack.
-set m9_width 1.600
+# the channels. M8 and M9, which carry power only, hold a dense mesh that
+# spans the die and is the block's supply pins. Via arrays above M5 get a
+# cut pitch that keeps the spacing of V6 to V8, which pdngen's default
+# arrays break. Each M5 pair is one gap apart and repeats on a whole number
+# of gaps, so that every M5 strap meets every M8 strap of its net with a
+# stack.
+#
+# M8 and M9 have 0.34 ohm per square, about as much as M6, so the mesh
+# takes a large share of both layers: on M8 a pair of 1.6 um straps about
+# every 10.9 um, which also keeps the band's current on its 0.12 um M5
+# straps (3.9 ohm/um) within about 5.5 um of an M8 strap, and on M9 a pair
+# of 2 um straps every 7.2 um.
+#
+# M9 pairs of the widest straps repeat at a seventh of the bump pitch, an
+# odd fraction, so that a strap of each rail still runs under every column
+# of that rail's bumps.
+set m9_width 2.000
+set m9_pitch [expr {$bump_pitch / 7}]
+
+# The M8 mesh repeats a whole number of times between the two bank rows'
+# centre lines, and each centre line lies half a period from a mesh pair,
+# so that a narrow centre pair fits on it (below).
+set row_centres [lsort -unique -integer [lmap bank $banks {
+  expr {([[$bank getBBox] yMin] + [[$bank getBBox] yMax]) / 2}
+}]]
+if {[llength $row_centres] != 2} {
+  error "pdn: [llength $row_centres] bank row centre lines, two expected"
+}
+lassign $row_centres low_centre high_centre
+set row_span [um [expr {$high_centre - $low_centre}]]
+set mesh_pitch [expr {$row_span / round($row_span / $mesh_pitch_target)}]
+set mesh_pair  2.6                                   ;# VSS to VDD centre
+set mesh_width 1.600
+# The first VSS centre at or above the core's lower edge (dbu).
+set mesh_ground [expr {$low_centre + [dbu [expr {$mesh_pitch / 2 - $mesh_pair / 2}]]}]
+while {$mesh_ground - [dbu $mesh_pitch] >= [$core_box yMin]} {
+  set mesh_ground [expr {$mesh_ground - [dbu $mesh_pitch]}]
+}
+puts [format "pdn: M8 mesh from %.3f um, every %.4f um; M9 pairs every %.3f um" \
+        [um $mesh_ground] $mesh_pitch $m9_pitch]
 
 # The M6 and M7 pads of a stack from M5 to M8 take the height of its cut
 # array, and M6 may be at most 640 nm tall, so the rows under each 1.6 um
@@ -71,60 +104,28 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing [expr {$gap_um - 0.120}] \
   -pitch $strap_gap_pitch -offset $core_m5_offset
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch $mesh_pitch \
-  -offset [expr {$mesh_pitch / 2}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pair - $mesh_width}] \
+  -pitch $mesh_pitch -offset [um [expr {$mesh_ground - [$core_box yMin]}]]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset [expr {$bump_pitch / 4}]
 
-# The drop analysis feeds each bank's current in at the middle of its supply
-# pins, which the mesh misses by up to 10 um of 0.12 um M5 (3.9 ohm/um). An
-# extra M8 pair near each bank row's centre line, with an M6 pair under it
-# over each bank, takes that current up within about 1.3 um of where it
-# enters. pdngen drops an M8 strap that comes 1.42 um from a mesh strap, so
-# each pair moves off the centre line until it is 2 um clear of the mesh.
-set centre_pair_pitch 2.6                                     ;# VSS to VDD
-set centre_pair_clear 2.0
-set row_centres [lsort -unique -integer [lmap bank $banks {
-  expr {([[$bank getBBox] yMin] + [[$bank getBBox] yMax]) / 2}
-}]]
-set mesh_first [expr {[$core_box yMin] + [dbu [expr {$mesh_pitch / 2}]]}]   ;# dbu, a VSS centre
-
-proc mesh_clearance {centre} {
-  global mesh_first mesh_pitch centre_pair_pitch core_box
-  set low  [expr {$centre - [dbu [expr {$centre_pair_pitch / 2 + 0.8}]]}]
-  set high [expr {$centre + [dbu [expr {$centre_pair_pitch / 2 + 0.8}]]}]
-  set clear 1e9
-  for {set y $mesh_first} {$y < [$core_box yMax]} {incr y [dbu $mesh_pitch]} {
-    foreach strap [list $y [expr {$y + [dbu $centre_pair_pitch]}]] {
-      set gap [expr {max($low - ($strap + [dbu 0.8]), ($strap - [dbu 0.8]) - $high)}]
-      set clear [expr {min($clear, $gap)}]
-    }
-  }
-  return $clear
-}
-
-set pair_centres [dict create]
+# The drop analysis feeds each bank's current in at the middle of its
+# supply pins, 0.12 um M5 of 3.9 ohm/um. A narrow M8 pair on each bank
+# row's centre line, VSS below and VDD above, each 0.26 um from it, with an
+# M6 pair under it over each bank, takes that current up within 0.26 um of
+# where it enters. Straps under 0.5 um wide need only 0.04 um between them
+# on M8; the pair stands more than 2.8 um from the mesh.
+set centre_m8_width 0.480
+set centre_m8_pair  0.520                                      ;# VSS to VDD
 foreach centre $row_centres {
-  set placed ""
-  for {set step 0} {$step <= 26} {incr step} {
-    foreach shift [list [expr {$step * 50}] [expr {-$step * 50}]] {
-      if {$placed eq "" && [mesh_clearance [expr {$centre + $shift}]] >= [dbu $centre_pair_clear]} {
-        set placed [expr {$centre + $shift}]
-      }
-    }
-  }
-  if {$placed eq ""} {
-    error "pdn: no place for a centre pair within 1.3 um of [um $centre] um"
-  }
-  dict set pair_centres $centre $placed
-  puts "pdn: centre pair at [um $placed] um for the bank row centred at [um $centre] um"
-  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch [um [$core_box dy]] \
-    -offset [um [expr {$placed - [dbu [expr {$centre_pair_pitch / 2}]] - [$core_box yMin]}]] -starts_with POWER
+  add_pdn_stripe -grid core -layer M8 -width $centre_m8_width -spacing [expr {$centre_m8_pair - $centre_m8_width}] \
+    -pitch [um [$core_box dy]] -offset [um [expr {$centre - [dbu [expr {$centre_m8_pair / 2}]] - [$core_box yMin]}]] \
+    -starts_with GROUND
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows $stack_rows
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12} -max_rows 4 -max_columns 4
 
 # ---------------------------------------------------------------- banks
 # Each bank's M5 straps are its supply pins, 5.4 um apart for each net,
@@ -134,30 +135,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12}
 # strap of its net. The offsets follow each bank's place, so each bank has
 # a grid of its own.
 set bank_m6_width 0.544                              ;# the widest M6 of the width table
+# Under the centre pair, M6 straps of 0.416 um, the widest that keeps 0.096
+# um between them on the 0.064 um track grid, 0.256 um from the centre line.
+set centre_m6_width 0.416
+set centre_m6_pair  0.512
 # An M7 strap of the least width sits on the gap's middle track, one track
 # in all: 0.096 um from each reserved track's edge, more than the 0.072 um
 # that a wide neighbour needs, so that the chip's routes on the reserved
 # tracks keep their spacing. Its vias rise straight from the M6 strap to
 # the M8 strap above it, so the thin strap carries no current along itself.
+# One strap of each rail in every six gaps gives each pin's current, at
+# the centre pair, four stacks within 1.6 um.
 set bank_m7_width 0.032
-set bank_m7_pitch [expr {$strap_gap_pitch / 2}]     ;# for each net, 21 gaps
-set bank_m7_pair  [expr {10 * $gap_um}]               ;# VSS to VDD
-set m8_ground_first [expr {[$core_box yMin] + [dbu [expr {$mesh_pitch / 2}]]}]   ;# dbu, the first VSS M8 centre
+set bank_m7_pitch [expr {6 * $gap_um}]               ;# for each net
+set bank_m7_pair  [expr {3 * $gap_um}]               ;# VSS to VDD
 foreach bank $banks {
   set box [$bank getBBox]
   set name [$bank getName]
   set x0 [$box xMin]
   set y0 [$box yMin]
   set pitch [dbu $mesh_pitch]
-  set m6_offset [um [expr {$m8_ground_first + int(ceil(double($y0 - $m8_ground_first) / $pitch)) * $pitch - $y0}]]
+  set m6_offset [um [expr {$mesh_ground + int(ceil(double($y0 - $mesh_ground) / $pitch)) * $pitch - $y0}]]
   set m7_offset [um [expr {[gap_centre_from [expr {$x0 + [dbu 1.0]}]] - $x0}]]
   define_pdn_grid -name bank_$name -macro -instances [list $name] -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_stripe -grid bank_$name -layer M6 -width $bank_m6_width -spacing [expr {2.6 - $bank_m6_width}] \
+  add_pdn_stripe -grid bank_$name -layer M6 -width $bank_m6_width -spacing [expr {$mesh_pair - $bank_m6_width}] \
     -pitch $mesh_pitch -offset $m6_offset
-  set centre [dict get $pair_centres [expr {($y0 + [$box yMax]) / 2}]]
-  add_pdn_stripe -grid bank_$name -layer M6 -width $bank_m6_width -spacing [expr {$centre_pair_pitch - $bank_m6_width}] \
-    -pitch [um [$box dy]] -offset [um [expr {$centre - [dbu [expr {$centre_pair_pitch / 2}]] - $y0}]] -starts_with POWER
+  set centre [expr {($y0 + [$box yMax]) / 2}]
+  add_pdn_stripe -grid bank_$name -layer M6 -width $centre_m6_width -spacing [expr {$centre_m6_pair - $centre_m6_width}] \
+    -pitch [um [$box dy]] -offset [um [expr {$centre - [dbu [expr {$centre_m6_pair / 2}]] - $y0}]] -starts_with GROUND
   add_pdn_stripe -grid bank_$name -layer M7 -width $bank_m7_width \
     -spacing [expr {$bank_m7_pair - $bank_m7_width}] -pitch $bank_m7_pitch -offset $m7_offset
   add_pdn_connect -grid bank_$name -layers {M5 M6} -cut_pitch {0.08 0.08}
@@ -248,16 +254,19 @@ if {[count_missing_stacks]} {
 }
 
 # ---------------------------------------------------------------- bumps
-# Bumps sit on the M9 straps, one rail's rows half a pitch above the other's,
-# and only where the whole bump lies on the die. The list gives the grid's
-# sources for the drop analysis.
+# Bumps stand on a square grid of bump_pitch for each rail, on the M9 straps
+# a quarter (VSS) and three quarters (VDD) of a pitch into each period, one
+# rail's rows half a pitch above the other's, and only where the whole bump
+# lies on the die. The list gives the grid's sources for the drop analysis.
 proc m9_straps {net} {
   set centres {}
   foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      lappend centres [list [um [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
-                            [um [$wire yMin]] [um [$wire yMax]]]
+      set x [um [expr {([$wire xMin] + [$wire xMax]) / 2}]]
+      set phase [expr {fmod($x - [um [$::core_box xMin]], $::bump_pitch) / $::bump_pitch}]
+      if {abs($phase - 0.25) > 0.01 && abs($phase - 0.75) > 0.01} continue
+      lappend centres [list $x [um [$wire yMin]] [um [$wire yMax]]]
     }
   }
   return [lsort -real -index 0 -unique $centres]

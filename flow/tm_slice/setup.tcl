@@ -169,11 +169,11 @@ set tap_distance 25             ;# um, inside the kit's reach of 30 um
 
 # ---------------------------------------------------------------- power
 # Each rail's bumps stand on a square grid of bump_pitch, the two rails
-# staggered by half a pitch in x and y. Every M9 strap runs under a column
-# of one rail's bumps, which are the grid's sources.
+# staggered by half a pitch in x and y. Every column of one rail's bumps
+# has an M9 strap of that rail under it; the bumps are the grid's sources.
 set supply_pin_layers {M9}
 set rail_strap_pitch  10.8
-set mesh_pitch        21.6
+set mesh_pitch_target 10.8      ;# the M8 mesh's pitch, made to divide the bank rows' distance
 set bump_pitch        50.4
 set bump_size         16.0
 
