@@ -48,7 +48,7 @@ if {$pair_from_notch < 0} {
   set pair_from_notch [expr {$pair_from_notch + $strap_gap_pitch}]
 }
 if {min($pair_from_notch, $strap_gap_pitch - $pair_from_notch) < $notch_strap_clear} {
-  set core_m5_offset [expr {fmod($core_m5_offset + 21 * $gap_um, $strap_gap_pitch)}]
+  set core_m5_offset [expr {fmod($core_m5_offset + round($strap_gap_pitch / $gap_um / 2) * $gap_um, $strap_gap_pitch)}]
 }
 puts [format "pdn: top M5 pairs from %.3f um, every %.3f um" [expr {[um [$core_box xMin]] + $core_m5_offset}] $strap_gap_pitch]
 
@@ -61,11 +61,13 @@ puts [format "pdn: top M5 pairs from %.3f um, every %.3f um" [expr {[um [$core_b
 # of gaps, so that every M5 strap meets every M8 strap of its net with a
 # stack.
 #
-# M8 and M9 have 0.34 ohm per square, about as much as M6, so the mesh
-# takes a large share of both layers: on M8 a pair of 1.6 um straps about
-# every 10.9 um, which also keeps the band's current on its 0.12 um M5
-# straps (3.9 ohm/um) within about 5.5 um of an M8 strap, and on M9 a pair
-# of 2 um straps every 7.2 um.
+# M8 and M9 have 0.40 ohm per square in the drop analysis, as much as M7,
+# so the mesh takes a large share of both layers: on M8 a pair of 2 um
+# straps about every 10.9 um, which also keeps the band's current on its
+# 0.12 um M5 straps (3.9 ohm/um) within about 5.5 um of an M8 strap, and on
+# M9 a pair of 2 um straps every 7.2 um. The M5 pairs repeat every 28 gaps
+# (7.168 um), so that a cell in a 12 um channel between banks lies within
+# about 3.6 um of one.
 #
 # M9 pairs of the widest straps repeat at a seventh of the bump pitch, an
 # odd fraction, so that a strap of each rail still runs under every column
@@ -85,8 +87,8 @@ if {[llength $row_centres] != 2} {
 lassign $row_centres low_centre high_centre
 set row_span [um [expr {$high_centre - $low_centre}]]
 set mesh_pitch [expr {$row_span / round($row_span / $mesh_pitch_target)}]
-set mesh_pair  2.6                                   ;# VSS to VDD centre
-set mesh_width 1.600
+set mesh_pair  3.0                                   ;# VSS to VDD centre
+set mesh_width 2.000                                 ;# the widest M8, 1 um apart
 # The first VSS centre at or above the core's lower edge (dbu).
 set mesh_ground [expr {$low_centre + [dbu [expr {$mesh_pitch / 2 - $mesh_pair / 2}]]}]
 while {$mesh_ground - [dbu $mesh_pitch] >= [$core_box yMin]} {
@@ -110,16 +112,19 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
   -pitch $m9_pitch -offset [expr {$bump_pitch / 4}]
 
 # The drop analysis feeds each bank's current in at the middle of its
-# supply pins, 0.12 um M5 of 3.9 ohm/um. A narrow M8 pair on each bank
-# row's centre line, VSS below and VDD above, each 0.26 um from it, with an
-# M6 pair under it over each bank, takes that current up within 0.26 um of
-# where it enters. Straps under 0.5 um wide need only 0.04 um between them
-# on M8; the pair stands more than 2.8 um from the mesh.
+# supply pins, 0.12 um M5 of 3.9 ohm/um. Three narrow M8 pairs on each bank
+# row's centre line, 0.64 um from strap to strap and VSS lowest, with M6
+# straps under them over each bank, take that current up through a strap of
+# each rail 0.32, 0.96 and 1.6 um from where it enters. M8 straps under
+# 0.5 um wide need only 0.04 um between them; the six stand more than 1 um
+# from the mesh.
 set centre_m8_width 0.480
-set centre_m8_pair  0.520                                      ;# VSS to VDD
+set centre_step   0.640                                        ;# strap to strap
+set centre_pairs  3
 foreach centre $row_centres {
-  add_pdn_stripe -grid core -layer M8 -width $centre_m8_width -spacing [expr {$centre_m8_pair - $centre_m8_width}] \
-    -pitch [um [$core_box dy]] -offset [um [expr {$centre - [dbu [expr {$centre_m8_pair / 2}]] - [$core_box yMin]}]] \
+  add_pdn_stripe -grid core -layer M8 -width $centre_m8_width -spacing [expr {$centre_step - $centre_m8_width}] \
+    -pitch [expr {2 * $centre_step}] -number_of_straps $centre_pairs \
+    -offset [um [expr {$centre - [dbu [expr {$centre_pairs * $centre_step - $centre_step / 2}]] - [$core_box yMin]}]] \
     -starts_with GROUND
 }
 add_pdn_connect -grid core -layers {M1 M2}
@@ -135,20 +140,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.12 0.12} -max_rows 4 -m
 # strap of its net. The offsets follow each bank's place, so each bank has
 # a grid of its own.
 set bank_m6_width 0.544                              ;# the widest M6 of the width table
-# Under the centre pair, M6 straps of 0.416 um, the widest that keeps 0.096
-# um between them on the 0.064 um track grid, 0.256 um from the centre line.
-set centre_m6_width 0.416
-set centre_m6_pair  0.512
+# Under the centre pairs, M6 straps of the same width, 0.096 um apart.
+set centre_m6_width 0.544
 # An M7 strap of the least width sits on the gap's middle track, one track
 # in all: 0.096 um from each reserved track's edge, more than the 0.072 um
 # that a wide neighbour needs, so that the chip's routes on the reserved
 # tracks keep their spacing. Its vias rise straight from the M6 strap to
 # the M8 strap above it, so the thin strap carries no current along itself.
-# One strap of each rail in every six gaps gives each pin's current, at
-# the centre pair, four stacks within 1.6 um.
+# A strap in every gap, the two rails in turn, gives each pin's current at
+# the centre pairs a stack of its rail every 0.512 um.
 set bank_m7_width 0.032
-set bank_m7_pitch [expr {6 * $gap_um}]               ;# for each net
-set bank_m7_pair  [expr {3 * $gap_um}]               ;# VSS to VDD
+set bank_m7_pitch [expr {2 * $gap_um}]               ;# for each net
+set bank_m7_pair  $gap_um                            ;# VSS to VDD
 foreach bank $banks {
   set box [$bank getBBox]
   set name [$bank getName]
@@ -162,8 +165,9 @@ foreach bank $banks {
   add_pdn_stripe -grid bank_$name -layer M6 -width $bank_m6_width -spacing [expr {$mesh_pair - $bank_m6_width}] \
     -pitch $mesh_pitch -offset $m6_offset
   set centre [expr {($y0 + [$box yMax]) / 2}]
-  add_pdn_stripe -grid bank_$name -layer M6 -width $centre_m6_width -spacing [expr {$centre_m6_pair - $centre_m6_width}] \
-    -pitch [um [$box dy]] -offset [um [expr {$centre - [dbu [expr {$centre_m6_pair / 2}]] - $y0}]] -starts_with GROUND
+  add_pdn_stripe -grid bank_$name -layer M6 -width $centre_m6_width -spacing [expr {$centre_step - $centre_m6_width}] \
+    -pitch [expr {2 * $centre_step}] -number_of_straps $centre_pairs \
+    -offset [um [expr {$centre - [dbu [expr {$centre_pairs * $centre_step - $centre_step / 2}]] - $y0}]] -starts_with GROUND
   add_pdn_stripe -grid bank_$name -layer M7 -width $bank_m7_width \
     -spacing [expr {$bank_m7_pair - $bank_m7_width}] -pitch $bank_m7_pitch -offset $m7_offset
   add_pdn_connect -grid bank_$name -layers {M5 M6} -cut_pitch {0.08 0.08}

@@ -172,7 +172,7 @@ set tap_distance 25             ;# um, inside the kit's reach of 30 um
 # staggered by half a pitch in x and y. Every column of one rail's bumps
 # has an M9 strap of that rail under it; the bumps are the grid's sources.
 set supply_pin_layers {M9}
-set rail_strap_pitch  10.8
+set rail_strap_pitch  7.2       ;# the M5 pairs' pitch, made a whole number of reserved-track gaps
 set mesh_pitch_target 10.8      ;# the M8 mesh's pitch, made to divide the bank rows' distance
 set bump_pitch        50.4
 set bump_size         16.0
