@@ -688,12 +688,17 @@ edge.
 ==============
 
 Supply enters the slice on M8 and M9, which carry supply only. Each rail's
-bumps stand on M9 straps 1.6 um wide, 50.4 um apart, and the M8 mesh below
-them has a 1.6 um strap of each rail every 21.6 um across the whole outline.
-The top's rows have rails on M1 and M2 and M5 straps 0.12 um wide, which rise
-to the mesh through via stacks. In the bank, M5 straps are the supply pins,
-25 for each rail, 5.4 um apart. They feed the standard-cell rails on M1 and M2
-and the macros' supply bars, which run on M4 across each macro.
+bumps stand on a square grid 50.4 um apart, on M9 straps 2 um wide that repeat
+every 7.2 um for each rail (a seventh of the bump pitch, so that a strap of
+each rail runs under every column of its bumps). The M8 mesh below has a 2 um
+strap of each rail about every 10.9 um across the whole outline: the pitch
+divides the 262.44 um between the two bank rows' centre lines 24 times, and
+each centre line lies half a period from a mesh pair. In the drop analysis M8
+and M9 have 0.40 ohm per square, as much as M7, so the mesh takes about 37% of
+M8 and 56% of M9. The top's rows have rails on M1 and M2 and M5 straps 0.12 um
+wide, which rise to the mesh through via stacks. In the bank, M5 straps are the
+supply pins, 25 for each rail, 5.4 um apart. They feed the standard-cell rails
+on M1 and M2 and the macros' supply bars, which run on M4 across each macro.
 
 Every fourth M7 track is reserved (section 18), so a grid shape on M7 must lie
 in the 0.224 um gap between two reserved tracks, and a stack whose M7 pad
@@ -701,39 +706,38 @@ would touch one is dropped. The grid is therefore laid out on the 0.256 um
 period of the reserved tracks:
 
 * The top's M5 straps come in pairs one period apart and repeat every
-  10.752 um (42 periods), centred in gaps, so every M5 strap meets every M8
-  strap of its rail with a stack.
+  7.168 um (28 periods), centred in gaps, so every M5 strap meets every M8
+  strap of its rail with a stack, and a cell in a 12 um channel between banks
+  lies within about 3.6 um of a pair.
 * The banks' pins follow no such period. Each bank gets an M6 strap
-  0.544 um wide under each M8 strap, which meets all 25 pins of its rail with
-  a via, and M7 straps one track wide on the middle track of a gap, every
-  5.376 um for each rail, which join the M6 straps to the M8 straps above
-  them. Each pin is then fed under every M8 strap that crosses it, 150 feeds
-  a bank and rail. The thin M7 strap keeps 0.096 um from each reserved track,
-  which leaves the chip's wires there their wide-metal spacing.
+  0.544 um wide under each M8 mesh strap, which meets all 25 pins of its rail
+  with a via, and M7 straps one track wide on the middle track of every gap,
+  the two rails in turn, which join the M6 straps to the M8 straps above them.
+  The thin M7 strap keeps 0.096 um from each reserved track, which leaves the
+  chip's wires there their wide-metal spacing, and takes one of the three
+  free tracks of each gap over the banks.
 * The drop analysis takes each bank's current in at the middle of its supply
-  pins, half way up the bank. An extra M8 pair of the two rails runs along
-  each bank row's centre line, 2.6 um from VDD to VSS, with an M6 pair under
-  it over each bank, so that the current meets a strap within about 1.3 um
-  of where it enters. The upper row's pair lies 0.6 um below that row's
-  centre line, to keep 2 um from the mesh, since an M8 strap 1.42 um from a
-  mesh strap is dropped.
+  pins, half way up the bank. Three pairs of M8 straps 0.48 um wide, 0.64 um
+  from strap to strap with VSS lowest, run along each bank row's centre line,
+  with M6 straps 0.544 um wide under them over each bank, so that a pin's
+  current meets straps of its rail 0.32, 0.96 and 1.6 um from where it enters.
+  M8 straps under 0.5 um wide need only 0.04 um between them, and the six
+  stand more than 1 um from the mesh.
 
 The drop analysis feeds each rail at its bumps. A bump's 16 um pad lies along
 its M9 strap, so each bump is given as nine feed points 2 um apart along the
 pad (``signoff/tm_slice_power.toml``, written by ``make power-sources``).
 
 The floorplan stage counts every crossing of the top's M5 and M8 straps and
-of the banks' pins and M6 straps, and stops if any lacks its via. The first
-grid of the top stacked M5 straight onto M8 on a 10.8 um pitch, which drifts
-across the reserved period: it kept 48 stacks on 8 of each bank's 25 pins and
-about half of the top's crossings, and its static drop was 39% (runs/033).
+of the banks' pins and M6 straps, and stops if any lacks its via.
 
 Static IR drop is held to 1% of the supply in the bank and 2% at the top
 (section 13.2). Sign-off takes the macros' power as fixed estimates, 6 mW per
 256x128 macro and 3.5 mW per 256x64 macro, which is 31 mW per bank and 248 mW
-for the slice. The logic's power comes from the workload run's activity and is
-to be measured. The grid's strap widths and pitches are set from these figures
-and are checked by the drop analysis at each level.
+for the slice. The logic's power comes from the workload run's activity, and
+at the top each bank counts with the power of its own sign-off run, about
+49 mW. The grid's strap widths and pitches are set from these figures and are
+checked by the drop analysis at each level.
 
 16. Clock structure
 ===================

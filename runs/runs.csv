@@ -90,3 +90,6 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 040,tm_slice,route,repaired RTL; notch corner kept; M5 pairs off the notch edge; scan-enable root buffer: 0 router violations; routed repair ends at -213.1 ps,-213.1,-18734.6,10.1,58649,0,17259.1
 040,tm_slice,eco,timing repair changed 15069 cells; 981 router violations and 56 opens left; stage stopped,,,,,981,
 041,tm_slice,final,east relaunch over bank 0; estimates by extraction rules; sign-off --only slack and electrical and ir,+21.0,0.0,+10.2,14087,0,
+042,tm_slice,final,a: FREE_CELLS reset repair; scan_out port buffers; grid of runs/041,-28.7,-302.4,+10.2,13152,0,
+042,tm_slice,final,b: dense M8 and M9 mesh; one narrow centre pair per bank row,-14.9,-56.9,+10.1,19611,0,
+042,tm_slice,final,c: 2 um M8 mesh; three centre pairs; M5 pairs every 28 gaps; bank M7 strap in every gap,+21.9,0.0,+10.1,20000,0,17696.5

@@ -11,38 +11,43 @@ cycle through a four-cycle chain loop. A packet that fails dynamic-threshold
 admission is cut to its first cell, which leaves ahead of the data queues. The
 target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
-![Routed top level of run 041 with its eight bank partitions](doc/images/tm_slice_final.png)
+![Routed top level of run 042 with its eight bank partitions](doc/images/tm_slice_final.png)
 
-**Status: not signed off.** The RTL now carries three repairs, each with a
+**Status: not signed off.** The RTL carries four repairs, each with a
 testbench phase that failed before it: both streams are taken at two cells
 per cycle into one queue (trimmed-header queues included), a port no longer
-idles at packet boundaries at quantum 0 or 1, and the packet builder counts
-the entry that leaves in its room checks, so that `inN_ready` stays high in
-the sustained workload. The sign-off command's function checks pass on it
-(lock, design, bench, coverage and mutants, `--only`), as do the unit
+idles at packet boundaries at quantum 0 or 1, the packet builder counts the
+entry that leaves in its room checks, so that `inN_ready` stays high in the
+sustained workload, and `FREE_CELLS` reads every cell free when read at the
+first edge after a core reset. The sign-off command's function checks pass
+on it (lock, design, bench, coverage and mutants, `--only`), as do the unit
 benches.
 
-Padding now counts clock pins, so every scan flop has a free site each
-side. The bank was laid out again with it and passes the sign-off command
-in full (SIGNOFF PASS, runs/038): +48.4 ps of setup at SS (estimate, the
+Padding counts clock pins, so every scan flop has a free site each side.
+The bank passes the sign-off command in full (SIGNOFF PASS, runs/038, and
+again on its rebuild in runs/042): +48.4 ps of setup at SS (estimate, the
 SRAM views are typical only), +14.3 ps of hold at FF, 52.11% utilization
 and 0.31% static drop.
 
-The top (801.4 x 400.7 um) is laid out again from the repaired RTL
-(runs/041): every top stage now estimates wires by the kit's extraction
-rules, and the east relaunch registers stand over bank 0's column, west of
-the notch's inner corner. The final stage reads +21.0 ps setup at SS and
-+10.2 ps hold by the flow's extraction, with 0 router violations. The
-sign-off command, `--only slack,electrical` and `--only power,ir` on that
-layout: slack met in every mode and corner (+21.0 ps setup, +8.3 ps hold;
-estimate, SRAM views typical only), every slew and load limit met but 17
-`scan_out` ports without a buffer, and static drop 6.38% on VDD and 8.73%
-on VSS against 2%. DRC, LVS and the other layout checks of a whole top run
-have not run on this layout. The picture above is of this layout. Every
-open item stands in `signoff/pending` with its figure.
+The top (801.4 x 400.7 um) is laid out from the current RTL (runs/042),
+with a buffer at every `scan_out` port and a dense supply mesh on M8 and
+M9. The final stage reads +21.9 ps setup at SS and +10.1 ps hold by the
+flow's extraction, with 0 router violations. The sign-off command's `--only` runs on that layout: slack met in every
+mode and corner (+25.5 ps setup, +9.4 ps hold; estimate, SRAM views typical
+only), static drop 1.89% on VDD and 1.91% on VSS against 2%, and power,
+placement, grid, macros and LVS pass; electrical fails on six pins over the
+320 ps slew limit and on `rst_n`, which meets one gate beside its buffer. The
+project's own rule, channel, SLVT, flat timing, skew and scan checks pass
+on it. DRC, LVS and the other layout checks of a whole top run have not
+run on this layout. The picture above is of this layout. Every open item
+stands in `signoff/pending` with its figure.
 
-**RTL freeze.** The RTL is frozen at commit 2e4b642, the RTL of the
-repairs above and of runs/040. The bank's RTL has not changed since
+Of the current design, `make final-top` built the top's GDS, netlist and
+SPEF in runs/042; the views of runs/036 are of the RTL before the repairs
+of commit 2e4b642. The slice's LEF, Liberty and SDC views are not built.
+
+**RTL freeze.** The RTL is frozen at commit cc693d4, the RTL of the
+repairs above and of runs/042. The bank's RTL has not changed since
 runs/026. A later change to `rtl/` needs a reason from a report, a review
 finding or a failing test, named in its commit. Coverage of both levels
 runs in CI.
@@ -57,26 +62,26 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +48.4 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/038 |
 | Hold at FF (bank) | 10 ps uncertainty | +14.3 ps | runs/038 |
-| Clock, setup and hold (top) | as above | +21.0 ps setup at SS, +8.3 ps hold at FF, every mode and corner, by the sign-off command (`--only slack`; banks by their Liberty views, SRAM views typical only: estimate) | runs/041 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | slews and loads met; not met: 17 `scan_out` ports without a buffer (sign-off `--only electrical`) | runs/041 |
-| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | run 036 (before the repairs): chain loop +9.8 ps at SS, hold +29.2 ps at SS and +12.2 ps at FF (estimate); not run on runs/040 | runs/036, `make flat-timing` |
-| Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/041 |
+| Clock, setup and hold (top) | as above | +25.5 ps setup at SS, +9.4 ps hold at FF, every mode and corner, by the sign-off command (`--only slack`; banks by their Liberty views, SRAM views typical only: estimate) | runs/042 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 6 pins over 320 ps at SS (worst 360 ps), and `rst_n` meets one gate beside its buffer; every `scan_out` port has its buffer (sign-off `--only electrical`) | runs/042 |
+| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | setup +7.3 ps at SS (func, a bank's last scan flop to `scan_out[21]`), +21.9 ps inside the top; hold +12.5 ps at SS and +10.1 ps at FF (estimate, SRAM views typical only) | runs/042, `make flat-timing` |
+| Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/042 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
-| Setup at placement (top) | no worse than -62 ps | -5.8 ps after the placement's repair (wires estimated by the extraction rules) | runs/041 |
-| Global route overflow (top) | none before detailed routing | not met: 14,087 tracks at the route stage (4,557 at placement); detailed routing ends with 0 violations | runs/041 |
+| Setup at placement (top) | no worse than -62 ps | -6.8 ps after the placement's repair (wires estimated by the extraction rules) | runs/042 |
+| Global route overflow (top) | none before detailed routing | not met: 20,000 tracks at the route stage (6,046 at placement), 15,255 of them on M2 to M4; detailed routing ends with 0 violations | runs/042 |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s, with `inN_ready` high in every cycle of the window and of four spans of short packets | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions) in `test=workload`; 767.19 Gb/s plus 52.01 Gb/s of collision slots in `test=collision`; one cell per cycle at quantum 0 and 1 (phase `small_quanta` of `test=alternate`) | bench on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
 | Ingress while trimming | two cells per cycle (inN_ready high) | 200 of 200 cycles high behind a busy walker; both streams high in 5,024 of 5,024 cycles with trimmed headers of one port from both streams | bench `test=trim`, phases `walker_busy_ingress` and `trim_flood` |
-| SLVT share | at most 25% of cells | 4.49% of 236,043 cells, both levels routed | runs/036, `make slvt` |
+| SLVT share | at most 25% of cells | 6.24% of 235,653 cells, both levels routed (top 8.57%) | runs/042, `make slvt` |
 | Partition utilization | 52% | 52.11% routed | runs/038, `make utilization-bank` |
-| Channels between partitions | at most 12 um | 11.97 um | runs/036, `make utilization-top` |
-| Skew across partitions and top | 100 ps | 37.2 ps at SS, 26.5 ps at FF, flat over 38,292 register clock pins | runs/036, `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.31%; top not met: 6.38% on VDD, 8.73% on VSS (sign-off `--only power,ir`) | runs/038, runs/041 |
-| Size | 1.5 x 34,000 top cells | not met: 75,493 top cells by the sign-off command's count (bank 9,701) | runs/040, runs/038 |
+| Channels between partitions | at most 12 um | 11.97 um | runs/042, `make utilization-top` |
+| Skew across partitions and top | 100 ps | 41.9 ps at SS, 32.4 ps at FF, flat over 38,304 register clock pins | runs/042, `make skew` |
+| Static IR drop | 1% bank, 2% top | bank 0.31%; top 1.89% on VDD (13.3 mV at `u_bank_5`) and 1.91% on VSS (13.4 mV at `u_bank_3`), each bank at its own run's 49.17 mW, 489.08 mW in all (sign-off `--only power,ir`; estimate, the banks' power rests on the SRAMs' estimated power) | runs/038, runs/042 |
+| Size | 1.5 x 34,000 top cells | not met: 75,588 top cells by the sign-off command's count (bank 9,701) | sign-off `--only size` on the netlist of commit cc693d4, runs/038 |
 | Mutants caught | at least 26 of 30 | bank 26, top 28 (control logic 20 of 20) | runs/038, sign-off `--only mutants` on the repaired RTL |
-| Manufacturability rule report | clean on every routed database | bank clean on run 038 with padding counted over every non-supply pin (5,235 instances, each with a free site, 0 shapes on the reserved M7 tracks, 0 clock segments off M4 and M5); top clean on run 036 under the earlier count, not run on runs/040 | `make rules`, runs/038, runs/036 |
-| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/036 |
+| Manufacturability rule report | clean on every routed database | bank clean on run 038 (5,235 padded instances); top clean on run 042: 47,994 instances with five or more non-supply pins, each with a free site each side, 0 shapes on 3,131 reserved M7 tracks, 0 clock segments off M6 and M7 | `make rules`, runs/038, runs/042 |
+| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/042 |
 
 ## Using the repository
 
