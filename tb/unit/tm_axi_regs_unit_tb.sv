@@ -729,7 +729,9 @@ module tm_axi_regs_unit_tb;
     rst_n = 1'b1;
     axi_step();
     s_axi_arvalid = 1'b0;
-    read_response(32'h0, OKAY, "read at the first edge after core reset");
+    // At that edge the status copy still holds its reset value, the count of
+    // a slice whose cells are all free (Table 3), not the input's value.
+    read_response(32'(2048), OKAY, "read at the first edge after core reset");
     axi_read(ADDR_FREE_CELLS, 32'(2048 - 5), OKAY);
     axi_read(ADDR_QUEUE_ENABLE, 32'h0000_0F0F, OKAY);
 
