@@ -143,20 +143,73 @@ if {[llength [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]]} {
 # route stage's does. A repair on the incremental global route's estimate,
 # followed by one detailed route, changed 15,069 cells of run 040 and left
 # 981 router violations and 56 opens.
+# ---------------------------------------------------------------- input ports
+# Every input port drives buffers only. The placement's timing repair can
+# replace a port's input buffer and leave a gate on the port's net beside
+# the new buffer (rst_n and an OA21 of the AXI4-Lite block on runs/042).
+# Such a gate moves to the output of a non-inverting buffer on the same
+# net, which carries the same value one buffer later, and both nets are
+# routed again. A port with gates and no such buffer stops the stage.
+proc buffered_port_loads {} {
+  set moved {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set buffers {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      } else {
+        lappend gates $iterm
+      }
+    }
+    if {![llength $gates]} continue
+    if {![llength $buffers]} {
+      error "eco: [$bterm getName] meets [llength $gates] gates and no buffer"
+    }
+    set output [[[lindex $buffers 0] findITerm Y] getNet]
+    foreach iterm $gates {
+      $iterm disconnect
+      $iterm connect $output
+      puts "eco: [$bterm getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved behind [[lindex $buffers 0] getName]"
+    }
+    lappend moved $net $output
+  }
+  return $moved
+}
+set port_nets [buffered_port_loads]
+if {[llength $port_nets]} {
+  global_route -start_incremental
+  foreach net $port_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+}
+
 extract_parasitics -ext_model_file $rules -for_timing
 set eco_setup_margin 20        ;# ps, as routed_setup_margin in route.tcl
 set eco_hold_margin  $hold_margin
-if {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin} {
-  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -droute_time_limit $route_time_limit]
-  set faults [check_wiring]
-  if {$faults} {
-    error "eco wiring: $faults opens, dead ends or rings after the timing repair"
-  }
-  if {[llength [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]]} {
-    error "eco: trunk nets leave $trunk_layers after the timing repair"
-  }
+# Slews are repaired with 15% of each limit in hand: the sign-off's own
+# extraction read up to 360 ps on runs/042 on six pins that the route stage's
+# repair had left within 320 ps.
+set eco_slew_margin 15         ;# percent of each slew limit
+set eco_cap_margin  10         ;# percent of each capacitance limit
+# The repair therefore runs whatever the flow's own slews read.
+puts "eco: [llength $port_nets] port nets routed again, [sta::max_slew_violation_count] pins over a slew limit"
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin] \
+  -extract_args [list -ext_model_file $rules] \
+  -route_args [list -droute_time_limit $route_time_limit]
+set faults [check_wiring]
+if {$faults} {
+  error "eco wiring: $faults opens, dead ends or rings after the timing repair"
+}
+if {[llength [off_layer_steps $layer_nets $trunk_layer_names $pin_reach]]} {
+  error "eco: trunk nets leave $trunk_layers after the timing repair"
 }
 
 run_hook eco
