@@ -101,8 +101,35 @@ six slews over the limit are on two repeaters' inputs, two bank input pins,
 one ``scan_out`` buffer and one scan-enable tree buffer (the last two kept
 from resizing); ``rst_n`` drives an OA21 of the AXI4-Lite block beside the
 buffer that replaced its input buffer in the placement's timing repair.
-Both stand in ``signoff/pending``. DRC and routing, started in the same run, had not reported when
-this record was written.
+Routing, in the same run as placement, passed (6 of 6 items, 3670 s); DRC
+had not reported when this record was written.
+
+4. Routed ECO on layout c
+=========================
+
+The eco stage (commit 905f366, flow/tm_slice/eco.tcl) now moves every
+gate off an input port's net to the output of a buffer on that net
+(``rst_n``: ``_099900_/A1`` moved behind ``rebuffer34138``), routes both
+nets again, and always runs the routed repair with 15% of each slew limit
+and 10% of each capacitance limit in hand. It was rerun from layout c's
+route database, with the final stage after it: +21.0 ps setup at SS and
++10.1 ps hold by the flow, 0 router markers. Sign-off on that database,
+each run with its own output folder:
+
+::
+
+   PASS  slack        36 of 36 items passed, 3256 s
+   figures: period_ns=1.25 setup_slack_ns=0.025493 hold_slack_ns=0.009372
+   OPEN  electrical   11 of 13 items passed, 3254 s
+         fail slew/func/SS: 1 pins over; worst scan_out_buffer_33/Y 0.3263 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst scan_out_buffer_33/Y 0.3263 ns (at most 0.32)
+   PASS  routing      6 of 6 items passed, 2211 s
+
+Port buffers pass. The one slew left is on a ``scan_out`` buffer, a BUFx2
+that the place stage keeps from resizing and that drives its port's load;
+it stands in ``signoff/pending``. Power, IR drop, placement, grid, macros,
+LVS and the own checks of section 3 ran on layout c before this ECO, which
+changed the repair's few cells and two port nets, and were not run again.
 
 Own checks on layout c (``make rules-top utilization-top slvt flat-timing
 skew scan-sim-top``), each PASS:

@@ -35,8 +35,10 @@ M9. The final stage reads +21.9 ps setup at SS and +10.1 ps hold by the
 flow's extraction, with 0 router violations. The sign-off command's `--only` runs on that layout: slack met in every
 mode and corner (+25.5 ps setup, +9.4 ps hold; estimate, SRAM views typical
 only), static drop 1.89% on VDD and 1.91% on VSS against 2%, and power,
-placement, grid, macros and LVS pass; electrical fails on six pins over the
-320 ps slew limit and on `rst_n`, which meets one gate beside its buffer. The
+placement, grid, macros, routing and LVS pass. After the routed ECO, which
+moves a gate off the `rst_n` port net and repairs slews with 15% in hand,
+slack still passes and electrical fails on one pin only, a `scan_out`
+buffer at 326 ps against 320 ps. The
 project's own rule, channel, SLVT, flat timing, skew and scan checks pass
 on it. DRC, LVS and the other layout checks of a whole top run have not
 run on this layout. The picture above is of this layout. Every open item
@@ -63,7 +65,7 @@ typical-only timing view are estimates.
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +48.4 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/038 |
 | Hold at FF (bank) | 10 ps uncertainty | +14.3 ps | runs/038 |
 | Clock, setup and hold (top) | as above | +25.5 ps setup at SS, +9.4 ps hold at FF, every mode and corner, by the sign-off command (`--only slack`; banks by their Liberty views, SRAM views typical only: estimate) | runs/042 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | not met: 6 pins over 320 ps at SS (worst 360 ps), and `rst_n` meets one gate beside its buffer; every `scan_out` port has its buffer (sign-off `--only electrical`) | runs/042 |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | every port has its buffer; not met: one pin, `scan_out_buffer_33/Y`, at 326 ps at SS (a BUFx2 kept from resizing); before the routed ECO 6 pins were over and `rst_n` met a gate (sign-off `--only electrical`) | runs/042 c after the ECO |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | setup +7.3 ps at SS (func, a bank's last scan flop to `scan_out[21]`), +21.9 ps inside the top; hold +12.5 ps at SS and +10.1 ps at FF (estimate, SRAM views typical only) | runs/042, `make flat-timing` |
 | Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/042 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
