@@ -190,6 +190,76 @@ if {[llength $port_nets]} {
   detailed_route -droute_time_limit $route_time_limit
 }
 
+# ---------------------------------------------------------------- scan_out buffers
+# The place stage sets each scan_out port's buffer at its port, kept from
+# repair. A port that lies under a bank, or beside cells that fill the die's
+# edge, has its buffer legalized into the nearest free rows instead: on
+# runs/042 c, 20 of the 24 buffers stood 68 to 180 um of wire from their
+# ports, and scan_out_buffer_33 (a BUFx2 at 177 um) reached 326 ps at SS
+# against the 320 ps limit. Each buffer farther than scan_out_reach from its
+# port takes the stronger master, is legalized with every other cell locked,
+# and its two nets are routed again. It stays kept from repair.
+set scan_out_reach  20.0                  ;# um, buffer to port, Manhattan
+set scan_out_strong BUFx4f_ASAP7_75t_R
+proc strengthen_scan_out_buffers {master_name reach} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if {![string match scan_out_buffer_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    set bterms [$output getBTerms]
+    if {[llength $bterms] != 1} {
+      error "eco: [$inst getName] drives [llength $bterms] ports"
+    }
+    set port [[lindex $bterms 0] getBBox]
+    set cell [$inst getBBox]
+    set distance [expr {abs(([$port xMin] + [$port xMax]) - ([$cell xMin] + [$cell xMax])) / 2
+                      + abs(([$port yMin] + [$port yMax]) - ([$cell yMin] + [$cell yMax])) / 2}]
+    set distance [expr {double($distance) / [$block getDbUnitsPerMicron]}]
+    if {$distance <= $reach || [[$inst getMaster] getName] eq $master_name} continue
+    puts [format "eco: %s %.1f um from %s: %s to %s" [$inst getName] $distance \
+            [[lindex $bterms 0] getName] [[$inst getMaster] getName] $master_name]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+    lappend swapped $inst
+  }
+  if {![llength $swapped]} {
+    return {}
+  }
+  # Only the swapped buffers move in legalization.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst in $swapped || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  set nets {}
+  foreach inst $swapped {
+    lappend nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+  }
+  return $nets
+}
+set scan_out_nets [strengthen_scan_out_buffers $scan_out_strong $scan_out_reach]
+if {[llength $scan_out_nets]} {
+  global_route -start_incremental
+  foreach net $scan_out_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $route_time_limit
+}
+puts "eco: [expr {[llength $scan_out_nets] / 2}] scan_out buffers strengthened"
+
 extract_parasitics -ext_model_file $rules -for_timing
 set eco_setup_margin 20        ;# ps, as routed_setup_margin in route.tcl
 set eco_hold_margin  $hold_margin
