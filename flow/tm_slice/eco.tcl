@@ -274,6 +274,117 @@ repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_marg
   -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin] \
   -extract_args [list -ext_model_file $rules] \
   -route_args [list -droute_time_limit $route_time_limit]
+
+# ---------------------------------------------------------------- last slews
+# The repair takes back a change whose wires do not route among their
+# neighbours, and a pin can stay over its slew limit: on the layout of
+# runs/043, rebuffer18315/A read 360 ps at sign-off against 320 ps, at the
+# end of 165 um of M2 to M4 from a BUFx3, where the wire's own resistance
+# sets the edge and a stronger driver would not help. Each pin still over a
+# limit gets a buffer of its own halfway along from its driver, placed with
+# every other cell locked, and the nets are routed again.
+set last_slew_buffer BUFx4f_ASAP7_75t_R
+proc slew_violators {} {
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc buffer_slew_violators {master_name pins} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set added {}
+  set nets {}
+  foreach name $pins {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    set load [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$split + 1}] end]]}]
+    if {$load eq "NULL" || ![$load isInputSignal]} {
+      puts "eco: $name is over its slew limit and is no cell input; left as it is"
+      continue
+    }
+    set net [$load getNet]
+    set drivers [lmap iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+      puts "eco: $name is over its slew limit on [$net getName], which has no single cell driver; left as it is"
+      continue
+    }
+    lassign [box_centre [[lindex $drivers 0] getBBox]] x1 y1
+    lassign [box_centre [$load getBBox]] x2 y2
+    set x [expr {($x1 + $x2) / 2.0 / $units}]
+    set y [expr {($y1 + $y2) / 2.0 / $units}]
+    set buffer [insert_buffer -buffer_cell $master_name -load_pins [list $name] \
+                  -location [list $x $y] -buffer_name last_slew -net_name last_slew]
+    if {[catch {$buffer getName}]} {
+      set buffer [sta::sta_to_db_inst $buffer]
+    }
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: %s over its slew limit: %s at (%.1f, %.1f) um" $name [$buffer getName] $x $y]
+    lappend added $buffer
+    lappend nets $net [[$buffer findITerm Y] getNet]
+  }
+  if {![llength $added]} {
+    return {}
+  }
+  set names [lmap inst $added {$inst getName}]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $names} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  return [lsort -unique $nets]
+}
+
+extract_parasitics -ext_model_file $rules -for_timing
+set slew_pins [slew_violators]
+set slew_nets {}
+if {[llength $slew_pins]} {
+  global_route -start_incremental
+  set slew_nets [buffer_slew_violators $last_slew_buffer $slew_pins]
+  global_connect
+  foreach net $slew_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+}
+if {[llength $slew_nets]} {
+  detailed_route -droute_time_limit $route_time_limit
+  for {set round 1} {1} {incr round} {
+    file delete -force $marker_report
+    run_hook route_markers
+    set markers [read_markers $marker_report]
+    puts "eco: slew buffers, round $round, [llength $markers] router markers"
+    if {![llength $markers] || $round > $marker_rounds} break
+    detailed_route -droute_time_limit $marker_time_limit
+  }
+  if {[llength $markers]} {
+    error "eco: [llength $markers] router markers left after the slew buffers"
+  }
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+puts "eco: [llength $slew_pins] pins over a slew limit, [llength $slew_nets] nets routed again, [sta::max_slew_violation_count] pins over after"
 set faults [check_wiring]
 if {$faults} {
   error "eco wiring: $faults opens, dead ends or rings after the timing repair"
