@@ -69,6 +69,7 @@
  "bench": {
   "top": "tm_slice_tb",
   "files": [
+   "tb/models/tm_sram_model_pkg.sv",
    "tb/models/fakeram_256x128.sv",
    "tb/models/fakeram_256x64.sv",
    "model/tm_reference_model.sv",

@@ -61,6 +61,7 @@
    "rtl/tm_scheduler.sv",
    "rtl/tm_slice.sv",
    "rtl/tm_write_path.sv",
+   "tb/models/tm_sram_model_pkg.sv",
    "tb/models/fakeram_256x128.sv",
    "tb/models/fakeram_256x64.sv",
    "model/tm_reference_model.sv",

@@ -40,6 +40,7 @@ rtl/tm_axi_regs.sv
 rtl/tm_slice.sv
 
 // memory and clock-gate models
+tb/models/tm_sram_model_pkg.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
 -v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

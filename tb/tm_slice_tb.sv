@@ -1855,10 +1855,35 @@ module tm_slice_tb;
         end
       end
     end
+    memory_upsets();
 
     run_traffic(400);
     drain(2000);
     account(1'b0);
+  endtask
+
+  // ECC_INJECT reaches only bits 0 and 1 of a lane. Here every data word
+  // written has one bit inverted in its memory instead, and each memory steps
+  // that bit through all 128 places, so every data bit of every lane in every
+  // bank is corrected. The 1,536 cells give each memory about 190 writes, and
+  // every cell read for a port counts once.
+  task automatic memory_upsets();
+    longint sent_before;
+
+    wait_delivered(400);
+    sent_before = cells_out;
+    tm_sram_model_pkg::upsets_on = 1'b1;
+    for (int packet = 0; packet < 96; packet++) begin
+      send(packet % 2, (5 * packet) % 16, 16, EXPECT_INTACT);
+    end
+    wait_sources(1000);
+    tick(16);
+    tm_sram_model_pkg::upsets_on = 1'b0;
+
+    wait_delivered(1000);
+    model.expected_corrected += int'(cells_out - sent_before);
+    expect_register(REG_ECC_CORRECTED, model.expected_corrected);
+    expect_register(REG_ECC_UNCORRECTABLE, model.expected_uncorrectable);
   endtask
 
   // The error goes into the first cell of a three-cell packet, after held

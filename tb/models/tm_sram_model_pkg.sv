@@ -1,0 +1,10 @@
+// ============================================================================
+// tm_sram_model_pkg.sv : bench controls of the memory models
+// ============================================================================
+
+package tm_sram_model_pkg;
+
+  // data memories invert one bit of every word written while this is set
+  bit upsets_on = 1'b0;
+
+endpackage
