@@ -558,6 +558,7 @@ module tm_slice_tb;
     logic [31:0] value;
     int          depth [QUEUES];
     int          sum;
+    longint      edges;
 
     read_register(REG_DROP_CELLS, drops);
     read_register(REG_TRIM_PKTS, trims);
@@ -573,6 +574,12 @@ module tm_slice_tb;
       end
     end
     require(editor_0.ledger.outstanding == 0 && editor_1.ledger.outstanding == 0, "credits missing at the end");
+
+    // idle banks keep their clock gates closed
+    edges = tm_sram_model_pkg::clock_edges;
+    tick(32);
+    require(tm_sram_model_pkg::clock_edges == edges,
+            $sformatf("memory clocks ran %0d edges in 32 idle cycles", tm_sram_model_pkg::clock_edges - edges));
   endtask
 
   task automatic start_run();

@@ -37,4 +37,8 @@ module fakeram_256x128 (
     end
   end
 
+  always @(posedge clk) begin
+    tm_sram_model_pkg::clock_edges++;
+  end
+
 endmodule

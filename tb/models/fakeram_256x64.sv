@@ -24,4 +24,8 @@ module fakeram_256x64 (
     end
   end
 
+  always @(posedge clk) begin
+    tm_sram_model_pkg::clock_edges++;
+  end
+
 endmodule
