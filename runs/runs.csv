@@ -94,3 +94,5 @@ run,level,stage,change,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2
 042,tm_slice,final,b: dense M8 and M9 mesh; one narrow centre pair per bank row,-14.9,-56.9,+10.1,19611,0,
 042,tm_slice,final,c: 2 um M8 mesh; three centre pairs; M5 pairs every 28 gaps; bank M7 strap in every gap,+21.9,0.0,+10.1,20000,0,17696.5
 042,tm_slice,final,c after the routed ECO: port gates behind their buffers; slew repair with 15% in hand,+21.0,0.0,+10.1,20000,0,17748.6
+043,tm_slice,final,a: scan_out buffers over 20 um from their ports take BUFx4f (20 of 24),+21.9,0.0,+10.1,20000,0,17726.6
+043,tm_slice,final,b: a as well as a BUFx4f halfway along for each of 5 pins left over a slew limit,+21.9,0.0,+10.1,20000,0,17727.2

@@ -29,20 +29,24 @@ again on its rebuild in runs/042): +48.4 ps of setup at SS (estimate, the
 SRAM views are typical only), +14.3 ps of hold at FF, 52.11% utilization
 and 0.31% static drop.
 
-The top (801.4 x 400.7 um) is laid out from the current RTL (runs/042),
+The top (801.4 x 400.7 um) is laid out from the current RTL (runs/042 c),
 with a buffer at every `scan_out` port and a dense supply mesh on M8 and
-M9. The final stage reads +21.9 ps setup at SS and +10.1 ps hold by the
-flow's extraction, with 0 router violations. The sign-off command's `--only` runs on that layout: slack met in every
-mode and corner (+25.5 ps setup, +9.4 ps hold; estimate, SRAM views typical
-only), static drop 1.89% on VDD and 1.91% on VSS against 2%, and power,
-placement, grid, macros, routing and LVS pass. After the routed ECO, which
-moves a gate off the `rst_n` port net and repairs slews with 15% in hand,
-slack still passes and electrical fails on one pin only, a `scan_out`
-buffer at 326 ps against 320 ps. The
-project's own rule, channel, SLVT, flat timing, skew and scan checks pass
-on it. DRC, LVS and the other layout checks of a whole top run have not
-run on this layout. The picture above is of this layout. Every open item
-stands in `signoff/pending` with its figure.
+M9. The eco stage on its route database gives the `scan_out` buffers that
+stand far from their ports a stronger cell and buffers the last pins over
+a slew limit (runs/043). The final stage reads +21.9 ps setup at SS and
++10.1 ps hold, with 0 router violations.
+
+The sign-off command's first whole run of the top ran on that layout
+before the last slew buffers: SIGNOFF FAIL, with 27 checks passed,
+electrical failed on 3 pins over the slew limit (worst 360 ps against
+320 ps) and size open. On the layout with the slew buffers, electrical (13
+of 13), slack, placement, routing, LVS and DRC pass in `--only` runs:
++25.5 ps setup and +9.4 ps hold in every mode and corner (estimate, SRAM
+views typical only). Static drop was 1.89% on VDD and 1.91% on VSS against
+2% in the whole run. No whole run has yet passed on the final layout, and
+size stays open. The project's own rule, channel, SLVT, flat timing, skew
+and scan checks pass on it. The picture above is of this layout. Every open
+item stands in `signoff/pending` with its figure.
 
 Of the current design, `make final-top` built the top's GDS, netlist and
 SPEF in runs/042; the views of runs/036 are of the RTL before the repairs
@@ -64,9 +68,9 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +48.4 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/038 |
 | Hold at FF (bank) | 10 ps uncertainty | +14.3 ps | runs/038 |
-| Clock, setup and hold (top) | as above | +25.5 ps setup at SS, +9.4 ps hold at FF, every mode and corner, by the sign-off command (`--only slack`; banks by their Liberty views, SRAM views typical only: estimate) | runs/042 |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | every port has its buffer; not met: one pin, `scan_out_buffer_33/Y`, at 326 ps at SS (a BUFx2 kept from resizing); before the routed ECO 6 pins were over and `rst_n` met a gate (sign-off `--only electrical`) | runs/042 c after the ECO |
-| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | setup +7.3 ps at SS (func, a bank's last scan flop to `scan_out[21]`), +21.9 ps inside the top; hold +12.5 ps at SS and +10.1 ps at FF (estimate, SRAM views typical only) | runs/042, `make flat-timing` |
+| Clock, setup and hold (top) | as above | +25.5 ps setup at SS, +9.4 ps hold at FF, every mode and corner, by the sign-off command (banks by their Liberty views, SRAM views typical only: estimate) | runs/043, whole run and `--only slack` after the slew buffers |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | met: 13 of 13 items, every port has its buffer (sign-off `--only electrical`); the whole run before the slew buffers failed on 3 pins, worst 360 ps | runs/043 |
+| Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | setup +19.0 ps at SS (func, bank 3's link memory to the queue manager), +21.9 ps inside the top; hold +12.4 ps at SS and +10.1 ps at FF (estimate, SRAM views typical only) | runs/043, `make flat-timing` |
 | Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/042 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
 | Setup at placement (top) | no worse than -62 ps | -6.8 ps after the placement's repair (wires estimated by the extraction rules) | runs/042 |
@@ -75,15 +79,15 @@ typical-only timing view are estimates.
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions) in `test=workload`; 767.19 Gb/s plus 52.01 Gb/s of collision slots in `test=collision`; one cell per cycle at quantum 0 and 1 (phase `small_quanta` of `test=alternate`) | bench on the RTL |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
 | Ingress while trimming | two cells per cycle (inN_ready high) | 200 of 200 cycles high behind a busy walker; both streams high in 5,024 of 5,024 cycles with trimmed headers of one port from both streams | bench `test=trim`, phases `walker_busy_ingress` and `trim_flood` |
-| SLVT share | at most 25% of cells | 6.24% of 235,653 cells, both levels routed (top 8.57%) | runs/042, `make slvt` |
+| SLVT share | at most 25% of cells | 6.24% of 235,981 cells, both levels routed | runs/043, `make slvt` |
 | Partition utilization | 52% | 52.11% routed | runs/038, `make utilization-bank` |
-| Channels between partitions | at most 12 um | 11.97 um | runs/042, `make utilization-top` |
-| Skew across partitions and top | 100 ps | 41.9 ps at SS, 32.4 ps at FF, flat over 38,304 register clock pins | runs/042, `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.31%; top 1.89% on VDD (13.3 mV at `u_bank_5`) and 1.91% on VSS (13.4 mV at `u_bank_3`), each bank at its own run's 49.17 mW, 489.08 mW in all (sign-off `--only power,ir`; estimate, the banks' power rests on the SRAMs' estimated power) | runs/038, runs/042 |
-| Size | 1.5 x 34,000 top cells | not met: 75,588 top cells by the sign-off command's count (bank 9,701) | sign-off `--only size` on the netlist of commit cc693d4, runs/038 |
-| Mutants caught | at least 26 of 30 | bank 26, top 28 (control logic 20 of 20) | runs/038, sign-off `--only mutants` on the repaired RTL |
-| Manufacturability rule report | clean on every routed database | bank clean on run 038 (5,235 padded instances); top clean on run 042: 47,994 instances with five or more non-supply pins, each with a free site each side, 0 shapes on 3,131 reserved M7 tracks, 0 clock segments off M6 and M7 | `make rules`, runs/038, runs/042 |
-| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/042 |
+| Channels between partitions | at most 12 um | 11.97 um | runs/043, `make utilization-top` |
+| Skew across partitions and top | 100 ps | 41.9 ps at SS, 32.5 ps at FF, flat over the register clock pins of both levels | runs/043, `make skew` |
+| Static IR drop | 1% bank, 2% top | bank 0.31%; top 1.89% on VDD (13.3 mV at `u_bank_5`) and 1.91% on VSS (13.4 mV at `u_bank_3`), each bank at its own run's 49.17 mW, 489.2 mW in all (whole sign-off run before the slew buffers; estimate, the banks' power rests on the SRAMs' estimated power) | runs/038, runs/043 |
+| Size | 1.5 x 34,000 top cells | not met: 75,588 top cells by the sign-off command's count (bank 9,701) | sign-off whole run, runs/043 |
+| Mutants caught | at least 26 of 30 | bank 26, top 28 in the whole run of runs/043, whose two survivors (ECC data-bit correction, a bank's clock enable) each have a test since: 30 of 30 and control 20 of 20 caught on the bench of commit 72307b8 (`--only mutants`), and gatesim passes on the final netlist | runs/038, runs/043 |
+| Manufacturability rule report | clean on every routed database | bank clean on run 038 (5,235 padded instances); top clean on run 043: 47,994 instances with five or more non-supply pins, each with a free site each side, 0 shapes on 3,131 reserved M7 tracks, 0 clock segments off M6 and M7 | `make rules`, runs/038, runs/043 |
+| Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/043 |
 
 ## Using the repository
 
