@@ -22,10 +22,10 @@ specification*. These notes give what the chip must provide and what it gets.
 ========
 
 The hand-off holds one set of views of ``tm_slice``. Table 1 lists them with
-their status. Of the current design (the RTL of commit cc693d4 and the grid
-of commit d95ed56), the GDS, netlist and SPEF were built by ``make
-final-top`` in the layout of runs/042; the build folder is not committed,
-and the Makefile builds them again from a clean checkout. Those of runs/036
+their status. Of the current design (the RTL of commit cc693d4 and the flow
+of commit 0a32674), the GDS, netlist and SPEF were built by the final stage
+of runs/043, after its eco stage; the build folder is not committed, and
+``make final-top`` builds them again from a clean checkout. Those of runs/036
 are of the RTL before the repairs of commit 2e4b642 and no longer describe
 the design. No LEF, Liberty or SDC view of ``tm_slice`` is built.
 
@@ -193,8 +193,9 @@ by 8 cycles for full rate.
 The bank partition is routed and filled, and its GDS and timing views at three
 corners are built; its layout of runs/038 passes the sign-off command in full.
 The top level of the current design is routed, filled, streamed to GDS and
-extracted on the floorplan given here (runs/042). Its GDS, netlist and SPEF
-are built, and no LEF, Liberty or SDC view of ``tm_slice`` is built. The
-power figures come from the plan, and the pin layers above from the placed
-floorplan. The chain lengths and measured power will be added when the
+extracted on the floorplan given here, by the final stage of runs/043 after
+its eco stage (the RTL of commit cc693d4 and the flow of commit 0a32674). Its
+GDS, netlist and SPEF are built, and no LEF, Liberty or SDC view of
+``tm_slice`` is built. The power figures come from the plan, and the pin
+layers above from the placed floorplan. The chain lengths and measured power will be added when the
 remaining views are built, by the Makefile from a clean checkout.

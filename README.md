@@ -48,8 +48,10 @@ size stays open. The project's own rule, channel, SLVT, flat timing, skew
 and scan checks pass on it. The picture above is of this layout. Every open
 item stands in `signoff/pending` with its figure.
 
-Of the current design, `make final-top` built the top's GDS, netlist and
-SPEF in runs/042; the views of runs/036 are of the RTL before the repairs
+Of the current design (the RTL of commit cc693d4 and the flow of commit
+0a32674), the top's GDS, netlist and SPEF were built by the final stage of
+runs/043, after its eco stage, and `make final-top` builds them again from
+a clean checkout; the views of runs/036 are of the RTL before the repairs
 of commit 2e4b642. The slice's LEF, Liberty and SDC views are not built.
 
 **RTL freeze.** The RTL is frozen at commit cc693d4, the RTL of the
