@@ -171,6 +171,7 @@ module tm_slice_tb;
     bit           error;
     bit           zero_data;
     logic [511:0] data;
+    longint       cycle;
   } egress_cell_t;
 
   bit           egress_capture    = 1'b0;
@@ -239,7 +240,7 @@ module tm_slice_tb;
           end
           if (egress_capture) begin
             egress_log.push_back('{port, out_hdr[port], out_trim[port], out_err[port], out_data[port] == '0,
-                                   out_data[port]});
+                                   out_data[port], cycle});
           end
           model.deliver(port, out_data[port], out_hdr[port], out_trim[port], out_err[port]);
           cells_out++;
@@ -2163,6 +2164,7 @@ module tm_slice_tb;
     drain(2000);
     account(1'b0);
     small_quanta();
+    resume_after_trim();
   endtask
 
   // Port 0 sends the cells stored for it once its credits are loaded, and
@@ -2277,6 +2279,247 @@ module tm_slice_tb;
     tick(20);
     send_stored("three-cell packets, quantum 0", 300);
     account(1'b0);
+  endtask
+
+  // Port 0's backlog is stored while it has no credit. Queue 2 is appended
+  // first and holds 32 one-cell packets at quantum 32, so it is served first
+  // with a deficit of 32. Queues 3 and 0 hold a 96-cell packet and then
+  // 24-cell packets, and queue 1 one packet of 32 cells, all at quantum 1.
+  // Queues 3 and 0 are charged their 96 cells while queue 1 waits with a
+  // positive deficit, so both are still about 60 rounds below zero when
+  // queue 1's packet ends.
+  //
+  // Each trimmed header is a one-cell packet of queue 7 that fails at its
+  // only cell, so the cycle of the failure is known. A 240-cell packet of
+  // queue 7 is left open on stream 1 and queue 7's alpha is then set to 1/8,
+  // which keeps the cells held for queue 7 above its bound however many
+  // cells port 0 frees. Headers are sent in four cases:
+  //
+  //   (a) one during queue 2's run, which resumes with its deficit positive
+  //   (b) one during queue 3's 96-cell packet. Queue 3 is then below zero
+  //       and queue 0 positive, so queue 0 takes the port.
+  //   (c) three during queue 1's packet, which leave back to back. Queue 1
+  //       is then empty and no queue would be positive after one round, so
+  //       queue 3, the next backlogged queue after queue 1, takes the port.
+  //   (d) one during the second 24-cell packet of queue 3 after that. Queue
+  //       3 is back at zero, queue 0 is still more than a round below zero,
+  //       and queue 3 holds another packet, so queue 3 resumes.
+  task automatic resume_after_trim();
+    tm_packet     open_packet;
+    tm_packet     case_a [$];
+    tm_packet     case_b [$];
+    tm_packet     case_c [$];
+    tm_packet     case_d [$];
+    tm_packet     headers [$];
+    egress_cell_t sent [$];
+    longint       start;
+    int           cells;
+    int           waited;
+    int           idle;
+    longint       first_idle;
+
+    load_credits(0, 0);
+    write_register(REG_QUANTUM_0, 32'h01200101);
+    write_register(REG_ALPHA_LO, 32'h66666666);
+
+    // backlog of port 0, queue 2 first
+    for (int index = 0; index < 32; index++) begin
+      send(0, 2, 1, EXPECT_INTACT);
+    end
+    send(0, 3, 96, EXPECT_INTACT);
+    send(0, 0, 96, EXPECT_INTACT);
+    send(0, 1, 32, EXPECT_INTACT);
+    for (int index = 0; index < 3; index++) begin
+      send(0, 3, 24, EXPECT_INTACT);
+    end
+    send(0, 0, 24, EXPECT_INTACT);
+
+    // open packet of queue 7
+    open_packet = model.create(7, 255, EXPECT_ANY);
+    source_1.push_part(open_packet, 0, 240);
+    wait_sources(800);
+    tick(20);
+    write_register(REG_ALPHA_LO, 32'h06666666);
+
+    // credits, and headers at the four points
+    egress_log.delete();
+    egress_capture = 1'b1;
+    start = port_cells[0];
+    load_credits(CREDIT_DEFAULT, CREDIT_DEFAULT);
+    while (port_cells[0] < start + 4) begin
+      tick();
+    end
+    case_a.push_back(send_trim());
+    wait_packets(3, 1);
+    case_b.push_back(send_trim());
+    wait_packets(1, 1);
+    repeat (3) begin
+      case_c.push_back(send_trim());
+    end
+    wait_packets(3, 3);
+    case_d.push_back(send_trim());
+
+    // the backlog and six headers
+    cells = 32 + 2 * 96 + 32 + 4 * 24 + 6;
+    waited = 0;
+    while (port_cells[0] < start + cells && waited < 4 * cells) begin
+      tick();
+      waited++;
+    end
+    tick(8);
+    egress_capture = 1'b0;
+
+    // one cell per cycle
+    foreach (egress_log[k]) begin
+      if (egress_log[k].port == 0) begin
+        sent.push_back(egress_log[k]);
+      end
+    end
+    require(sent.size() == cells, $sformatf("resume_after_trim: port 0 sent %0d of %0d cells", sent.size(), cells));
+    if (sent.size() == 0) begin
+      return;
+    end
+    idle = 0;
+    first_idle = -1;
+    for (int k = 1; k < sent.size(); k++) begin
+      if (sent[k].cycle != sent[k - 1].cycle + 1 && first_idle < 0) begin
+        first_idle = sent[k - 1].cycle + 1;
+      end
+      idle += int'(sent[k].cycle - sent[k - 1].cycle - 1);
+    end
+    $display("resume_after_trim: %0d cells in %0d cycles", sent.size(), sent[$].cycle - sent[0].cycle + 1);
+    require(idle == 0,
+            $sformatf("resume_after_trim: port 0 idle in %0d cycles, the first at cycle %0d", idle, first_idle));
+
+    // each case
+    check_resume("(a) interrupted queue positive", sent, case_a, 2, 2);
+    check_resume("(b) interrupted queue below zero, the next one positive", sent, case_b, 3, 0);
+    check_resume("(c) interrupted queue empty, no queue positive after a round", sent, case_c, 1, 3);
+    check_resume("(d) interrupted queue at zero with a packet, the others below zero", sent, case_d, 3, 3);
+
+    // every header at the first boundary after it waits
+    headers = {case_a, case_b, case_c, case_d};
+    foreach (headers[h]) begin
+      check_boundary(sent, headers[h]);
+      require(headers[h].state == PACKET_TRIMMED,
+              $sformatf("resume_after_trim: one-cell packet %0d of queue 7 left as %s", headers[h].id,
+                        headers[h].state.name()));
+    end
+
+    // the open packet is cut too
+    source_1.push_part(open_packet, 240, open_packet.length - 240);
+    drain(3000);
+    require(open_packet.state == PACKET_TRIMMED,
+            $sformatf("resume_after_trim: open packet of queue 7 ended as %s", open_packet.state.name()));
+    account(1'b0);
+  endtask
+
+  function automatic tm_packet send_trim();
+    tm_packet packet;
+    packet = model.create(7, 1, EXPECT_ANY);
+    source_0.push(packet, 0, 0);
+    return packet;
+  endfunction
+
+  // until port 0 has started count packets of queue
+  task automatic wait_packets(int queue, int count);
+    int seen;
+    int waited;
+    seen = 0;
+    waited = 0;
+    while (seen < count && waited < 1000) begin
+      tick();
+      waited++;
+      seen = 0;
+      foreach (egress_log[k]) begin
+        if (egress_log[k].port == 0 && !egress_log[k].trim && egress_log[k].header[HDR_SOP_BIT]
+            && egress_log[k].header[HDR_QUEUE_LSB +: 4] == 4'(queue)) begin
+          seen++;
+        end
+      end
+    end
+    require(seen >= count, $sformatf("port 0 started %0d packets of queue %0d, expected %0d", seen, queue, count));
+  endtask
+
+  function automatic int position_of(egress_cell_t sent [$], tm_packet packet);
+    foreach (sent[k]) begin
+      if (sent[k].trim && sent[k].data[TAG_ID_LSB +: 32] == packet.code) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // The headers of a case leave back to back after the last cell of a packet
+  // of the interrupted queue, and the next cell starts a packet of the
+  // resumed queue.
+  task automatic check_resume(string name, egress_cell_t sent [$], tm_packet group [$], int interrupted,
+                              int resumed);
+    int     first;
+    int     place;
+    int     last;
+    int     interrupted_seen;
+    int     resumed_seen;
+    longint longest;
+
+    first = position_of(sent, group[0]);
+    longest = 0;
+    foreach (group[h]) begin
+      place = position_of(sent, group[h]);
+      if (place < 0) begin
+        report_error($sformatf("resume_after_trim: %s: header %0d of %0d never left", name, h + 1, group.size()));
+        return;
+      end
+      if (place != first + h) begin
+        report_error($sformatf("resume_after_trim: %s: header %0d of %0d left %0d cells after header 1", name, h + 1,
+                               group.size(), place - first));
+        return;
+      end
+      if (sent[place].cycle - group[h].start_cycle > longest) begin
+        longest = sent[place].cycle - group[h].start_cycle;
+      end
+    end
+    last = first + group.size() - 1;
+    if (first <= 0 || last + 1 >= sent.size()) begin
+      report_error($sformatf("resume_after_trim: %s: headers not sent between data cells", name));
+      return;
+    end
+
+    interrupted_seen = sent[first - 1].header[HDR_QUEUE_LSB +: 4];
+    resumed_seen = sent[last + 1].header[HDR_QUEUE_LSB +: 4];
+    $display("resume_after_trim: %s: %0d header(s) after queue %0d, up to %0d cycles after acceptance, then queue %0d",
+             name, group.size(), interrupted_seen, longest, resumed_seen);
+    require(!sent[first - 1].trim && interrupted_seen == interrupted,
+            $sformatf("resume_after_trim: %s: headers interrupted queue %0d, expected queue %0d", name,
+                      interrupted_seen, interrupted));
+    require(!sent[last + 1].trim && sent[last + 1].header[HDR_SOP_BIT] === 1'b1 && resumed_seen == resumed,
+            $sformatf("resume_after_trim: %s: queue %0d followed the headers at cycle %0d, expected queue %0d",
+                      name, resumed_seen, sent[last + 1].cycle, resumed));
+  endtask
+
+  // A header waits from at most 9 cycles after its cell is accepted. The
+  // choice at a boundary is formed in the cycle of the last cell's issue,
+  // and a cell is seen here six edges after its issue, so a data packet that
+  // starts to leave 17 or more cycles after that acceptance, before the
+  // header, was chosen while the header waited.
+  task automatic check_boundary(egress_cell_t sent [$], tm_packet packet);
+    int     place;
+    int     passed;
+    longint latest;
+
+    place = position_of(sent, packet);
+    latest = packet.start_cycle + 17;
+    passed = -1;
+    for (int k = place - 1; k >= 0 && sent[k].cycle >= latest; k--) begin
+      if (!sent[k].trim && sent[k].header[HDR_SOP_BIT] === 1'b1) begin
+        passed = k;
+      end
+    end
+    if (passed >= 0) begin
+      report_error($sformatf("resume_after_trim: queue %0d started at cycle %0d ahead of header %0d, accepted at %0d",
+                             sent[passed].header[HDR_QUEUE_LSB +: 4], sent[passed].cycle, packet.id,
+                             packet.start_cycle));
+    end
   endtask
 
   // ---------------------------------------------------------------- nearly full

@@ -55,6 +55,15 @@ package tm_slice_tb_pkg;
       end
     endfunction
 
+    // cells first to first + count - 1 of a packet, with no gap
+    function void push_part(tm_packet packet, int first, int count);
+      for (int index = first; index < first + count; index++) begin
+        data.push_back(packet.data[index]);
+        header.push_back(packet.header[index]);
+        gap.push_back(0);
+      end
+    endfunction
+
     function int cells();
       return data.size();
     endfunction
