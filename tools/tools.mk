@@ -83,6 +83,13 @@ define run_rtl_simulation
 poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --no-assert > $(3) 2>&1
 endef
 
+# $(1) file list, $(2) bench, $(3) log, $(4) macro definitions (NAME=VALUE),
+# $(5) plusargs. One test of a bench, with the RTL's assertions left out as
+# above.
+define run_rtl_test
+poppy sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --no-assert $(addprefix +define+,$(4)) $(5) > $(3) 2>&1
+endef
+
 # $(1) file list, $(2) bench, $(3) log, $(4) include folder. Gate level,
 # with the cell models' timing off.
 define run_gate_simulation
