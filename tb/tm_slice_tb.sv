@@ -800,7 +800,8 @@ module tm_slice_tb;
       generator.queue_mask[0] = 16'h00FF << (8 * port);
       generator.queue_mask[1] = 16'h00FF << (8 * port);
       generator.on = 1'b1;
-      while (model.accepted_cells < 800 * (port + 1)) begin
+      // 100 cells per bank for each port, so the fill stays under the bounds
+      while (model.accepted_cells < 100 * NUM_BANKS * (port + 1)) begin
         tick();
       end
       generator.on = 1'b0;
@@ -1123,10 +1124,10 @@ module tm_slice_tb;
     write_register(REG_QUANTUM_0, 32'h10101010);
   endtask
 
-  // From an empty store every eighth cell goes to bank 0: 68 cells of
+  // From an empty store one cell in NUM_BANKS goes to bank 0: 68 cells of
   // queue 2 there, and the rest to queues 9, 10 and 15 of port 1, which has
-  // no credit. At alpha 1/8 the 177 cells of queue 9 and the 185 of queue
-  // 10 lie about 12 and 6 cells below their bounds. Port 0 then sends 28
+  // no credit. At alpha 1/8 queues 9 and 10 are filled to about 12 and 6
+  // cells below their bounds (177 and 185 cells with eight banks). Port 0 then sends 28
   // cells, which the editor holds, so bank 0 is the emptiest bank and takes
   // every cell of a lone stream: four-cell packets of queues 12 and 13 from
   // the other stream, and then a packet of queue 9 from this one, which is
@@ -1139,6 +1140,7 @@ module tm_slice_tb;
   // links fill the queue behind them. Each stream has its own builder and
   // walker, so the phase runs once for each.
   task automatic trim_while_links_wait(int stream);
+    int           bound;
     int           place;
     int           queue;
     longint       start;
@@ -1154,9 +1156,10 @@ module tm_slice_tb;
     load_credits(0, 0);
 
     // queue 2 alone in bank 0, queues 9 and 10 near their bounds
-    for (int index = 0; index < 8 * 68; index++) begin
-      place = index - index / 8 - 1;
-      queue = (index % 8 == 0) ? 2 : (place < 177) ? 9 : (place < 177 + 185) ? 10 : 15;
+    bound = (TOTAL - NUM_BANKS * 68) / 8;
+    for (int index = 0; index < NUM_BANKS * 68; index++) begin
+      place = index - index / NUM_BANKS - 1;
+      queue = (index % NUM_BANKS == 0) ? 2 : (place < bound - 11) ? 9 : (place < 2 * bound - 14) ? 10 : 15;
       source.push(model.create(queue, 1, EXPECT_INTACT), 3, 0);
     end
     wait_sources(3000);
@@ -1296,7 +1299,8 @@ module tm_slice_tb;
     // The long packet meets its bound at cell 120, 24 cells before its end.
     // Queue 9 sits one or two cells below its own bound after 120 to 136
     // cells of the long packet are stored.
-    backlog = 400;
+    // A smaller backlog on fewer banks leaves queue 8 room for 120 cells.
+    backlog = 400 - 128 * (8 - NUM_BANKS);
     held_long = 0;
     held_short = 0;
     repeat (8) begin
@@ -1647,7 +1651,9 @@ module tm_slice_tb;
 
     core_reset();
     write_register(REG_ALPHA_LO, alpha);
-    write_register(REG_ALPHA_HI, 32'h33333333);
+    // Port 1 at alpha 4 keeps its few cells in flight under the bound with
+    // six banks, where the store at its bound has four cells free.
+    write_register(REG_ALPHA_HI, 32'h55555555);
     load_credits(0, 32);
 
     generator.defaults();
@@ -2641,7 +2647,9 @@ module tm_slice_tb;
 
     generator.length_max = 9;
     editor_1.delay_max = 8;
-    run_traffic(1500);
+    // Queue 9 must stay below its bound at alpha 8, so the run is shorter
+    // on fewer banks.
+    run_traffic(1500 * NUM_BANKS / 8);
     drain(3000);
     account(1'b0);
     editor_1.delay_max = 0;
