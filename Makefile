@@ -328,12 +328,13 @@ ci-flow: place-bank equivalence-bank check-floorplan-bank early-bank synth-top e
 .PHONY: ci ci-function
 ci: ci-function ci-flow
 
-ci-function: unit
+ci-function: unit bench-banks
 	signoff run signoff/tm_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/tm_slice
 	signoff run signoff/tm_bank.toml --only lock,design,bench,coverage,mutants --out build/ci/tm_bank
 
 include checks/checks.mk
 include tb/unit/unit.mk
+include tb/bank_count.mk
 
 # ============================================================================
 # Pictures for the documents
