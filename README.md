@@ -11,7 +11,7 @@ cycle through a four-cycle chain loop. A packet that fails dynamic-threshold
 admission is cut to its first cell, which leaves ahead of the data queues. The
 target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
-![Routed top level of run 042 with its eight bank partitions](doc/images/tm_slice_final.png)
+![Routed top level of run 043 with its eight bank partitions](doc/images/tm_slice_final.png)
 
 **Status: not signed off.** The RTL carries four repairs, each with a
 testbench phase that failed before it: both streams are taken at two cells
@@ -73,12 +73,13 @@ typical-only timing view are estimates.
 | Clock, setup and hold (top) | as above | +25.5 ps setup at SS, +9.4 ps hold at FF, every mode and corner, by the sign-off command (banks by their Liberty views, SRAM views typical only: estimate) | runs/043, whole run and `--only slack` after the slew buffers |
 | Slew and ports (top) | 320 ps slew limit, a buffer on every port | met: 13 of 13 items, every port has its buffer (sign-off `--only electrical`); the whole run before the slew buffers failed on 3 pins, worst 360 ps | runs/043 |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | setup +19.0 ps at SS (func, bank 3's link memory to the queue manager), +21.9 ps inside the top; hold +12.4 ps at SS and +10.1 ps at FF (estimate, SRAM views typical only) | runs/043, `make flat-timing` |
-| Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/042 |
+| Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/042, runs/043 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
 | Setup at placement (top) | no worse than -62 ps | -6.8 ps after the placement's repair (wires estimated by the extraction rules) | runs/042 |
 | Global route overflow (top) | none before detailed routing | not met: 20,000 tracks at the route stage (6,046 at placement), 15,255 of them on M2 to M4; detailed routing ends with 0 violations | runs/042 |
 | Ingress throughput | at least 818.4 Gb/s | 819.2 Gb/s, with `inN_ready` high in every cycle of the window and of four spans of short packets | bench `test=workload` on the RTL |
 | Egress throughput plus collision slots | at least 818.4 Gb/s | 819.2 Gb/s (0 collisions) in `test=workload`; 767.19 Gb/s plus 52.01 Gb/s of collision slots in `test=collision`; one cell per cycle at quantum 0 and 1 (phase `small_quanta` of `test=alternate`) | bench on the RTL |
+| Bank count | six to eight banks, throughput unchanged | 819.2 Gb/s in and out with `inN_ready` high in every cycle of `test=workload` at 6, 7 and 8 banks; every test passes at each count | bench on the RTL, `make bench-banks` |
 | Chain turnaround | 4 cycles, read to read | 4 cycles in `test=alternate` | bench on the RTL |
 | Ingress while trimming | two cells per cycle (inN_ready high) | 200 of 200 cycles high behind a busy walker; both streams high in 5,024 of 5,024 cycles with trimmed headers of one port from both streams | bench `test=trim`, phases `walker_busy_ingress` and `trim_flood` |
 | SLVT share | at most 25% of cells | 6.24% of 235,981 cells, both levels routed | runs/043, `make slvt` |
@@ -91,13 +92,36 @@ typical-only timing view are estimates.
 | Manufacturability rule report | clean on every routed database | bank clean on run 038 (5,235 padded instances); top clean on run 043: 47,994 instances with five or more non-supply pins, each with a free site each side, 0 shapes on 3,131 reserved M7 tracks, 0 clock segments off M6 and M7 | `make rules`, runs/038, runs/043 |
 | Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/043 |
 
+## Known limitations
+
+The open sign-off items stand in `signoff/pending`. The bench and flow have
+these known gaps besides:
+
+- The link-credit phases of `test=collision` put chain tails in one bank
+  by a pattern made for eight banks. At six and seven banks
+  `link_credit_turns` passes without reaching its case (its longest runs of
+  `inN_ready` low are 0 cycles, against 15 at eight banks).
+  `held_link_writes` and `link_writes_beyond_credit` use the same pattern
+  and were not examined at those counts.
+- Phase `resume_after_trim` of `test=alternate` cannot show in the port's
+  order that a queue taking the port after a trimmed header restarts its
+  deficit from zero, and its case of a queue resuming through rounds starts
+  from a deficit of zero, not from one a round below.
+- Collision slots on random traffic change with the bank count. In the
+  504-cycle window of `test=collision` at seed 1 they were 52.01 Gb/s at
+  eight banks, 46.32 at seven and 76.39 at six, and sent cells plus
+  collision slots came to 819.20, 820.01 and 819.20 Gb/s.
+- The flow's own slew report reads higher than the sign-off command's, so
+  the eco stage chooses the pins it buffers from the flow's extraction.
+
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the four unit benches (`make unit`) and the function checks of both
+It runs the four unit benches (`make unit`), every slice test at six and
+seven banks (`make bench-banks`), the function checks of both
 levels (`signoff run ... --only lock,design,bench,coverage,mutants`), then
 synthesis and layout of the bank through global placement, the equivalence
 proof of that netlist, the floorplan checks, and the early sign-off of both
@@ -109,6 +133,7 @@ HOME, beside a layout run at eight threads. Other targets:
 | `make final-bank views-bank` | the bank from RTL to a routed, filled database, GDS, SPEF and LEF/Liberty views |
 | `make place-top`, `make route-top`, `make eco-top`, `make final-top` | the top through placement, routing, the routed ECO (clock trunk layers and timing), or fill, GDS and SPEF, on the bank's views |
 | `make power-sources` | rewrites `signoff/tm_slice_power.toml`, the top's bump feed points, from the floorplan |
+| `make bench-banks` | every test of the slice bench with six and seven banks (the sign-off command runs it with eight) |
 | `make own-checks` | the project's own checks (rule report, utilization, SLVT share, flat timing, skew, four-state and scan simulations) |
 | `make model` | the Murphi models of the pointer protocol (outside CI; needs the rumur package) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
