@@ -196,6 +196,8 @@ The top level of the current design is routed, filled, streamed to GDS and
 extracted on the floorplan given here, by the final stage of runs/043 after
 its eco stage (the RTL of commit cc693d4 and the flow of commit 0a32674). Its
 GDS, netlist and SPEF are built, and no LEF, Liberty or SDC view of
-``tm_slice`` is built. The power figures come from the plan, and the pin
-layers above from the placed floorplan. The chain lengths and measured power will be added when the
-remaining views are built, by the Makefile from a clean checkout.
+``tm_slice`` is built. Its whole sign-off run (runs/044) passes every check
+but size, which the RTL sets. The power figures come from the plan, and the
+pin layers above from the placed floorplan. The chain lengths and measured
+power will be added when the remaining views are built, by the Makefile from a
+clean checkout.

@@ -25,7 +25,7 @@ tm_slice,bench_in_gbps,819.2
 tm_slice,bench_out_gbps,819.2
 tm_slice,bench_window_end_ns,13580
 tm_slice,bench_window_start_ns,1075
-tm_slice,cell_area_um2,17430
+tm_slice,cell_area_um2,17430.6
 tm_slice,core_area_um2,316771
 tm_slice,die_area_um2,321089
 tm_slice,excepted_endpoints,0
@@ -33,8 +33,8 @@ tm_slice,exceptions,3
 tm_slice,hold_slack_ns,0.009372
 tm_slice,out_gbps_with_collisions,819.2
 tm_slice,period_ns,1.25
-tm_slice,power_mw,489.21
+tm_slice,power_mw,488.963
 tm_slice,setup_slack_ns,0.025491
 tm_slice,synth_cells,75738
 tm_slice,timed_endpoints,99108
-tm_slice,wire_length_um,4.15929e+06
+tm_slice,wire_length_um,4.15909e+06

@@ -13,15 +13,15 @@ target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C).
 
 ![Routed top level of run 043 with its eight bank partitions](doc/images/tm_slice_final.png)
 
-**Status: not signed off.** The RTL carries four repairs, each with a
-testbench phase that failed before it: both streams are taken at two cells
-per cycle into one queue (trimmed-header queues included), a port no longer
-idles at packet boundaries at quantum 0 or 1, the packet builder counts the
-entry that leaves in its room checks, so that `inN_ready` stays high in the
-sustained workload, and `FREE_CELLS` reads every cell free when read at the
-first edge after a core reset. The sign-off command's function checks pass
-on it (lock, design, bench, coverage and mutants, `--only`), as do the unit
-benches.
+**Status: not signed off; size is the one open sign-off check.** The RTL
+carries four repairs, each with a testbench phase that failed before it:
+both streams are taken at two cells per cycle into one queue (trimmed-header
+queues included), a port no longer idles at packet boundaries at quantum 0
+or 1, the packet builder counts the entry that leaves in its room checks, so
+that `inN_ready` stays high in the sustained workload, and `FREE_CELLS`
+reads every cell free when read at the first edge after a core reset. The
+sign-off command's function checks pass on it (lock, design, bench, coverage
+and mutants, `--only`), as do the unit benches.
 
 Padding counts clock pins, so every scan flop has a free site each side.
 The bank passes the sign-off command in full (SIGNOFF PASS, runs/038, and
@@ -36,17 +36,15 @@ stand far from their ports a stronger cell and buffers the last pins over
 a slew limit (runs/043). The final stage reads +21.9 ps setup at SS and
 +10.1 ps hold, with 0 router violations.
 
-The sign-off command's first whole run of the top ran on that layout
-before the last slew buffers: SIGNOFF FAIL, with 27 checks passed,
-electrical failed on 3 pins over the slew limit (worst 360 ps against
-320 ps) and size open. On the layout with the slew buffers, electrical (13
-of 13), slack, placement, routing, LVS and DRC pass in `--only` runs:
-+25.5 ps setup and +9.4 ps hold in every mode and corner (estimate, SRAM
-views typical only). Static drop was 1.89% on VDD and 1.91% on VSS against
-2% in the whole run. No whole run has yet passed on the final layout, and
-size stays open. The project's own rule, channel, SLVT, flat timing, skew
-and scan checks pass on it. The picture above is of this layout. Every open
-item stands in `signoff/pending` with its figure.
+The sign-off command's whole run on this layout (runs/044) ends SIGNOFF
+OPEN: 28 checks pass and size is open, since the RTL maps to 75,588 top
+cells against 51,000. Slack is +25.5 ps setup and +9.4 ps hold in every
+mode and corner, the worst slew 298 ps against 320 ps, static drop 1.89%
+on VDD and 1.91% on VSS against 2%, and power 489.0 mW (estimates, SRAM
+views typical only). DRC, LVS, routing, clocks and the constraint checks
+pass. The project's own rule, channel, SLVT, flat timing, skew and scan
+checks pass on it (runs/043). The picture above is of this layout. Every
+open item stands in `signoff/pending` with its figure.
 
 Of the current design (the RTL of commit cc693d4 and the flow of commit
 0a32674), the top's GDS, netlist and SPEF were built by the final stage of
@@ -70,8 +68,8 @@ typical-only timing view are estimates.
 |---|---|---|---|
 | Clock, setup at SS (bank) | 1.25 ns, 40 ps uncertainty, 5% OCV | +48.4 ps (estimate, SRAM view typical only) | bank sign-off, SIGNOFF PASS, runs/038 |
 | Hold at FF (bank) | 10 ps uncertainty | +14.3 ps | runs/038 |
-| Clock, setup and hold (top) | as above | +25.5 ps setup at SS, +9.4 ps hold at FF, every mode and corner, by the sign-off command (banks by their Liberty views, SRAM views typical only: estimate) | runs/043, whole run and `--only slack` after the slew buffers |
-| Slew and ports (top) | 320 ps slew limit, a buffer on every port | met: 13 of 13 items, every port has its buffer (sign-off `--only electrical`); the whole run before the slew buffers failed on 3 pins, worst 360 ps | runs/043 |
+| Clock, setup and hold (top) | as above | +25.5 ps setup at SS, +9.4 ps hold at FF, every mode and corner, by the sign-off command (banks by their Liberty views, SRAM views typical only: estimate) | runs/044, whole run |
+| Slew and ports (top) | 320 ps slew limit, a buffer on every port | met: 13 of 13 items, worst slew 298 ps at SS (`u_bank_3/s1_data[297]`), every port has its buffer | runs/044, whole run |
 | Flat timing across the hierarchy | setup at SS, hold at SS and FF, both modes | setup +19.0 ps at SS (func, bank 3's link memory to the queue manager), +21.9 ps inside the top; hold +12.4 ps at SS and +10.1 ps at FF (estimate, SRAM views typical only) | runs/043, `make flat-timing` |
 | Detailed route (top) | no violations | 0 router violations after the finishing pass, 0 router markers in the ECO | runs/042, runs/043 |
 | Die (top) | 2:1 L, northeast 40% x 50% left to the editor | 801.36 x 400.68 um, notch from (480.816, 200.340) um | top floorplan, runs/024 |
@@ -86,9 +84,9 @@ typical-only timing view are estimates.
 | Partition utilization | 52% | 52.11% routed | runs/038, `make utilization-bank` |
 | Channels between partitions | at most 12 um | 11.97 um | runs/043, `make utilization-top` |
 | Skew across partitions and top | 100 ps | 41.9 ps at SS, 32.5 ps at FF, flat over the register clock pins of both levels | runs/043, `make skew` |
-| Static IR drop | 1% bank, 2% top | bank 0.31%; top 1.89% on VDD (13.3 mV at `u_bank_5`) and 1.91% on VSS (13.4 mV at `u_bank_3`), each bank at its own run's 49.17 mW, 489.2 mW in all (whole sign-off run before the slew buffers; estimate, the banks' power rests on the SRAMs' estimated power) | runs/038, runs/043 |
-| Size | 1.5 x 34,000 top cells | not met: 75,588 top cells by the sign-off command's count (bank 9,701) | sign-off whole run, runs/043 |
-| Mutants caught | at least 26 of 30 | bank 26, top 28 in the whole run of runs/043, whose two survivors (ECC data-bit correction, a bank's clock enable) each have a test since: 30 of 30 and control 20 of 20 caught on the bench of commit 72307b8 (`--only mutants`), and gatesim passes on the final netlist | runs/038, runs/043 |
+| Static IR drop | 1% bank, 2% top | bank 0.31%; top 1.89% on VDD (13.3 mV at `u_bank_5`) and 1.91% on VSS (13.4 mV at `u_bank_3`), each bank at its own run's 49.15 mW, 489.0 mW in all (estimate, the banks' power rests on the SRAMs' estimated power) | runs/038, runs/044 whole run |
+| Size | 1.5 x 34,000 top cells | not met: 75,588 top cells by the sign-off command's count (bank 9,701) | sign-off whole run, runs/044 |
+| Mutants caught | at least 26 of 30 | bank 26 (runs/038); top 30 of 30 and control 20 of 20 in the whole run of runs/044, and gatesim passes on the synthesized and final netlists | runs/038, runs/044 |
 | Manufacturability rule report | clean on every routed database | bank clean on run 038 (5,235 padded instances); top clean on run 043: 47,994 instances with five or more non-supply pins, each with a free site each side, 0 shapes on 3,131 reserved M7 tracks, 0 clock segments off M6 and M7 | `make rules`, runs/038, runs/043 |
 | Scan | every chain shifts a pattern through | 36 chains of the top and banks, 0 bits wrong | `make scan-sim-top`, runs/043 |
 
